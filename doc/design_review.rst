@@ -1,0 +1,108 @@
+=============
+Design review
+=============
+
+Before design work started, the plan was given with the requirements to reviewers who had no part
+in it. They worked concrete cases through it (area and pin counts against the floorplan, budgets
+across boundaries and corners, the clock and power plans, the design's own hazards) and reported
+only faults that they could show with a failing case. The plan was then fixed. A second reading of
+the fixed plan found S1 and S2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A get of z waits behind an older put on one of z's buckets. A younger put's kick chain evicts
+       z into its hand. Under the age rule the get never waits for the chain, misses z, and a put
+       of z would then store it twice.
+     - high
+     - Every undispatched operation whose buckets meet the in-hand pair waits for the chain,
+       whatever its age, decided again whenever the pair changes. The chain waits only for
+       dispatched operations.
+     - the Murphi pipeline model, and kick (the same three operations)
+   * - R2
+     - With ingest first at the key buffer, verify gets 1 - x/4 of the cycles at rate x, so hits
+       cap near 800 lookups per 1,000 cycles.
+     - high
+     - Verify reads first. Ingest writes wait in a short queue per macro.
+     - workload (lookups per 1,000 cycles, with the hit fraction above one half)
+   * - R3
+     - A registered ``key_ready`` lets a key in one cycle after the last id was taken, and the
+       free list hands out an id in use.
+     - medium
+     - ``key_ready`` is registered from the next cycle's free count.
+     - workload (``res_ready`` low until 64 operations are in flight), and the no-double-grant
+       assertion in every run
+   * - R4
+     - The 8-cycle probe assertion fails under contention (a third probe to one bank returns at
+       cycle 9 or later).
+     - low
+     - Assert 8 cycles only for probes that lost no arbitration and met an empty queue. Record the
+       others.
+     - probe latency assertion in every run, and the workload's latency record
+   * - R5
+     - The 252 west pins do not fit the 12 um channel mouth (250 M4 and 187 M6 tracks), and the
+       partitions own M1 to M6 along the rest of the edge.
+     - high
+     - A 5 um top-level strip on the west and east edges. Pins spread 40 um either side of each
+       channel and turn into it on M3, M5 and M7.
+     - the floorplan check in CI, and top global route overflow
+   * - R6
+     - Correction, 8 compares and selection take about 1,020 ps against about 820 ps in one cycle
+       at SS. BIST on 8 macros at once needs 1,024 capture bits, not 512.
+     - medium-high
+     - The probe uses all 8 cycles, correction in cycle 5 and compares in cycle 6. 1,024 capture
+       bits.
+     - placed timing of ``hix_bank``, and the probe latency assertion
+   * - R7
+     - With MY for NE and R180 for SE, those copies have their pins at the die edge, about 110 um
+       from the centre, and insertion reaches the 640 ps cap.
+     - medium
+     - SW R0, NW MX, NE R180, SE MY. The partition tree is budgeted at 360 ps.
+     - the floorplan check in CI, and the project's insertion-delay and skew script
+   * - R8
+     - A core reset alone leaves the back-end owing beats. A reissued id meets an old response and
+       verify compares it with the new key.
+     - high
+     - New input ``fl_idle``. No flash request after a core reset until it has been seen, and beats
+       for ids with no request outstanding are dropped and counted.
+     - reset_core (flash model answering through ``rst_n``), and reset_both
+   * - R9
+     - Behind a reset synchronizer, the AHB slave is still in reset in the first cycle after
+       ``hresetn`` and drops a transfer started there.
+     - medium
+     - ``hresetn`` is the direct synchronous reset of the ``hclk`` flops.
+     - reset_ahb and reset_core (NONSEQ in the first cycle after each reset), and ahb
+   * - R10
+     - Registered test pins stop case analysis, leave the collars live in func mode and make the
+       bank chains shift two cycles late. ``scan_en`` held by case analysis leaves its tree
+       untimed.
+     - medium
+     - Test pins are buffered, never registered. ``scan_en`` is a timed input in shift mode.
+     - sign-off timing in all three modes at both levels, and the scan shift simulation
+   * - R11
+     - A gated group that changes only on events that are off in reset keeps its power-up state
+       (the free list), so ``key_ready`` is unknown after reset.
+     - medium
+     - The clock-gate enable includes the domain's reset.
+     - the four-state reset check
+   * - S1
+     - Nothing stalls for the key buffer's write queues. With one-beat keys on macro ``id[1:0]``,
+       the free list hands out 32, 36, .. 60 while verify reads 0, 4, .. 28, all on macro 0, and
+       its queue overflows.
+     - high
+     - A nearly full write queue takes priority and holds verify for that cycle. An assertion
+       checks that no queue overflows.
+     - workload and cases, with the overflow assertion in every run
+   * - S2
+     - The plan did not say whether flash responses for different ids may interleave.
+     - medium
+     - They may. Beat count and match state are kept per id, and the flash model interleaves at
+       random.
+     - workload, long_keys and collisions

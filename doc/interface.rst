@@ -1,0 +1,766 @@
+===================
+Zonda-HIX interface
+===================
+
+This is what the engine does at its ports and registers, given fully enough to test from. The
+design behind it is described in the Zonda-HIX specification. Every handshake below is
+valid/ready: a transfer happens at a rising edge of its clock when valid and ready are both high,
+and the sender holds valid and its data stable until then. A port never accepts a transfer while
+the logic behind it is in reset.
+
+
+Top-level ports
+===============
+
+All functional ports are timed on ``clk`` except the AHB port, which is on ``hclk``.
+
+.. list-table:: Clocks and resets
+   :header-rows: 1
+   :widths: 18 8 8 16 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.11 GHz, or the tester clock in shift mode
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB clock, 400 MHz, asynchronous to ``clk``, or the tester clock in shift mode
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low, at least 16 ``clk`` cycles
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - AHB reset, active low, released on an ``hclk`` edge, at least 2 ``hclk`` cycles
+
+.. list-table:: Key stream (west)
+   :header-rows: 1
+   :widths: 18 8 8 16 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``key_valid``
+     - in
+     - 1
+     - ``clk``
+     - a beat is offered
+   * - ``key_data``
+     - in
+     - 128
+     - ``clk``
+     - key bytes, byte 16j+i of the key on bits [8i+7:8i] of beat j
+   * - ``key_first``
+     - in
+     - 1
+     - ``clk``
+     - first beat of a key
+   * - ``key_last``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a key
+   * - ``key_len``
+     - in
+     - 8
+     - ``clk``
+     - key length n in bytes, first beat only
+   * - ``key_tag``
+     - in
+     - 16
+     - ``clk``
+     - tag returned with the result, first beat only
+   * - ``key_op``
+     - in
+     - 2
+     - ``clk``
+     - 0 get, 1 put, 2 delete, 3 reserved (first beat only)
+   * - ``key_faddr``
+     - in
+     - 36
+     - ``clk``
+     - flash address of the new value, first beat of a put only
+   * - ``key_ready``
+     - out
+     - 1
+     - ``clk``
+     - the engine takes a beat (registered)
+
+.. list-table:: Results (west)
+   :header-rows: 1
+   :widths: 18 8 8 16 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - a result is offered
+   * - ``res_tag``
+     - out
+     - 16
+     - ``clk``
+     - the key's tag
+   * - ``res_status``
+     - out
+     - 4
+     - ``clk``
+     - status, table Result status
+   * - ``res_faddr``
+     - out
+     - 36
+     - ``clk``
+     - flash address, table Result status
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - the receiver takes the result
+
+.. list-table:: Flash back-end (east)
+   :header-rows: 1
+   :widths: 18 8 8 16 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``fl_req_valid``
+     - out
+     - 1
+     - ``clk``
+     - a read request is offered
+   * - ``fl_req_id``
+     - out
+     - 6
+     - ``clk``
+     - operation id
+   * - ``fl_req_faddr``
+     - out
+     - 36
+     - ``clk``
+     - flash address of the stored key
+   * - ``fl_req_ready``
+     - in
+     - 1
+     - ``clk``
+     - the back-end takes the request
+   * - ``fl_rsp_valid``
+     - in
+     - 1
+     - ``clk``
+     - a response beat is offered
+   * - ``fl_rsp_id``
+     - in
+     - 6
+     - ``clk``
+     - id of the request that the beat answers
+   * - ``fl_rsp_data``
+     - in
+     - 128
+     - ``clk``
+     - stored key bytes, same layout as ``key_data``
+   * - ``fl_rsp_len``
+     - in
+     - 8
+     - ``clk``
+     - stored key length, the same on every beat of a response
+   * - ``fl_rsp_last``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a response
+   * - ``fl_idle``
+     - in
+     - 1
+     - ``clk``
+     - the back-end owes no response beat
+   * - ``fl_rsp_ready``
+     - out
+     - 1
+     - ``clk``
+     - the engine takes the beat
+
+.. list-table:: AHB-Lite slave (south)
+   :header-rows: 1
+   :widths: 18 8 8 16 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``hclk``
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - ``hclk``
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``hclk``
+     - transfer type
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``hclk``
+     - write
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``hclk``
+     - transfer size, not checked
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``hclk``
+     - write data, ignored
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``hclk``
+     - previous transfer complete
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``hclk``
+     - read data
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``hclk``
+     - transfer done
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``hclk``
+     - 0 OKAY, 1 ERROR
+
+.. list-table:: Scan and BIST (south)
+   :header-rows: 1
+   :widths: 18 8 8 16 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan shift enable, 0 in func and bist modes
+   * - ``scan_in``
+     - in
+     - 72
+     - shift
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 72
+     - shift
+     - chain outputs
+   * - ``bist_mode``
+     - in
+     - 1
+     - static
+     - memory BIST mode, changed only while ``rst_n`` is low
+   * - ``bist_done``
+     - out
+     - 1
+     - ``clk``
+     - all five BIST controllers are done
+   * - ``bist_fail``
+     - out
+     - 1
+     - ``clk``
+     - a macro failed
+
+
+Key stream
+==========
+
+A key is the beats from the one with ``key_first`` to the one with ``key_last``, both included. A
+key of n bytes has ceil(n/16) beats, and a key of up to 16 bytes is one beat with both flags set.
+The first beat carries ``key_len``, ``key_tag``, ``key_op`` and, for a put, ``key_faddr``. They are
+ignored on other beats, and ``key_faddr`` is ignored for a get or a delete. Bytes past the length
+in the last beat are ignored. The sender must close every key with ``key_last`` before it starts
+the next one.
+
+A key is a bad request when n is 0, ``key_op`` is 3, or its beat count differs from ceil(n/16).
+The engine takes beats up to ``key_last`` and drops those past the sixteenth. A bad request gets
+BAD_REQUEST and makes no table access.
+
+``key_ready`` is registered, so it does not depend on ``key_valid`` in the same cycle. It can fall
+between beats of one key. It is low in the following cases.
+
+- ``rst_n`` is low.
+- After a core reset, until every bank has cleared its table and returned its credits (about 270
+  cycles) and ``fl_idle`` has been seen high.
+- ``bist_mode`` is high.
+- No id would be free in the next cycle, counting this cycle's grants and returns. With
+  ``res_ready`` held low, the engine takes 64 keys and then stops.
+- A key-buffer write queue is under pressure.
+
+The engine takes one beat a cycle, so one short key a cycle.
+
+
+Results
+=======
+
+Every accepted key gets one result, bad requests included. ``res_valid`` stays high with its data
+stable until ``res_ready`` is seen. An operation holds its id until its result is transferred, so
+with ``res_ready`` low the results of up to 64 operations wait inside.
+
+.. list-table:: Result status
+   :header-rows: 1
+   :widths: 6 18 12 40 24
+
+   * - Code
+     - Name
+     - Operation
+     - Meaning
+     - ``res_faddr``
+   * - 0
+     - HIT
+     - get
+     - the key is stored
+     - stored address
+   * - 1
+     - MISS
+     - get
+     - the key is not stored
+     - 0
+   * - 2
+     - INSERTED
+     - put
+     - the key was not stored and now is
+     - new address (``key_faddr``)
+   * - 3
+     - UPDATED
+     - put
+     - the key was stored and its address is replaced
+     - previous address
+   * - 4
+     - DELETED
+     - delete
+     - the key was stored and is removed
+     - removed address
+   * - 5
+     - NOT_FOUND
+     - delete
+     - the key was not stored
+     - 0
+   * - 6
+     - TABLE_FULL
+     - put
+     - the key was not stored, both of its buckets are full and no stash entry is free (the
+       table is unchanged)
+     - 0
+   * - 7
+     - UNCORRECTABLE
+     - any
+     - an uncorrectable word was met
+     - 0
+   * - 8
+     - BAD_REQUEST
+     - any
+     - malformed key, no table access
+     - 0
+
+Codes 9 to 15 are not used. Per key, operations take effect in acceptance order, and a core
+reset empties the table.
+
+An UNCORRECTABLE result leaves the table unchanged, with one exception. When it ends a put during
+a kick chain, the put's key is stored (in one of its buckets or the stash) and every item that the
+chain moved is kept. The order of results is free across unrelated keys. Where two operations can
+meet, the order is given in section Where requests meet.
+
+
+Flash back-end
+==============
+
+The engine reads a stored key to confirm a fingerprint match. A request carries the operation's id
+and the slot's flash address. The engine has at most one request outstanding per id, from the
+request transfer to the transfer of its last beat, and requests of different ids are sent in any
+order.
+
+The back-end answers with ceil(len/16) beats, where len is the stored key's length on
+``fl_rsp_len``. The beats of one id come in order, beat 0 first, and the last has
+``fl_rsp_last``. Beats of different ids may interleave in any way. The engine takes every beat of
+a response, also after it has found a mismatch. A stored key equals the staged key when the
+lengths are equal and the bytes up to the length are equal.
+
+The engine assumes that the key stored at a put's ``key_faddr`` is the put's key from the time the
+put is accepted. Latency is free. The throughput goal assumes 24 cycles and one beat a cycle.
+
+``fl_idle`` is high when the back-end owes no beat, including none offered in that cycle. A core
+reset does not reset the back-end. After every core reset the engine sends no request until it has
+seen ``fl_idle`` high. It takes any beat whose id has no request outstanding, drops it and counts
+it in FLASH_DROPPED.
+
+``fl_rsp_ready`` is low while ``rst_n`` is low. Outside reset it is high except in a cycle in which
+verify cannot take a beat, for example when a nearly full key-buffer write queue holds it.
+
+
+AHB registers
+=============
+
+The slave is AHB-Lite, 32 bits wide. A transfer is taken in a cycle with ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans`` NONSEQ or SEQ. IDLE and BUSY get OKAY with no wait state. The
+register is selected by the whole 12-bit address, so an unaligned address reads 0. ``ahb_hsize``
+is not checked, and only 32-bit reads are meaningful.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 9 20 12 59
+
+   * - Address
+     - Name
+     - Reset
+     - Bits
+   * - 0x000
+     - ID
+     - 0x48495801
+     - constant, answered by the AHB side, also during a core reset
+   * - 0x004
+     - STATUS
+     - 0
+     - [0] engine ready (out of reset, table clear done, ``fl_idle`` seen), [1] ``bist_mode`` pin,
+       [2] BIST done (all five controllers), [3] BIST fail (any macro)
+   * - 0x008
+     - BIST_DONE
+     - 0
+     - [3:0] bank k controller done, [4] top controller done
+   * - 0x00C
+     - BIST_FAIL_TOP
+     - 0
+     - [3:0] key-buffer macro m failed, [5:4] context macro m failed
+   * - 0x010
+     - BIST_FAIL_BANK
+     - 0
+     - bit 8k+m: macro ``u_mem{m}`` of bank k failed
+   * - 0x014
+     - ECC_CORRECTED
+     - 0
+     - bank responses that carried a corrected single-bit error, saturating
+   * - 0x018
+     - ECC_UNCORRECTABLE
+     - 0
+     - bank responses with an uncorrectable word, saturating
+   * - 0x01C
+     - STASH
+     - 0
+     - [3:0] stash entries in use, counting one reserved by a running chain
+   * - 0x020
+     - INFLIGHT
+     - 0
+     - [6:0] operations in flight (ids allocated, 0 to 64)
+   * - 0x024
+     - FLASH_DROPPED
+     - 0
+     - flash response beats dropped, saturating
+   * - other
+     -
+     - 0
+     - reads 0
+
+Unused bits read 0. Every register except ID is a core register. It is reset by ``rst_n`` and
+kept through an AHB reset. The ECC counters count bank responses, so a faulty word is counted once
+for every access to it.
+
+A core-register read passes through a four-phase request and acknowledge handshake with two-flop
+synchronizers each way. The core samples the register when it sees the request and holds the value
+until the request falls, so the data needs no synchronizer.
+
+.. list-table:: Access behaviour
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Response
+   * - read of ID or an unmapped address, any time outside ``hresetn``
+     - OKAY, no wait state
+   * - write, any address, any time outside ``hresetn``
+     - OKAY, no wait state, ignored
+   * - core-register read, core running
+     - OKAY after at most 12 wait states, about 6 when the previous core read has settled
+   * - core-register read from 5 ``hclk`` cycles after ``rst_n`` falls until ``rst_n`` rises
+     - ERROR (two cycles)
+   * - core-register read within 5 ``hclk`` cycles of either edge of ``rst_n``
+     - ERROR, or OKAY with the register's value at some time during the access
+   * - ``rst_n`` falls while a core-register read is pending
+     - ERROR within 5 ``hclk`` cycles, or OKAY if the acknowledge was already on its way
+   * - core-register read from 5 ``hclk`` cycles after ``rst_n`` rises
+     - OKAY with the reset value or later
+   * - ``hresetn`` low
+     - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, transfers ignored
+   * - NONSEQ in the first cycle after ``hresetn`` rises
+     - taken and answered as above
+   * - first core-register read after an ``hresetn`` that cut a read short
+     - OKAY, with extra wait states until the old handshake has finished
+
+A core read is one round trip through the two synchronizers, about 5 ``hclk`` cycles. A read
+that closely follows another first waits for the previous acknowledge to fall, which takes one
+more round trip. The 5 ``hclk`` cycles around a core reset are its way through the distribution
+register and the AHB side's two-flop synchronizer. No access hangs and none takes a stale
+acknowledge, after either reset alone or both.
+
+
+Scan and BIST
+=============
+
+In shift mode ``clk`` and ``hclk`` both carry the 100 MHz tester clock, in phase, ``bist_mode`` is
+0 and ``scan_en`` is 1. Chains 0 to 7 belong to the top, and chains 8+16k to 23+16k to
+``u_bank{k}``, whose ``scan_in[j]`` is top chain 8+16k+j. The chains of one level are within 10%
+of each other in length. One top chain starts with the ``hclk`` flops and continues into ``clk``
+flops through a lockup latch.
+
+To run BIST, hold ``rst_n`` low, set ``bist_mode`` high, and release ``rst_n``. The five
+controllers start and finish within about 2,600 cycles. ``bist_done`` then rises, ``bist_fail`` is
+high if any macro failed, and the registers give the macro. The results stay readable over AHB
+while ``bist_mode`` stays high. Leaving BIST needs a core reset, which clears the results and
+then clears the tables. Outside BIST mode ``bist_done`` and ``bist_fail`` are 0.
+
+
+Bank partition ports
+====================
+
+Every port of ``hix_bank`` is on ``clk``. The functional ports are registered on both sides of the
+boundary, and the test ports are buffered only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, synchronous, already synchronized and registered by the top
+   * - ``req_valid``
+     - in
+     - 1
+     - request, sent only with a credit
+   * - ``req_id``
+     - in
+     - 6
+     - operation id, returned in the response
+   * - ``req_op``
+     - in
+     - 3
+     - 0 PROBE, 1 WRITE, 2 INSERT, 3 KICK
+   * - ``req_bucket``
+     - in
+     - 9
+     - bucket in this bank
+   * - ``req_slot``
+     - in
+     - 3
+     - start slot (PROBE), slot to write (WRITE) or victim slot (KICK)
+   * - ``req_fp``
+     - in
+     - 16
+     - fingerprint to compare or write
+   * - ``req_faddr``
+     - in
+     - 36
+     - flash address to write
+   * - ``req_state``
+     - in
+     - 4
+     - slot state to write (WRITE)
+   * - ``req_credit``
+     - out
+     - 1
+     - one pulse per credit returned
+   * - ``rsp_valid``
+     - out
+     - 1
+     - response, taken every cycle
+   * - ``rsp_id``
+     - out
+     - 6
+     - the request's id
+   * - ``rsp_status``
+     - out
+     - 3
+     - 0 NOMATCH, 1 MATCH, 2 DONE, 3 FULL, 4 EVICT, 5 UNCORRECTABLE
+   * - ``rsp_slot``
+     - out
+     - 3
+     - matching slot (MATCH), first invalid slot (NOMATCH, when ``rsp_free``), slot written
+       (DONE)
+   * - ``rsp_fp``
+     - out
+     - 16
+     - fingerprint of the matching slot (MATCH) or the evicted item (EVICT)
+   * - ``rsp_faddr``
+     - out
+     - 36
+     - flash address of the matching slot (MATCH) or the evicted item (EVICT)
+   * - ``rsp_free``
+     - out
+     - 1
+     - the bucket has an invalid slot (PROBE)
+   * - ``rsp_corrected``
+     - out
+     - 1
+     - a single-bit error was corrected in a word that the request read
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs
+   * - ``bist_mode``
+     - in
+     - 1
+     - memory BIST mode, static
+   * - ``bist_done``
+     - out
+     - 1
+     - the bank's controller is done
+   * - ``bist_fail``
+     - out
+     - 8
+     - bit m: ``u_mem{m}`` failed
+
+The operations, the slot layout and the response timing (a request on ``req_*`` in cycle t is on
+``rsp_*`` in cycle t+6 when the queue is empty) are in the specification, section Table
+organisation. After a reset the bank returns no credit until it has cleared its table (256 cycles),
+then 8 credits one a cycle, then one per request that it dequeues. An UNCORRECTABLE response
+writes nothing.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Where
+     - Requests
+     - Outcome
+   * - same key
+     - a put or delete with any other operation
+     - take effect and return results in acceptance order, except for the kick chain case below
+   * - same key
+     - two gets
+     - both see the same contents, results in either order
+   * - same bucket, different keys
+     - two operations sharing either index, not both gets
+     - take effect and return results in acceptance order, except for the kick chain case below
+   * - different buckets
+     - any
+     - order free
+   * - any
+     - a bad request and any other key
+     - order free
+   * - kick chain
+     - an undispatched operation whose buckets meet the item in hand's pair
+     - waits for the chain, older or younger, then finds the item in its new place or in the stash
+   * - kick chain
+     - an operation accepted while a put's chain runs, on that put's own buckets
+     - waits while the pair in hand meets its buckets, then may complete before the put
+   * - stash
+     - a put needing a chain while another chain runs
+     - parked, then searched again when that chain ends, giving INSERTED, UPDATED or TABLE_FULL
+   * - stash
+     - a put with both buckets full, no chain running, no free stash entry
+     - TABLE_FULL, table unchanged
+   * - bank
+     - requests of several lanes for one bank
+     - round-robin, order free, only the latency grows
+   * - key-buffer macro
+     - an ingest write and a verify read in one cycle
+     - the read goes first and the write waits in its queue, results unaffected
+   * - key-buffer macro
+     - a nearly full write queue
+     - the write goes first and verify waits that cycle (``fl_rsp_ready`` low). ``key_ready`` may
+       fall. Results are unaffected and no queue overflows.
+   * - key-buffer word
+     - a verify read of a word still in a write queue
+     - the write goes first, so verify compares the key as accepted
+   * - flash id
+     - a second request for an id
+     - not sent until the last beat of the first has been taken
+   * - flash id
+     - beats of different ids
+     - may interleave in any way, each compared with the key of its id
+   * - flash id
+     - a beat for an id with no request outstanding, such as one owed from before a core reset
+     - taken, dropped and counted in FLASH_DROPPED
+   * - AHB
+     - an access during either reset, or a reset during an access
+     - table Access behaviour
+
+Some examples, with key k absent at first:
+
+- put(k, A) and get(k) back to back: the get waits for the put. Results INSERTED (A), then HIT (A).
+- put(k, A), then put(k, B): INSERTED (A), then UPDATED (A), and k now maps to B.
+- get(k), get(k) after k was stored at A: both HIT (A), in either order.
+- put(k, A), delete(k), get(k): INSERTED (A), DELETED (A), MISS, in that order.
+- A get of z waits behind an older put on one of z's buckets. A younger put starts a chain that
+  evicts z into its hand. The get waits for the chain although it is older, and returns HIT with
+  z found in its other bucket or the stash.
+- A put of p starts a chain and places p in its primary bucket at the first displacement. A get of
+  p accepted after that waits while the item in hand shares a bucket with p, then returns HIT,
+  possibly before the put's INSERTED.
+
+
+Ports during a reset
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reset
+     - Ports
+   * - ``rst_n`` low
+     - ``key_ready``, ``res_valid``, ``fl_req_valid`` and ``fl_rsp_ready`` low. A key cut short is
+       discarded and the sender starts again with ``key_first``. An offered result or flash
+       request is withdrawn. Operations in flight end without a result.
+   * - after ``rst_n`` rises
+     - beats owed from before are taken and dropped, no flash request until ``fl_idle`` has been
+       seen, ``key_ready`` low until the tables are clear
+   * - ``hresetn`` low
+     - the AHB port as in table Access behaviour, every other port runs on

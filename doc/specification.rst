@@ -1,0 +1,1041 @@
+=======================
+Zonda-HIX specification
+=======================
+
+Zonda-HIX is the hash index engine of our key-value SSD controller. It maps a key of 1 to 255
+bytes to the 36-bit flash address of its value. The index is a cuckoo hash table, so every item
+may live in either of two buckets, and a put that finds both buckets full moves items to their
+other buckets to make room. A key arrives with a get, put or delete opcode and a 16-bit tag. It
+is staged in a key buffer and hashed to two candidate buckets and a 16-bit fingerprint. A
+scoreboard orders the operations that share a bucket and sends bucket probes through a crossbar
+to four bank partitions. A fingerprint match is confirmed by reading the stored key back from the
+flash back-end and comparing it with the staged key, so a hit is always exact.
+
+The design is built in ASAP7 at 1.11 GHz (0.900 ns) as one top level and one hardened partition,
+which is placed four times. What is seen at the ports and registers is given in the Zonda-HIX
+interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Level
+     - Contents
+   * - ``hix_top``
+     - ingest, key buffer, hash, scoreboard, context, stash, kick chain, crossbar, verify, flash
+       interface, results, AHB registers and the top BIST controller
+   * - ``hix_bank``
+     - 512 buckets in eight SRAM macros, SEC-DED, fingerprint compare, insert and kick, request
+       queue and a BIST controller. Instances ``u_bank0`` (SW), ``u_bank1`` (NW), ``u_bank2`` (NE)
+       and ``u_bank3`` (SE).
+
+
+Units and data flow
+===================
+
+Data flows from west to east. Keys enter on the west edge, where ingest and the hash sit at the
+mouth of the west channel. The scoreboard and crossbar sit in the middle of the spine, and verify
+and the flash interface sit at the mouth of the east channel, next to the flash back-end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_reset_sync``
+     - ``hix_reset_sync``
+     - core reset synchronizer
+   * - ``u_front``
+     - ``hix_front``
+     - ingest (``hix_ingest``), key buffer control (``hix_keybuf_ctrl``), hash (``hix_hash``,
+       ``hix_mul64``), verify and the flash interface (``hix_verify``)
+   * - ``u_core``
+     - ``hix_core``
+     - scoreboard, context, stash, kick chain, operation control and results
+   * - ``u_xbar``
+     - ``hix_xbar``
+     - 4x4 request crossbar with credits, response registers
+   * - ``u_ahb``
+     - ``hix_ahb_slave``, ``hix_ahb_cdc``, ``hix_regs``
+     - AHB-Lite slave, clock crossing and registers
+   * - ``u_mbist``
+     - ``hix_mbist``
+     - top BIST controller (four single-port and two two-port macros)
+   * - ``u_kbuf_mem0`` .. ``u_kbuf_mem3``
+     - ``hix_sram_256x128``
+     - key buffer
+   * - ``u_ctx_mem0``, ``u_ctx_mem1``
+     - ``hix_rf_64x64``
+     - operation context
+   * - ``u_bank0`` .. ``u_bank3``
+     - ``hix_bank``
+     - bank partitions
+
+The units, in the order a key meets them:
+
+- **Ingest** takes 128-bit key beats and gives each key one of 64 operation ids from a free list.
+  The id addresses the key's 16 words in the key buffer, its scoreboard entry and its context. A
+  key of up to 16 bytes is a single beat, so one lookup a cycle can be accepted. A key that is
+  malformed (zero length, reserved opcode, wrong beat count) still gets an id and a result, but no
+  table access.
+- **Hash** takes one beat a cycle and gives the primary index, the alternate index and the
+  fingerprint (section Hash).
+- **Scoreboard** admits the operation in one cycle, holds it while an older operation on a shared
+  bucket is live, and then runs it as a series of bank requests, flash verifies and stash
+  searches (section Scoreboard).
+- **Crossbar** has four request lanes from the scoreboard and one port to each bank. It arbitrates
+  round-robin per bank and sends a request only when it holds a credit for that bank. Responses
+  return on one registered bus per bank, which the scoreboard takes every cycle.
+- **Bank** stores 512 buckets and performs probes, slot writes, inserts and kicks
+  (section Table organisation).
+- **Verify** sends the flash address of a matching slot to the flash back-end and compares the
+  returned key with the staged one (section Verify and flash).
+- **Results** returns the tag, a status and a flash address for every accepted key. An operation
+  holds its id until its result has been transferred.
+- **AHB registers** give the ID, BIST status, ECC counters, stash occupancy, operations in flight
+  and dropped flash beats on the 400 MHz fabric clock.
+
+
+Hash
+====
+
+The hash is normative. The RTL, the Python reference model and the testbench must agree on it bit
+for bit.
+
+A key has bytes ``k[0]`` to ``k[n-1]`` with 1 <= n <= 255. Beat j carries bytes 16j to 16j+15,
+with byte 16j+i on bits [8i+7:8i]. Bytes past n in the last beat are taken as zero (ingest masks
+them). All arithmetic is on 64-bit words, modulo 2^64.
+
+.. code-block:: text
+
+   acc = SEED
+   for each beat j:
+       lo  = beat[63:0]
+       hi  = beat[127:64]
+       p0  = lo * K0
+       p1  = hi * K1
+       acc = rotl(acc, 23) ^ p0 ^ rotl(p1, 32)
+   x    = acc ^ n                      (n zero-extended)
+   m    = x * KF
+   h    = m ^ rotr(m, 29)
+   idx1 = h[10:0]                      (bank = idx1[1:0], bucket = idx1[10:2])
+   fp   = h[63:48]
+   t    = (fp * 0x9E37) mod 2^16
+   f    = t[15:5], replaced by 1 where it is 0
+   idx2 = idx1 ^ f
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Constant (``hix_pkg``)
+     - Value
+     - Use
+   * - ``HASH_SEED``
+     - ``0x243F6A8885A308D3``
+     - initial accumulator
+   * - ``HASH_K0``
+     - ``0x9E3779B97F4A7C15``
+     - low lane multiplier
+   * - ``HASH_K1``
+     - ``0xC2B2AE3D27D4EB4F``
+     - high lane multiplier
+   * - ``HASH_KF``
+     - ``0xFF51AFD7ED558CCD``
+     - finalizer multiplier
+   * - ``HASH_KFP``
+     - ``0x9E37``
+     - fingerprint hash multiplier
+   * - ``HASH_FOLD_ROTATE``, ``HASH_LANE_ROTATE``, ``HASH_FINAL_ROTATE``
+     - 23, 32, 29
+     - rotations
+
+The lane products depend only on the incoming beat, and the accumulator loop holds nothing but a
+rotate and two XORs. This means a long key is hashed at one beat a cycle with no multiply inside
+the loop. The three 64x64 multiplies keep the low 64 bits and are built from radix-4 Booth partial
+products and a 4:2 compressor tree in three pipeline stages.
+
+The alternate offset f depends only on the fingerprint and is never zero, so ``idx2`` differs
+from ``idx1`` and the alternate of ``idx2`` is ``idx1`` again. An item's other bucket is therefore
+its current index XOR f(fp), which the kick chain uses to move an item without its key
+(``hix_fp_alt``). ``idx2`` may be in another bank.
+
+.. list-table:: Hash test vectors
+   :header-rows: 1
+   :widths: 34 8 24 8 8 8
+
+   * - Key (hex)
+     - n
+     - h
+     - idx1
+     - idx2
+     - fp
+   * - ``61`` ("a")
+     - 1
+     - ``7692895ea211658f``
+     - ``58f``
+     - ``125``
+     - ``7692``
+   * - ``68656c6c6f`` ("hello")
+     - 5
+     - ``7e0225323b73bd75``
+     - ``575``
+     - ``706``
+     - ``7e02``
+   * - ``00 01 .. 0f``
+     - 16
+     - ``e1eff6667cc510f7``
+     - ``0f7``
+     - ``095``
+     - ``e1ef``
+   * - ``00 01 .. 10``
+     - 17
+     - ``1b640b19adce1731``
+     - ``731``
+     - ``3e2``
+     - ``1b64``
+   * - ``00 01 .. fe``
+     - 255
+     - ``4ba3d26b4f215e80``
+     - ``680``
+     - ``050``
+     - ``4ba3``
+   * - ``00``
+     - 1
+     - ``cccca8ef7f0c5d50``
+     - ``550``
+     - ``26e``
+     - ``cccc``
+
+For example, "hello" has its primary bucket in bank 1 (``0x575 & 3``) at bucket 349
+(``0x575 >> 2``), and its alternate bucket in bank 2 at bucket 449.
+
+
+Probe pipeline
+==============
+
+A bank probe takes 8 cycles from the scoreboard's dispatch register to the scoreboard update when
+it meets no contention. In the table, "cycle k" means that the register named is loaded at the
+end of cycle k-1 and holds its value during cycle k.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 12 40
+
+   * - Cycle
+     - Register
+     - Level
+     - Work in the cycle
+   * - 0
+     - dispatch register, lane L
+     - top
+     - crossbar grant (combinational)
+   * - 1
+     - crossbar output register, the bank's ``req_*`` pins
+     - top
+     - wire to the partition
+   * - 2
+     - bank input register, queue bypassed when empty
+     - bank
+     - address decode
+   * - 3
+     - SRAM address register
+     - bank
+     - address through one collar mux, the macro samples at the end of the cycle
+   * - 4
+     - macro output, 128 bits per macro
+     - bank
+     - read capture register samples at the end of the cycle (1,024 bits)
+   * - 5
+     - read capture register
+     - bank
+     - group select, SEC-DED syndrome and correction
+   * - 6
+     - corrected bucket register
+     - bank
+     - 8 fingerprint compares, first match at or after ``req_slot``, load the output register
+   * - 7
+     - bank output register, the bank's ``rsp_*`` pins
+     - bank
+     - wire to the spine
+   * - 8
+     - crossbar response register (``xrsp_*``)
+     - top
+     - scoreboard update at the end of the cycle
+
+Inside the bank, a request on ``req_*`` in cycle t appears on ``rsp_*`` in cycle t+6. The
+latency is exactly 8 cycles for a request that was granted in its dispatch cycle and found its
+bank queue empty. A request that loses arbitration or waits in the queue takes longer, and the
+testbench records those latencies rather than asserting them.
+
+Clock-to-Q, syndrome, correction, compare and selection together take about 1,020 ps at SS,
+against about 820 ps left after setup and uncertainty, so the work is split over cycles 5 and 6.
+The hop from the crossbar to the partition edge is about 100 um and fits one cycle without a
+repeater stage.
+
+
+Table organisation
+==================
+
+Each bank holds 512 buckets of ``SLOTS`` slots. ``SLOTS`` is a package parameter, planned at 8
+and allowed from 4 to 8. At 8, the four banks hold 16,384 items, and the stash holds 8 more.
+
+A slot is 56 bits and is stored with 8 SEC-DED check bits as a 64-bit codeword.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [63:56]
+     - check
+     - SEC-DED check bits
+   * - [55:52]
+     - state
+     - 0 invalid, 1 valid, other values reserved
+   * - [51:16]
+     - faddr
+     - flash address of the value
+   * - [15:0]
+     - fp
+     - fingerprint
+
+The code is a Hsiao code. Each data bit is covered by three check bits (the 56 distinct
+weight-three columns of eight rows), and each check bit covers itself. It corrects any single-bit
+error in the codeword and detects any double-bit error. The column order is fixed in the bank
+RTL, and nothing outside the bank depends on it. The code is linear, so an all-zero word is a
+valid codeword that holds two invalid slots.
+
+A macro word of 128 bits holds two slots, the even slot in [63:0] and the odd slot in [127:64].
+The eight macros of a bank form two groups of four (``u_mem0`` to ``u_mem3`` and ``u_mem4`` to
+``u_mem7``). Bucket b (9 bits) is word ``b[7:0]`` of every macro in group ``b[8]``, and slot s is
+in macro ``4*b[8] + s/2``, half ``s%2``. A probe reads one group, 512 bits, in one cycle. For
+example, slot 3 of bucket 349 (``0x15D``) is in ``u_mem5``, word ``0x5D``, bits [127:64].
+
+At ``SLOTS`` = 4 a bucket is two words, in macros ``4*b[8]`` and ``4*b[8]+1``. The other two
+macros of each group then hold no slots, but they stay in place and are tested by BIST, and the
+capacity halves. ``SLOTS`` is set at the first synthesis to the value that comes nearest the cell
+estimate (section Cell counts).
+
+The macros have no bit mask, so a slot write is a read-modify-write of one word inside the bank.
+The word is read and corrected like a probe, and the corrected word with the new slot is written
+from a register that holds in cycle 7. The bank holds back a queued request that would need that
+macro in the same cycle. Probes do not write back a correction, but any write stores the corrected
+word, so a write scrubs a single-bit error in the word that it changes. The same-bucket ordering
+of the scoreboard guarantees that nothing else changes the word between the read and the write.
+
+A response reports ``rsp_corrected`` when any word read for the request had a single-bit error.
+An operation that meets an uncorrectable word anywhere in its bucket responds ``UNCORRECTABLE``
+and writes nothing.
+
+.. list-table:: Bank operations
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - ``req_op``
+     - Action
+     - ``rsp_status``
+   * - 0 PROBE
+     - Compare ``req_fp`` with every valid slot at index ``req_slot`` or above. ``rsp_free`` is 1
+       when the bucket has an invalid slot.
+     - MATCH with the first matching slot's slot, fp and faddr, or NOMATCH with ``rsp_slot`` the
+       first invalid slot
+   * - 1 WRITE
+     - Read-modify-write slot ``req_slot`` with ``{req_state, req_faddr, req_fp}``. A state of 0
+       invalidates the slot.
+     - DONE
+   * - 2 INSERT
+     - Write ``{1, req_faddr, req_fp}`` into the first invalid slot.
+     - DONE with ``rsp_slot``, or FULL
+   * - 3 KICK
+     - As INSERT when a slot is free. Otherwise replace slot ``req_slot`` with the new item.
+     - DONE, or EVICT with the old item in ``rsp_fp`` and ``rsp_faddr``
+
+Each bank has an 8-entry request queue, bypassed when it is empty and no write-back is pending.
+The crossbar starts with no credits. After every release of the core reset, each bank writes every
+word of all eight macros to zero in parallel (256 cycles), then returns its 8 credits on
+``req_credit``, one a cycle, and after that one credit for each request that it dequeues. Ingest
+keeps ``key_ready`` low until every bank has returned its initial credits.
+
+
+Scoreboard
+==========
+
+The scoreboard has one entry per id. An entry holds the operation's state and the two indices that
+it may touch (11 bits each, bank and bucket). The rest of the context (tag, length, flash addresses
+and search position) lives in the two context register files.
+
+Admission takes one cycle. The new operation's two indices are compared with both indices of all
+64 entries. Every live entry that shares an index with it becomes a predecessor, unless both are
+gets. Every live entry is older than the new operation, so the check needs no age. An entry that
+retires in the admission cycle is not made a predecessor, because its id may be handed out again
+in the next cycle. An operation is dispatched when it has no predecessor left and the chain rule
+below does not hold it. A predecessor is cleared when it retires, that is, when its result has been
+transferred.
+
+Once dispatched, an operation waits for nothing but bank credits and arbitration, the key buffer
+and the flash back-end.
+
+A kick chain adds three rules.
+
+1. While a chain runs, the put that owns it holds the bucket pair of the item in hand in place of
+   its own two indices. Every undispatched operation whose indices meet that pair waits for the
+   chain, whatever its age. This is decided again in every cycle in which the pair changes.
+2. Before each displacement, the chain waits for every dispatched operation whose indices include
+   the bucket that it is about to change.
+3. A put that needs a chain while another one runs is parked. It returns to the undispatched state
+   and restarts from its first probe when the running chain ends.
+
+The chain waits only for dispatched operations, and nothing dispatched waits for the chain (a
+parked put counts as undispatched), so no cycle of waits can form. Rule 1 exists because an item
+in hand is in no bucket. Without it, a get that was admitted before the chain's put could search
+both buckets of a key while that key is in hand, and miss it. The orders that these rules give at
+the ports are listed in the interface specification, section Where requests meet.
+
+An operation runs as follows.
+
+1. Admit, as above.
+2. Search. PROBE ``idx1`` from slot 0. On MATCH, verify the key through flash. If the key is
+   equal it is found. If not, PROBE ``idx1`` again from the next slot, or go on to ``idx2`` when
+   the mismatching slot was the last one. On NOMATCH, search ``idx2`` in the same way, and then
+   the stash.
+3. Found. A get returns HIT. A put writes the slot with the new flash address (WRITE) and returns
+   UPDATED. A delete writes the slot invalid and returns DELETED. A stash hit updates or frees the
+   stash entry instead.
+4. Not found. A get returns MISS and a delete NOT_FOUND. A put sends INSERT to ``idx1`` and, on
+   FULL, to ``idx2``, and returns INSERTED on DONE. When both are full, the put is parked if a
+   chain is running, returns TABLE_FULL if no stash entry is free, and otherwise reserves a stash
+   entry and starts a chain.
+5. An UNCORRECTABLE response at any step ends the operation with UNCORRECTABLE.
+
+
+Stash
+=====
+
+The stash holds 8 items in flops in the core. An entry holds a valid bit, a reserved bit, the
+fingerprint, the item's bucket pair and its flash address. The stash compare may run beside the
+bank probes, but a stash match is verified only after both buckets have been searched, so the
+search order is always the primary bucket, the alternate bucket, then the stash. An entry matches
+when it is valid, its fingerprint is equal and its pair is the operation's pair in either order.
+Matches are verified through flash in entry order, lowest first.
+
+An item leaves the stash only when it is deleted. Nothing moves stash items back into the table,
+so once the stash is full, a put that finds both of its buckets full returns TABLE_FULL. An entry
+reserved by a running chain counts as in use but is not searched until the chain writes it.
+
+
+Kick chain
+==========
+
+One chain runs at a time. A put starts a chain only after both of its buckets were found full and
+it has reserved a free stash entry, so the item in hand always has a place to go.
+
+.. code-block:: text
+
+   in hand = the new item (fp, faddr); target = idx1
+   for i = 0 .. 15:
+       wait for dispatched operations on target
+       KICK target with req_slot = i mod SLOTS
+       DONE  -> the chain ends, the reserved entry is released
+       EVICT -> in hand = the victim; target = target ^ f(victim fp)
+   after 16 EVICTs the item in hand goes to the reserved stash entry
+
+The put returns INSERTED in both cases. The victim slot rotates with the step, so a chain that
+comes back to a bucket evicts a different item rather than the one it just placed. When a KICK
+responds UNCORRECTABLE, the item in hand goes to the reserved stash entry and the put returns
+UNCORRECTABLE. The put's key is then stored (in one of its buckets or the stash) and no displaced
+item is lost.
+
+
+Verify and flash
+================
+
+A fingerprint match is confirmed against the stored key. The core passes the id, the slot's flash
+address and the staged length to verify, which sends a flash request with the operation's id.
+There is at most one request per id, and after every core reset no request is sent until
+``fl_idle`` has been seen high.
+
+The back-end returns the stored key and its length, 16 bytes a beat. Beats of different ids may
+interleave, so verify keeps a beat count and a match state per id. It compares the lengths first
+and then each beat with the same beat of the staged key, ignoring bytes past the length. It takes
+every beat of a response, even after a mismatch. A beat whose id has no request outstanding is
+taken, dropped and counted.
+
+Verify reads the staged key from the key buffer, one word for each flash beat. Verify reads have
+priority, and ingest writes pass through a short write queue per macro. The queue can wait because
+a staged key is not read for tens of cycles. Two exceptions keep the queue safe.
+
+- A nearly full write queue takes priority and holds verify for that cycle (``fl_rsp_ready`` is
+  low). An assertion checks that no queue overflows. Without this, one-beat keys on macro
+  ``id[1:0]`` could fill a queue. For example, the free list may hand out 32, 36, .. 60 while
+  verify reads 0, 4, .. 28, and all of these use macro 0.
+- A verify read of a word that is still in a write queue waits for that write.
+
+With ingest given priority instead, verify would lose a quarter of its cycles at full rate and hits
+would stop near 800 lookups per 1,000 cycles (section Budgets).
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 8 50
+
+   * - Instances
+     - Macro (wrapper)
+     - Count
+     - Contents and mapping
+   * - ``u_kbuf_mem0`` .. ``u_kbuf_mem3``
+     - ``fakeram_256x128`` (``hix_sram_256x128``)
+     - 4
+     - staged keys, 16 words of 16 bytes per id. Beat b of id i is in macro ``i[1:0] ^ b[1:0]``,
+       word ``{i[5:0], b[3:2]}``.
+   * - ``u_ctx_mem0``, ``u_ctx_mem1``
+     - ``fakeregfile_64x64`` (``hix_rf_64x64``)
+     - 2
+     - context, word i for id i. ``u_ctx_mem0`` holds what is fixed at admission (tag, length,
+       the put's flash address), ``u_ctx_mem1`` what changes as the operation runs (search position,
+       flash address for the result).
+   * - ``u_bank0.u_mem0`` .. ``u_bank3.u_mem7``
+     - ``fakeram_256x128`` (``hix_sram_256x128``)
+     - 32
+     - buckets, section Table organisation
+   * - all
+     -
+     - 38
+     -
+
+The XOR in the key-buffer mapping spreads the first beats of consecutive ids over the four macros.
+One-beat keys of ids 0 to 3 use macros 0 to 3, and the 16 beats of any id use each macro four
+times.
+
+Every macro is behind its wrapper, and inside every wrapper the macro instance is ``u_macro``. The
+wrapper holds the BIST collar (one 2:1 mux on each address, data and control input, selected by
+``bist_mode``) and the read capture register, which is the only load of the macro output. A unit
+drives the wrapper from flops in cycle t and sees read data in cycle t+2. A read of the
+word being written returns the old word. Both clocks of the two-port macros are ``clk``, and the
+write mask is tied to all ones.
+
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Clock
+     - Use
+   * - ``clk``
+     - core clock, 1.11 GHz (0.900 ns), on every flop and macro of both levels
+   * - ``hclk``
+     - AHB fabric clock, 400 MHz (2.500 ns), asynchronous to ``clk``, on the top's AHB side only
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 66
+
+   * - Mode
+     - ``bist_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` and ``hclk`` at their functional rates
+   * - bist
+     - 1
+     - 0
+     - memory BIST at speed on ``clk``
+   * - shift
+     - 0
+     - timed input
+     - ``clk`` and ``hclk`` both carry the 100 MHz tester clock, in phase
+
+The SDC clock names are ``clk`` and ``hclk`` in every mode. ``bist_mode`` is a static pin that may
+change only while ``rst_n`` is low, and it is held by case analysis. In shift mode ``scan_en`` is
+timed as an input with half the shift period, so that its buffer tree is timed. ``bist_mode``,
+``scan_en`` and the scan ports are buffered on their way to the partitions, the collars and the
+clock gates, and never registered. Case analysis then reaches every collar and every chain shifts
+in step.
+
+Resets
+------
+
+No ASAP7 scan flop has an asynchronous reset, so every control flop has a synchronous reset.
+Datapath flops that a valid bit qualifies have none. ``rst_n`` is asserted asynchronously at the
+reset synchronizer, released through two flops on ``clk``, registered once more and distributed.
+The banks receive it synchronized and registered, and may register it once more on entry. Only the
+synchronizer flops are asynchronous, and they stay off the scan chains. ``hresetn`` is used
+directly as the synchronous reset of the ``hclk`` flops, because AHB releases it on an ``hclk``
+edge and a manager may start a transfer in the next cycle. Both clocks must run while their reset
+is low.
+
+A **core reset** alone (``rst_n``) does the following.
+
+- Every operation in flight is dropped without a result, the stash is emptied and the scoreboard
+  and free list are cleared. ``key_ready``, ``res_valid`` and ``fl_req_valid`` are low and
+  ``fl_rsp_ready`` is low while the core is in reset.
+- After release, each bank writes its table empty (256 cycles) and returns its credits. Verify
+  takes and drops any beat still owed from before the reset, and no flash request is sent until
+  ``fl_idle`` has been seen high. ``key_ready`` rises when all of this is done.
+- The core registers (all but ID) return to their reset values, including the BIST status.
+- The AHB side keeps running. It answers core-register accesses with ERROR while it sees the core in
+  reset, and ends a pending core access with ERROR. It drops its handshake request so that the core
+  finds the handshake idle when it leaves reset.
+
+An **AHB reset** alone (``hresetn``) clears the AHB side only. ``hreadyout`` stays high during it.
+The engine, its tables and the core registers keep running. A core access that was pending is
+abandoned. The core side completes its half of the handshake alone, and the AHB side raises a new
+request only after it has seen the core's acknowledge low. Its acknowledge synchronizer resets to
+1, so that it cannot take a stale acknowledge for a new request.
+
+The two resets may also be asserted together, in any order and overlap. The handshake is aligned
+after either alone or both.
+
+The minimum lengths cover every clock, pipeline and handshake that each reset must clear.
+
+.. list-table:: rst_n, minimum 16 clk cycles (14.4 ns)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step, from ``rst_n`` falling
+     - Time
+     - Total
+   * - synchronizer asserts at once, distribution register at the next ``clk`` edge
+     - 0.9 ns
+     - 0.9 ns
+   * - AHB side sees the core reset through two ``hclk`` flops, allowing one missed edge
+     - 3 x 2.5 ns
+     - 8.4 ns
+   * - AHB side ends the pending access and drops its request
+     - 2.5 ns
+     - 10.9 ns
+   * - the dropped request passes the core's two-flop synchronizer, allowing one missed edge
+     - 3 x 0.9 ns
+     - 13.6 ns
+
+13.6 ns is 15.1 cycles, which we round up to 16. The pipelines themselves need far less, since the
+reset reaches every flop within three edges and a gated group sees it at the next edge because
+its enable includes the reset. The release path adds three more cycles of reset inside, which is
+our margin. The flash back-end is not covered by the length, because ``fl_idle`` handles it.
+
+``hresetn`` must be low for at least 2 ``hclk`` cycles. AHB-Lite may assert it asynchronously,
+and an assertion just before an edge can miss that edge. Two cycles guarantee one full ``hclk``
+cycle at whose end every ``hclk`` flop samples the reset, including the gated groups, whose enable
+is latched in the low phase before the edge. Every ``hclk`` control flop clears in that one edge,
+and the handshake needs no more, because the AHB side waits for the acknowledge to fall before it
+raises a new request.
+
+Clock gating
+------------
+
+Every register group that has an enable is gated through ``hix_clock_gate``, which wraps
+``ICGx1_ASAP7_75t_R``. The enable passed in is ORed with the domain's reset, so that a gated
+group sees the reset edge. Without that, a group that changes only on events that are off in
+reset, such as the free list, would keep its power-up state. The test enable is ``scan_en``.
+
+
+Test
+====
+
+Every functional flop is a scan flop. A partition has 16 chains and the top 8, and the chains of
+one level are within 10% of each other in length. Chains 0 to 7 belong to the top, and chains
+8+16k to 23+16k to ``u_bank{k}``. The flow stitches them by location after a first global
+placement. The ``hclk`` flops head one top chain and join its ``clk`` flops through a lockup
+latch. In shift mode both clocks carry the tester clock, but through different trees, so the
+latch holds the last ``hclk`` bit for half a cycle and hides the skew between them.
+
+One March C- controller sits in each partition and one at the top. A controller starts when
+``rst_n`` is released with ``bist_mode`` high and tests all of its macros in parallel, with the
+elements below on a solid background of zeros and ones. Each macro's pass or fail and each
+controller's done are readable over AHB, and their summaries drive ``bist_done`` and
+``bist_fail``.
+
+.. code-block:: text
+
+   up/down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up/down (r0)
+
+The collar is one 2:1 mux on each SRAM address, data and control input, selected by
+``bist_mode``. Read data has no test logic. BIST compares the read capture register that also
+feeds the ECC, so the macro output drives a single load, and the capture is 1,024 bits wide in a
+bank because all 8 macros are read at once. Leaving BIST needs a core reset, after which the bank
+tables are cleared as after any reset.
+
+March C- takes 10 operations per word, so a 256-word macro takes 2,560 cycles and about 2,600
+with the turn-around between elements. A 64-word register file takes 640. With every controller
+testing its macros in parallel, all 38 macros finish in about 2,600 cycles, well inside the
+specification's 30,000. Testing all 38 one after another would take about 93,000 cycles, which is
+why each controller tests its macros together.
+
+
+Floorplan
+=========
+
+The die is a 2:1 rectangle, first estimated at 560 x 280 um (section Budgets) and sized at RTL
+freeze from the synthesized area. A vertical spine about 85 um wide runs down the middle, and the
+four partitions sit two by two on either side of it. Plain channels of at most 12 um separate the
+north and south partitions on each side.
+
+The key and result pins do not fit the 12 um mouth of the west channel, so a top-level strip about
+5 um wide runs along the west and east die edges. The pins spread about 40 um either side of the
+channel on M4 and M6, turn into the channel in the strip on M3, M5 and M7, and the channel
+carries them with repeaters to the spine. The flash pins do the same on the east side. Ingest
+sits where the west channel meets the spine, and verify where the east channel meets it. AHB,
+scan, BIST and the clock and reset pins are on the south edge at the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 56
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Placement
+   * - west
+     - key, results
+     - 252
+     - M4 and M6, 40 um either side of the west channel
+   * - east
+     - flash
+     - 190
+     - M4 and M6, 40 um either side of the east channel
+   * - south
+     - AHB, scan, BIST, clocks, resets
+     - 238
+     - M5 and M7, across the spine
+
+Each partition starts at 62% utilization, about 230 x 130 um. Its eight macros (16.72 x 84.0 um
+each) stand in four back-to-back pairs along its long die-side edge, with their pins facing the
+logic between the pairs. The pairs take about 134 um of the 230 um edge, and the group nearer the
+spine holds buckets 0 to 255. The ECC and compare logic sits between the macros and the
+spine-facing edge, which carries every partition pin, grouped near the die's horizontal centre
+line. The block is drawn once as the SW copy, with its pins at the north end of its east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Instance
+     - Orientation
+     - Pins end up
+   * - ``u_bank0`` (SW)
+     - R0
+     - north end of the east edge
+   * - ``u_bank1`` (NW)
+     - MX
+     - south end of the east edge
+   * - ``u_bank2`` (NE)
+     - R180
+     - south end of the west edge
+   * - ``u_bank3`` (SE)
+     - MY
+     - north end of the west edge
+
+Every copy thus has its pins at the die centre. In the spine, the key buffer's four macros stand
+in a row at the north end (67 um of the 85 um), and the two context macros sit beside the
+scoreboard.
+
+Partitions route on M1 to M6 and have their supply pins on M6. The top routes signals up to M7.
+Its M7 straps, with an M8 and M9 mesh, feed the spine and drop onto the partitions' M6 straps. The
+supply sources are a regular bump array on M9.
+
+Clock plan
+----------
+
+``clk`` and ``hclk`` enter at the middle of the south edge. The ``clk`` tree runs up the spine to
+the die centre and branches to the four partition clock pins and to the spine's sinks. A
+partition's tree runs from its corner pin across about 345 um. The spine's sinks are delayed
+to match, so that every flop and macro of both levels sees about the same insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment
+     - Delay (estimate)
+   * - south pin to the partition clock pins
+     - about 190 ps
+   * - partition tree, corner pin to its farthest sink
+     - about 360 ps
+   * - insertion to any flop or macro
+     - about 550 ps, under the 640 ps cap
+   * - skew across both levels
+     - under 120 ps
+
+The ``hclk`` tree serves only the AHB side near the south edge.
+
+
+Budgets
+=======
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Target
+     - Value
+   * - corner
+     - SS, 0.63 V, 100 C, 5% OCV, and hold also at FF (0.77 V, 0 C)
+   * - setup and hold uncertainty
+     - 30 ps and 8 ps
+   * - insertion delay, pin to any flop or macro
+     - at most 640 ps
+   * - skew across the hierarchy
+     - at most 120 ps
+   * - SLVT cells
+     - at most 32%
+   * - static IR drop per rail, both levels together
+     - at most 2.5%
+   * - setup slack of functional SRAM paths in func mode
+     - at least 90 ps
+   * - partition utilization at start, channel width
+     - 62%, at most 12 um
+   * - BIST on all 38 macros
+     - within 30,000 cycles
+   * - sustained lookups per 1,000 cycles
+     - at least 950
+
+Die and partition size
+----------------------
+
+We estimate an average placed cell at 0.12 um². The 7.5-track ASAP7 cells are 0.27 um tall, a
+scan flop is about 0.36 um², and we assume about one cell in six is a flop and the rest average
+0.07 um². The first synthesis corrects this.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Item
+     - Derivation
+     - um²
+   * - partition cells
+     - 60,000 x 0.12
+     - 7,200
+   * - partition macros
+     - 8 x 16.72 x 84.0
+     - 11,236
+   * - partition at 62%
+     - 18,436 / 0.62
+     - 29,735
+   * - partition outline
+     - 230 x 130
+     - 29,900
+   * - top cells
+     - 35,000 x 0.12
+     - 4,200
+   * - top macros
+     - 4 x 1,404 + 2 x 8.36 x 28.0
+     - 6,086
+   * - spine
+     - 85 x 280, 43% used
+     - 23,800
+   * - die width
+     - 5 + 230 + 85 + 230 + 5 = 555
+     - 560 um
+   * - die height
+     - 130 + 12 + 130 = 272
+     - 280 um
+
+The spine is left at 43% because the crossbar buses cross it, and it carries the channel repeaters
+and the trunk of the clock tree. Cells and macros fill about 54% of the 156,800 um² die.
+
+Pins and the channel mouth
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Group
+     - Pins
+     - Ports
+   * - key stream
+     - 194
+     - 193 in (``key_data`` 128, ``key_faddr`` 36, ``key_tag`` 16, ``key_len`` 8, ``key_op`` 2,
+       valid, first, last), ``key_ready``
+   * - results
+     - 58
+     - 57 out (``res_faddr`` 36, ``res_tag`` 16, ``res_status`` 4, valid), ``res_ready``
+   * - flash request
+     - 44
+     - 43 out, ``fl_req_ready``
+   * - flash response
+     - 146
+     - 145 in (``fl_rsp_data`` 128, ``fl_rsp_len`` 8, ``fl_rsp_id`` 6, valid, last, ``fl_idle``),
+       ``fl_rsp_ready``
+   * - AHB
+     - 86
+     - 52 in, 34 out
+   * - scan
+     - 145
+     - ``scan_en``, 72 in, 72 out
+   * - BIST, clocks, resets
+     - 7
+     - ``bist_mode``, ``bist_done``, ``bist_fail``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``
+   * - one partition
+     - 191
+     - 78 request, 1 credit, 67 response, 2 clock and reset, 33 scan, 10 BIST
+
+A 12 um mouth has 250 M4 tracks (48 nm pitch) and 187 M6 tracks (64 nm). With a free track between
+neighbouring pins that is about 218 pin sites, fewer than the 252 west pins, and the partitions
+own M1 to M6 along the rest of the edge. Spread over 92 um of the 5 um strip (12 um plus 40 um
+either side), the same layers give about 1,670 sites, and in the channel the 252 wires use 58% of
+the 437 M4 and M6 tracks. A partition's 191 pins at four M4 tracks apart take about 37 um of its
+spine-facing edge.
+
+Port and partition budgets
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Interface
+     - Outside (input or output delay)
+     - Inside
+     - Clock
+   * - key stream
+     - 405 ps
+     - 495 ps
+     - ``clk``
+   * - results
+     - 360 ps
+     - 540 ps
+     - ``clk``
+   * - flash back-end
+     - 495 ps
+     - 405 ps
+     - ``clk``
+   * - AHB
+     - 1.25 ns
+     - 1.25 ns
+     - ``hclk``
+   * - scan, BIST pins
+     - 50% of the period
+     - 50%
+     - ``clk``, ``hclk``
+
+Every functional partition port is registered on both sides of the boundary. The partition
+budgets give each side 45% of the period (405 ps) and leave 90 ps for the crossing wire, so the
+partition's SDC sets 495 ps of input and output delay on its functional ports. The test pins
+are not registered and are timed in shift mode only.
+
+SRAM paths
+----------
+
+The macros have a typical view only. The read takes 218 ps after the clock there, which we derate
+by 10% to about 240 ps at SS. The read capture register is the only load, so its path has about
+595 ps of setup slack after 30 ps of uncertainty and 25 ps of setup, against the 90 ps that
+functional SRAM paths must keep. The address, data and control paths (clock-to-Q, one collar mux,
+a short wire and 55 ps of derated macro setup) keep about 680 ps. These figures rest on the
+typical-only SRAM model and are estimates.
+
+IR drop
+-------
+
+The 2.5% per rail (15.8 mV at 0.63 V) is shared between the levels, because their drops add. The
+top takes 1.5% (9.5 mV), since its M7 to M9 straps carry the partitions' current as well as its
+own. A partition takes 1.0% (6.3 mV), from its M6 straps down to its cells. The macros are taken
+at 4 mW per ``fakeram_256x128`` and 3 mW per ``fakeregfile_64x64``. That is 32 mW per partition
+and 22 mW in the spine, 150 mW for the die, or about 240 mA at 0.63 V. The logic's power comes
+from the sustained workload's activity at sign-off.
+
+Throughput
+----------
+
+The sustained workload offers keys of at most 16 bytes, most of them present, every cycle, with
+the flash model answering after 24 cycles. It prints the lookups accepted per 1,000 cycles, and the
+goal is at least 950.
+
+An id is held for the whole life of its operation, so by Little's law the sustained rate is at
+most 64 divided by the mean lifetime. A short-key hit lives about 50 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step of a short-key hit
+     - Cycles (estimate)
+   * - ingest and key-buffer write
+     - 2
+   * - hash (two multiplies and the fold)
+     - 8
+   * - admission
+     - 1
+   * - probe
+     - 8
+   * - verify request to the flash port
+     - 2
+   * - flash answer
+     - 24
+   * - compare, update and result
+     - 5
+   * - total
+     - about 50
+
+At 950 lookups per 1,000 cycles the mean lifetime may reach 64 / 0.95, about 67 cycles. The flash
+answer is half of the lifetime and the one part that we do not control, so the flash-read loop
+bounds sustained throughput. With 64 ids, a flash latency above about 40 cycles would hold the
+rate under the goal. A miss needs two probes and no flash read, so misses do not limit it. The
+other limits are one flash beat a cycle (one hit a cycle for short keys), four probes a cycle in
+the banks, and the key buffer, whose four macros see one write and one read per short hit. With
+ingest given priority at the key buffer, verify gets at most 1 - x/4 of the cycles at rate x, and
+x <= 1 - x/4 caps hits at 800. The 5% margin covers bank conflicts, false fingerprint matches
+(each an extra flash read, about 15 in 65,536 lookups) and cycles in which a nearly full write
+queue holds verify.
+
+Admission check
+---------------
+
+The admission check compares the new operation's 2 indices with 2 indices of each of 64 entries,
+256 compares of 11 bits (2,816 XNOR bits). The chain rule compares every entry's pair with the
+in-hand pair, another 256 compares, but in a separate cycle. The admission path is about 13 gate
+levels: 3 of buffering for the fanout of each index bit to 128 compares, 1 XNOR, 2 for the 11-bit
+AND, 1 to combine the four compares, 1 for the get and liveness mask, 3 for the 64-input OR and 2
+for the stall decision. At about 30 ps a level that is 390 ps, plus 60 ps clock-to-Q, 25 ps setup
+and 30 ps uncertainty, about 505 ps of the 900 ps cycle. Both checks together are about 8,000
+cells.
+
+Cell counts
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``hix_bank``
+     - ``hix_top``
+     - Design (4 banks and top)
+   * - estimate
+     - 60,000
+     - 35,000
+     - 275,000
+   * - ``SLOTS``
+     - 8 planned
+     -
+     -
+   * - **measured at first synthesis**
+     - see the runs table
+     - see the runs table
+     - see the runs table
+
+
+Protocol model results
+======================
+
+Before the scoreboard RTL was written, two small Murphi models checked the ordering rules at the
+smallest size at which requests collide. One models the operations and bank messages, and any
+message that a state does not expect is an error. The other models the scoreboard pipeline cycle by
+cycle, with all of its tables and only the stalls and bypasses stated here. The models check
+ownership, data, order and deadlock, and their findings are listed below.
