@@ -1,0 +1,14 @@
+# Tool commands of the build. Every other file names only the roles below.
+
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# placement and routing, driven through OpenROAD-flow-scripts
+PNR := /usr/local/bin/laypnr
+
+# simulation
+SIM := poppy
+
+# equivalence
+EQUIV := eqcheck
