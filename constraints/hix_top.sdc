@@ -108,8 +108,11 @@ if {$mode eq "shift"} {
   set_output_delay {*}$clk_ref -min 0 [get_ports {scan_out[*]}]
 }
 if {$mode eq "flow"} {
-  set_input_delay {*}$clk_ref -max 450 [get_ports {scan_en bist_mode}]
-  set_input_delay {*}$clk_ref -min 0 [get_ports {scan_en bist_mode}]
+  set_input_delay {*}$clk_ref -max 450 [get_ports scan_en]
+  set_input_delay {*}$clk_ref -min 0 [get_ports scan_en]
+  # bist_mode is static and changes only in reset, so in the merged mode it only needs a buffer tree
+  # that settles within one period.
+  set_input_delay {*}$clk_ref 0 [get_ports bist_mode]
 }
 
 # clock domain crossings
