@@ -67,15 +67,20 @@ if {$mode eq "shift"} {
   set_input_delay {*}$clk_ref -min 0 $request_in
   set_output_delay {*}$clk_ref -max 495 $response_out
   set_output_delay {*}$clk_ref -min 0 $response_out
-  set_input_delay {*}$clk_ref -max 450 [get_ports {scan_in[*]}]
+  # The chain ends are bare wires to the first and last scan flops, so the top keeps most of the period
+  # for its own wiring to the die edge.
+  set_input_delay {*}$clk_ref -max 700 [get_ports {scan_in[*]}]
   set_input_delay {*}$clk_ref -min 0 [get_ports {scan_in[*]}]
-  set_output_delay {*}$clk_ref -max 450 $test_out
-  set_output_delay {*}$clk_ref -min 0 $test_out
+  set_output_delay {*}$clk_ref -max 700 [get_ports {scan_out[*]}]
+  set_output_delay {*}$clk_ref -min 0 [get_ports {scan_out[*]}]
+  set_output_delay {*}$clk_ref -max 450 [get_ports {bist_done bist_fail[*]}]
+  set_output_delay {*}$clk_ref -min 0 [get_ports {bist_done bist_fail[*]}]
 }
 if {$mode eq "flow"} {
   set_input_delay {*}$clk_ref -max 450 [get_ports scan_en]
   set_input_delay {*}$clk_ref -min 0 [get_ports scan_en]
-  # bist_mode is static and changes only in reset, so in the merged mode it only needs a buffer tree
-  # that settles within one period.
-  set_input_delay {*}$clk_ref 0 [get_ports bist_mode]
+  # bist_mode is static and changes only in reset, so in the merged mode it only needs a buffer tree that
+  # settles within two thirds of a period, the rest being the top's, and no hold repair.
+  set_input_delay {*}$clk_ref 300 [get_ports bist_mode]
+  set_false_path -hold -from [get_ports bist_mode]
 }

@@ -108,11 +108,13 @@ if {$mode eq "shift"} {
   set_output_delay {*}$clk_ref -min 0 [get_ports {scan_out[*]}]
 }
 if {$mode eq "flow"} {
-  set_input_delay {*}$clk_ref -max 450 [get_ports scan_en]
+  # The merged mode times the shift paths at the functional period. scan_en is a 10 ns signal in shift,
+  # so here it gets the whole period for its tree to the top's flops and the partition pins.
+  set_input_delay {*}$clk_ref -max 0 [get_ports scan_en]
   set_input_delay {*}$clk_ref -min 0 [get_ports scan_en]
-  # bist_mode is static and changes only in reset, so in the merged mode it only needs a buffer tree
-  # that settles within one period.
+  # bist_mode is static and changes only in reset, so it needs a tree that settles in time and no hold repair.
   set_input_delay {*}$clk_ref 0 [get_ports bist_mode]
+  set_false_path -hold -from [get_ports bist_mode]
 }
 
 # clock domain crossings
