@@ -1,0 +1,62 @@
+# Zonda-HIX build: synthesis, layout, simulation and sign-off of hix_bank and hix_top.
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+RTL := $(wildcard rtl/*.sv)
+BANK_VIEWS := $(BUILD)/hix_bank/views
+
+.PHONY: all test ci synth synth-bank synth-top designs model signoff clean
+
+all: synth
+
+# design descriptions for sign-off
+designs: designs/hix_top.json designs/hix_bank.json
+
+designs/hix_top.json designs/hix_bank.json: rtl/hix_top.f rtl/hix_bank.f tb/hix_tb.f scripts/design_json.py
+	python3 scripts/design_json.py
+
+# synthesis
+synth: synth-bank synth-top
+
+synth-bank: $(BUILD)/hix_bank/synth/hix_bank.v
+synth-top: $(BUILD)/hix_top/synth/hix_top.v
+
+$(BUILD)/hix_bank/synth/hix_bank.v: $(RTL) rtl/hix_bank.f constraints/hix_bank.sdc $(SYNTH_SCRIPT)
+	$(SYNTH) $(SYNTH_SCRIPT) hix_bank rtl/hix_bank.f constraints/hix_bank.sdc $(BUILD)/hix_bank/synth $(THREADS) \
+	  > $(BUILD)/hix_bank/synth.log 2>&1 || { tail -20 $(BUILD)/hix_bank/synth.log; exit 1; }
+	grep -E "^(cells|registers|area|worst slack)" $(BUILD)/hix_bank/synth.log
+
+$(BUILD)/hix_top/synth/hix_top.v: $(RTL) rtl/hix_top.f constraints/hix_top.sdc $(SYNTH_SCRIPT)
+	mkdir -p $(BUILD)/hix_top
+	$(SYNTH) $(SYNTH_SCRIPT) hix_top rtl/hix_top.f constraints/hix_top.sdc $(BUILD)/hix_top/synth $(THREADS) \
+	  $(wildcard $(BANK_VIEWS)/hix_bank_slow.lib) > $(BUILD)/hix_top/synth.log 2>&1 || { tail -20 $(BUILD)/hix_top/synth.log; exit 1; }
+	grep -E "^(cells|registers|area|worst slack)" $(BUILD)/hix_top/synth.log
+
+$(BUILD)/hix_bank/synth/hix_bank.v: | $(BUILD)/hix_bank
+$(BUILD)/hix_bank:
+	mkdir -p $@
+
+-include flow/flow.mk
+-include model/model.mk
+
+clean:
+	rm -rf $(BUILD)/hix_bank $(BUILD)/hix_top $(BUILD)/sim $(BUILD)/signoff
+
+# continuous integration: the README's test command
+.PHONY: ci
+test ci: designs
+	python3 scripts/ci.py
+
+# equivalence of the placed netlist, scan flops included, against the RTL
+equiv-layout-%: $(BUILD)/%/results/asap7/$$*/base/3_place.odb
+	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl ODB_FILE=$< \
+	  VERILOG_FILE=$(BUILD)/$*/place.v RUN_LOG_NAME_STEM=write_place_verilog
+	tools/equiv.sh $* rtl/$*.f $(BUILD)/$*/place.v $(BUILD)/$*/synth/stages $(BUILD)/equiv/$*-layout $(THREADS)

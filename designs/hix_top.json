@@ -1,0 +1,124 @@
+{
+  "top": "hix_top",
+  "files": [
+    "rtl/hix_pkg.sv",
+    "rtl/hix_ahb.sv",
+    "rtl/hix_ahb_cdc.sv",
+    "rtl/hix_ahb_slave.sv",
+    "rtl/hix_bank.sv",
+    "rtl/hix_bank_correct.sv",
+    "rtl/hix_bank_queue.sv",
+    "rtl/hix_bank_select.sv",
+    "rtl/hix_booth_encoder.sv",
+    "rtl/hix_booth_row.sv",
+    "rtl/hix_clock_gate.sv",
+    "rtl/hix_compressor_42.sv",
+    "rtl/hix_core.sv",
+    "rtl/hix_core_entry.sv",
+    "rtl/hix_core_fifo.sv",
+    "rtl/hix_core_lane.sv",
+    "rtl/hix_core_rr.sv",
+    "rtl/hix_core_verify.sv",
+    "rtl/hix_flash_req.sv",
+    "rtl/hix_fp_alt.sv",
+    "rtl/hix_front.sv",
+    "rtl/hix_hash.sv",
+    "rtl/hix_id_free_list.sv",
+    "rtl/hix_ingest.sv",
+    "rtl/hix_ingest_op_queue.sv",
+    "rtl/hix_keybuf_ctrl.sv",
+    "rtl/hix_kick.sv",
+    "rtl/hix_mbist.sv",
+    "rtl/hix_mul64.sv",
+    "rtl/hix_mul64_adder.sv",
+    "rtl/hix_regs.sv",
+    "rtl/hix_regs_counter.sv",
+    "rtl/hix_reset_sync.sv",
+    "rtl/hix_results.sv",
+    "rtl/hix_rf_64x64.sv",
+    "rtl/hix_scoreboard.sv",
+    "rtl/hix_secded_decode.sv",
+    "rtl/hix_secded_encode.sv",
+    "rtl/hix_sram_256x128.sv",
+    "rtl/hix_stash.sv",
+    "rtl/hix_sync_2ff.sv",
+    "rtl/hix_top.sv",
+    "rtl/hix_verify.sv",
+    "rtl/hix_xbar.sv"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9,
+      "target_ns": 0.9
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "hix_tb",
+    "files": [
+      "tb/macros/fakeram_256x128.v",
+      "tb/macros/fakeregfile_64x64.v",
+      "tb/hix_tb_pkg.sv",
+      "tb/hix_tb_table_pkg.sv",
+      "tb/hix_tb_flash_pkg.sv",
+      "tb/hix_tb_ahb.sv",
+      "tb/hix_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=long_keys",
+      "+test=collisions",
+      "+test=kick",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_bank2.u_mem5 +sram_fault_addr=17 +sram_fault_bit=3 +sram_fault_kind=1",
+      "+test=ahb",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_both",
+      "+test=reset_cdc"
+    ]
+  },
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "hix_bank"
+  ],
+  "flow": {
+    "config": "flow/hix_top/config.mk",
+    "sdc": [
+      "constraints/hix_top.sdc"
+    ]
+  },
+  "inc": [],
+  "spec": "doc/specification.rst",
+  "model": "model/hix_model.py",
+  "platform": "asap7",
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+"""Runs the continuous-integration steps in order and prints one line per step and a closing count.
+
+Every step runs even when an earlier one failed, unless it needs that step's output. A step that cannot
+run counts as failed.
+"""
+import os
+import pathlib
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+LOGS = ROOT / "build" / "ci"
+THREADS = os.environ.get("THREADS", "4")
+
+STEPS = [
+    ("model", [], "python3 -m pytest -q tests"),
+    ("signoff-top-function", [], "signoff run signoff/hix_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci-hix_top"),
+    ("signoff-bank-function", [], "signoff run signoff/hix_bank.toml --only lock,design,bench -j 8 --out build/signoff/ci-hix_bank"),
+    ("synth-bank", [], f"make synth-bank THREADS={THREADS}"),
+    ("equiv-bank-synth", ["synth-bank"], "tools/equiv.sh hix_bank rtl/hix_bank.f build/hix_bank/synth/hix_bank.v build/hix_bank/synth/stages build/equiv/hix_bank-synth"),
+    ("flow-bank", ["synth-bank"], f"make layout-bank THREADS={THREADS}"),
+    ("floorplan-bank", ["flow-bank"], "make check-floorplan-hix_bank"),
+    ("early-bank", ["flow-bank"], "make early-bank"),
+    ("equiv-bank-layout", ["flow-bank"], "make equiv-layout-hix_bank"),
+    ("synth-top", [], f"make synth-top THREADS={THREADS}"),
+    ("equiv-top-synth", ["synth-top"], "tools/equiv.sh hix_top rtl/hix_top.f build/hix_top/synth/hix_top.v build/hix_top/synth/stages build/equiv/hix_top-synth"),
+    ("flow-top", ["synth-top", "flow-bank"], f"make layout-top THREADS={THREADS}"),
+    ("floorplan-top", ["flow-top"], "make check-floorplan-hix_top"),
+    ("early-top", ["flow-top"], "make early-top"),
+    ("equiv-top-layout", ["flow-top"], "make equiv-layout-hix_top"),
+]
+
+
+def main():
+    LOGS.mkdir(parents=True, exist_ok=True)
+    results = {}
+    for name, needs, command in STEPS:
+        log = LOGS / f"{name}.log"
+        missing = [need for need in needs if results.get(need) != "pass"]
+        if missing:
+            results[name] = "fail"
+            print(f"FAIL {name}: not run, needs {', '.join(missing)}", flush=True)
+            continue
+        start = time.time()
+        with open(log, "w") as handle:
+            status = subprocess.call(command, shell=True, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
+        minutes = (time.time() - start) / 60
+        results[name] = "pass" if status == 0 else "fail"
+        print(f"{results[name].upper()} {name} ({minutes:.1f} min): {command}", flush=True)
+        if status != 0:
+            lines = log.read_text(errors="replace").splitlines()
+            for line in lines[-25:]:
+                print(f"    {line}")
+    passed = sum(1 for value in results.values() if value == "pass")
+    failed = len(results) - passed
+    print(f"ci: {passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

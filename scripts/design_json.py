@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""Writes designs/hix_top.json and designs/hix_bank.json from the file lists rtl/*.f and tb/hix_tb.f."""
+import json
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+BENCH_RUNS = [
+    "+test=workload",
+    "+test=cases",
+    "+test=long_keys",
+    "+test=collisions",
+    "+test=kick",
+    "+test=bist",
+    "+test=bist_fault +sram_fault=u_bank2.u_mem5 +sram_fault_addr=17 +sram_fault_bit=3 +sram_fault_kind=1",
+    "+test=ahb",
+    "+test=reset_core",
+    "+test=reset_ahb",
+    "+test=reset_both",
+    "+test=reset_cdc",
+]
+
+
+def file_list(name):
+    lines = (ROOT / name).read_text().splitlines()
+    return [line.strip() for line in lines if line.strip() and not line.strip().startswith("#")]
+
+
+def main():
+    top_rtl = file_list("rtl/hix_top.f")
+    bank_rtl = file_list("rtl/hix_bank.f")
+    bench = file_list("tb/hix_tb.f")
+    models = ["tb/macros/fakeram_256x128.v", "tb/macros/fakeregfile_64x64.v"]
+    common = {
+        "inc": [],
+        "spec": "doc/specification.rst",
+        "model": "model/hix_model.py",
+        "platform": "asap7",
+        "goal": None,
+        "lineage": {"kind": "own", "documents": []},
+    }
+    top = {
+        "top": "hix_top",
+        "files": top_rtl,
+        "clocks": [
+            {"port": "clk", "period_ns": 0.9, "target_ns": 0.9},
+            {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
+        ],
+        "reset": {"port": "rst_n", "active": "low", "sync": False},
+        "more_resets": [{"port": "hresetn", "active": "low", "sync": True}],
+        "bench": {
+            "top": "hix_tb",
+            "files": models + bench,
+            "inc": [],
+            "data": ["tests/cases"],
+            "seconds": 40,
+            "plusargs": BENCH_RUNS,
+        },
+        "macros": ["fakeram_256x128", "fakeregfile_64x64", "hix_bank"],
+        "flow": {"config": "flow/hix_top/config.mk", "sdc": ["constraints/hix_top.sdc"]},
+        **common,
+    }
+    rest = [path for path in top_rtl if path not in bank_rtl]
+    bank = {
+        "top": "hix_bank",
+        "files": bank_rtl,
+        "clocks": [{"port": "clk", "period_ns": 0.9, "target_ns": 0.9}],
+        "reset": {"port": "rst_n", "active": "low", "sync": True},
+        "bench": {
+            "top": "hix_tb",
+            "files": rest + models + bench,
+            "inc": [],
+            "data": ["tests/cases"],
+            "seconds": 40,
+            "instance": "dut.u_bank0",
+            "plusargs": ["+test=workload"],
+        },
+        "macros": ["fakeram_256x128"],
+        "flow": {"config": "flow/hix_bank/config.mk", "sdc": ["constraints/hix_bank.sdc"]},
+        **common,
+    }
+    for name, design in (("hix_top", top), ("hix_bank", bank)):
+        path = ROOT / "designs" / f"{name}.json"
+        path.write_text(json.dumps(design, indent=2) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
