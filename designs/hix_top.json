@@ -94,7 +94,7 @@
       "+test=kick",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_bank2.u_mem5 +sram_fault_addr=17 +sram_fault_bit=3 +sram_fault_kind=1",
-      "+test=ahb",
+      "+test=ahb +sram_fault=u_bank0.u_mem0 +sram_fault_addr=17 +sram_fault_bit=3 +sram_fault_kind=2",
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_both",
