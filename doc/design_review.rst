@@ -25,60 +25,63 @@ the fixed plan found S1 and S2.
      - Every undispatched operation whose buckets meet the in-hand pair waits for the chain,
        whatever its age, decided again whenever the pair changes. The chain waits only for
        dispatched operations.
-     - the Murphi pipeline model, and kick (the same three operations)
+     - the protocol models ``ordering_ops`` and ``ordering_pipeline``, the case file
+       ``chain_order``, and ``kick`` (the same three operations)
    * - R2
      - With ingest first at the key buffer, verify gets 1 - x/4 of the cycles at rate x, so hits
        cap near 800 lookups per 1,000 cycles.
      - high
      - Verify reads first. Ingest writes wait in a short queue per macro.
-     - workload (lookups per 1,000 cycles, with the hit fraction above one half)
+     - ``workload`` (lookups per 1,000 cycles, with the hit fraction above one half)
    * - R3
      - A registered ``key_ready`` lets a key in one cycle after the last id was taken, and the
        free list hands out an id in use.
      - medium
      - ``key_ready`` is registered from the next cycle's free count.
-     - workload (``res_ready`` low until 64 operations are in flight), and the no-double-grant
-       assertion in every run
+     - ``ahb`` (``res_ready`` low until 64 operations are in flight), and the free-list assertion
+       ``a_id_free_on_alloc`` in every run
    * - R4
      - The 8-cycle probe assertion fails under contention (a third probe to one bank returns at
        cycle 9 or later).
      - low
      - Assert 8 cycles only for probes that lost no arbitration and met an empty queue. Record the
        others.
-     - probe latency assertion in every run, and the workload's latency record
+     - the probe latency assertion ``a_probe_latency`` in every run, and the workload's latency
+       record
    * - R5
      - The 252 west pins do not fit the 12 um channel mouth (250 M4 and 187 M6 tracks), and the
        partitions own M1 to M6 along the rest of the edge.
      - high
      - A 5 um top-level strip on the west and east edges. Pins spread 40 um either side of each
        channel and turn into it on M3, M5 and M7.
-     - the floorplan check in CI, and top global route overflow
+     - the floorplan check (``check-floorplan``) in CI, and top global route overflow
    * - R6
      - Correction, 8 compares and selection take about 1,020 ps against about 820 ps in one cycle
        at SS. BIST on 8 macros at once needs 1,024 capture bits, not 512.
      - medium-high
      - The probe uses all 8 cycles, correction in cycle 5 and compares in cycle 6. 1,024 capture
        bits.
-     - placed timing of ``hix_bank``, and the probe latency assertion
+     - timing of the placed and routed ``hix_bank``, and ``a_probe_latency``
    * - R7
      - With MY for NE and R180 for SE, those copies have their pins at the die edge, about 110 um
        from the centre, and insertion reaches the 640 ps cap.
      - medium
      - SW R0, NW MX, NE R180, SE MY. The partition tree is budgeted at 360 ps.
-     - the floorplan check in CI, and the project's insertion-delay and skew script
+     - the floorplan check (``check-floorplan``) in CI, and the clock latency check
+       (``check-clock-latency``)
    * - R8
      - A core reset alone leaves the back-end owing beats. A reissued id meets an old response and
        verify compares it with the new key.
      - high
      - New input ``fl_idle``. No flash request after a core reset until it has been seen, and beats
        for ids with no request outstanding are dropped and counted.
-     - reset_core (flash model answering through ``rst_n``), and reset_both
+     - ``reset_core`` (flash model answering through ``rst_n``), and ``reset_both``
    * - R9
      - Behind a reset synchronizer, the AHB slave is still in reset in the first cycle after
        ``hresetn`` and drops a transfer started there.
      - medium
      - ``hresetn`` is the direct synchronous reset of the ``hclk`` flops.
-     - reset_ahb and reset_core (NONSEQ in the first cycle after each reset), and ahb
+     - ``reset_ahb`` and ``reset_core`` (NONSEQ in the first cycle after each reset), and ``ahb``
    * - R10
      - Registered test pins stop case analysis, leave the collars live in func mode and make the
        bank chains shift two cycles late. ``scan_en`` held by case analysis leaves its tree
@@ -91,7 +94,7 @@ the fixed plan found S1 and S2.
        (the free list), so ``key_ready`` is unknown after reset.
      - medium
      - The clock-gate enable includes the domain's reset.
-     - the four-state reset check
+     - the four-state reset check (``xcheck``)
    * - S1
      - Nothing stalls for the key buffer's write queues. With one-beat keys on macro ``id[1:0]``,
        the free list hands out 32, 36, .. 60 while verify reads 0, 4, .. 28, all on macro 0, and
@@ -99,10 +102,11 @@ the fixed plan found S1 and S2.
      - high
      - A nearly full write queue takes priority and holds verify for that cycle. An assertion
        checks that no queue overflows.
-     - workload and cases, with the overflow assertion in every run
+     - ``workload`` and ``cases``, with the overflow assertion ``a_write_queue_overflow`` in
+       every run
    * - S2
      - The plan did not say whether flash responses for different ids may interleave.
      - medium
      - They may. Beat count and match state are kept per id, and the flash model interleaves at
        random.
-     - workload, long_keys and collisions
+     - ``workload``, ``long_keys`` and ``collisions``

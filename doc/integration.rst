@@ -113,39 +113,51 @@ regular M9 bump array. The exact pin order of each edge is in the pin order view
 Hand-off views
 ==============
 
-The Makefile builds the following views from a clean checkout.
+The hand-off views and their paths are not final yet. Today the Makefile builds only the views of
+the bank that the top's own layout uses, with ``make views-bank``: its LEF abstract and its
+Liberty timing models at the slow, fast and typical corners, each written in a session of its
+own. They are written under ``build/hix_bank/views`` from the bank's layout database. Nothing of
+``hix_top`` is a view yet, since the top has only been placed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 14 44 42
 
    * - View
      - Contents
-     - Notes
-   * - GDS
-     - ``hix_top`` with its four partitions merged
-     - the SRAM macros are empty cells, because the kit has abstracts only
+     - State
    * - LEF
-     - abstract of ``hix_top``, and of ``hix_bank``
-     - pins, blockages up to M7, supply pins
+     - abstract of ``hix_bank``, pins, blockages and supply pins
+     - built, ``build/hix_bank/views/hix_bank.lef``
    * - Liberty
-     - timing model of ``hix_top`` at each corner (SS for setup, FF for hold), func mode
-     - SRAM arcs from the typical-only model, derated
+     - timing model of ``hix_bank`` at the slow, fast and typical corners, func mode
+     - built, ``build/hix_bank/views/hix_bank_slow.lib`` and its ``_fast`` and ``_typical`` twins
+   * - LEF
+     - abstract of ``hix_top``
+     - to come, with the routed top
+   * - Liberty
+     - timing model of ``hix_top`` at each corner (SS for setup, FF for hold), func mode, with
+       SRAM arcs from the typical-only model, derated
+     - to come, with the routed top
+   * - GDS
+     - ``hix_top`` with its four partitions merged, the SRAM macros as empty cells because the kit
+       has abstracts only
+     - to come, with the routed top
    * - netlist
      - Verilog of the routed design, hierarchical, scan chains stitched
-     -
+     - to come, with the routed top
    * - SPEF
-     - extracted parasitics of the top and of the partition, per corner
-     - for flat timing across both levels
+     - extracted parasitics of the top and of the partition, per corner, for flat timing across
+       both levels
+     - to come, with the routed top
    * - SDC
-     - one per mode: func, bist, shift
-     - clocks ``clk`` and ``hclk`` in every mode
+     - one per mode (func, bist, shift), clocks ``clk`` and ``hclk`` in every mode
+     - the constraints of each level exist, the hand-off copies are to come
    * - pin order
      - the pins of each edge in order, with layer and position
-     -
+     - to come
 
-The README's table of targets gives the figures that were measured, and the runs table gives the
-history behind them.
+The layout runs table gives the history behind the measured figures.
 
 
 Estimates
@@ -157,10 +169,12 @@ These figures are estimates and should be treated as such by the chip team.
   only, derated by 10% for the slow corner.
 - The static IR drop, which rests on assumed macro power (4 mW per 256x128 macro and 3 mW per
   register file).
-- The die size of 560 x 280 um and the partition size of 230 x 130 um until RTL freeze, when they
-  are set from the synthesized area.
-- The cell counts (60,000 per partition and 35,000 at the top) until the first synthesis.
-- The insertion delay of about 550 ps until it is measured on the flat layout.
+- The insertion delay of about 550 ps until it is measured on the flat layout. The top has no
+  clock tree yet.
+
+The die (501.12 x 250.56 um) and partition (184.52 x 119.88 um) sizes are no longer estimates.
+They were set from the first synthesis, which gave about 13,600 placed cells per partition and
+about 100,000 at the top (the Zonda-HIX specification, section Cell counts).
 
 The GDS holds no layout inside the macros, so its DRC and LVS are those of a block with
 black-box memories.

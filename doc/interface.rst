@@ -232,7 +232,7 @@ All functional ports are timed on ``clk`` except the AHB port, which is on ``hcl
      - in
      - 3
      - ``hclk``
-     - transfer size, not checked
+     - transfer size, not decoded
    * - ``ahb_hwdata``
      - in
      - 32
@@ -310,12 +310,16 @@ ignored on other beats, and ``key_faddr`` is ignored for a get or a delete. Byte
 in the last beat are ignored. The sender must close every key with ``key_last`` before it starts
 the next one.
 
-A key is a bad request when n is 0, ``key_op`` is 3, or its beat count differs from ceil(n/16).
-The engine takes beats up to ``key_last`` and drops those past the sixteenth. A bad request gets
-BAD_REQUEST and makes no table access.
+The engine frames keys by ``key_last`` alone. The first beat after a reset, and the beat after
+every ``key_last``, starts a key. A key is a bad request when n is 0, ``key_op`` is 3, its beat
+count differs from ceil(n/16), or its ``key_first`` flags disagree with the framing (low on the
+beat that starts it, or high on a later beat). The engine takes beats up to ``key_last`` and drops
+those past the sixteenth. A bad request gets BAD_REQUEST and makes no table access.
 
-``key_ready`` is registered, so it does not depend on ``key_valid`` in the same cycle. It can fall
-between beats of one key. It is low in the following cases.
+``key_ready`` is registered, so it does not depend on ``key_valid`` in the same cycle. Once the
+first beat of a key has been taken, ``key_ready`` stays high for the rest of that key, even when
+no id is free, because the later beats need no id. Only a core reset cuts a key short. Before the
+first beat of a key, ``key_ready`` is low in the following cases.
 
 - ``rst_n`` is low.
 - After a core reset, until every bank has cleared its table and returned its credits (about 270
@@ -323,17 +327,19 @@ between beats of one key. It is low in the following cases.
 - ``bist_mode`` is high.
 - No id would be free in the next cycle, counting this cycle's grants and returns. With
   ``res_ready`` held low, the engine takes 64 keys and then stops.
-- A key-buffer write queue is under pressure.
 
-The engine takes one beat a cycle, so one short key a cycle.
+``key_ready`` never falls because of the key-buffer write queues. The engine takes one beat a
+cycle, so one short key a cycle.
 
 
 Results
 =======
 
 Every accepted key gets one result, bad requests included. ``res_valid`` stays high with its data
-stable until ``res_ready`` is seen. An operation holds its id until its result is transferred, so
-with ``res_ready`` low the results of up to 64 operations wait inside.
+stable until ``res_ready`` is seen. An operation holds its id until the cycle after its result is
+transferred, so with ``res_ready`` low the results of up to 64 operations wait inside. The latency
+from a key to its result is not fixed. The figures measured under the sustained workload are in the
+specification, section Throughput.
 
 .. list-table:: Result status
    :header-rows: 1
@@ -422,17 +428,19 @@ reset does not reset the back-end. After every core reset the engine sends no re
 seen ``fl_idle`` high. It takes any beat whose id has no request outstanding, drops it and counts
 it in FLASH_DROPPED.
 
-``fl_rsp_ready`` is low while ``rst_n`` is low. Outside reset it is high except in a cycle in which
-verify cannot take a beat, for example when a nearly full key-buffer write queue holds it.
+``fl_rsp_ready`` is registered. It is low while ``rst_n`` is low and while ``bist_mode`` is high.
+Otherwise it is high, except in single cycles in which a nearly full key-buffer write queue goes
+first (the specification, section Verify and flash).
 
 
 AHB registers
 =============
 
 The slave is AHB-Lite, 32 bits wide. A transfer is taken in a cycle with ``ahb_hsel``,
-``ahb_hready`` and ``ahb_htrans`` NONSEQ or SEQ. IDLE and BUSY get OKAY with no wait state. The
-register is selected by the whole 12-bit address, so an unaligned address reads 0. ``ahb_hsize``
-is not checked, and only 32-bit reads are meaningful.
+``ahb_hready`` and ``ahb_htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY get OKAY with no wait
+state. ``ahb_htrans[0]`` and ``ahb_hsize`` are not decoded, and only 32-bit reads are meaningful.
+All 12 address bits are decoded, so an unaligned address is unmapped and reads 0. Writes change no
+register.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -492,9 +500,10 @@ Unused bits read 0. Every register except ID is a core register. It is reset by 
 kept through an AHB reset. The ECC counters count bank responses, so a faulty word is counted once
 for every access to it.
 
-A core-register read passes through a four-phase request and acknowledge handshake with two-flop
-synchronizers each way. The core samples the register when it sees the request and holds the value
-until the request falls, so the data needs no synchronizer.
+A core-register access passes through a four-phase request and acknowledge handshake with two-flop
+synchronizers each way. For a read, the core samples the register when it sees the request and
+holds the value until the request falls, so the data needs no synchronizer. A write passes the
+same handshake and changes nothing.
 
 .. list-table:: Access behaviour
    :header-rows: 1
@@ -502,31 +511,37 @@ until the request falls, so the data needs no synchronizer.
 
    * - Case
      - Response
-   * - read of ID or an unmapped address, any time outside ``hresetn``
-     - OKAY, no wait state
-   * - write, any address, any time outside ``hresetn``
-     - OKAY, no wait state, ignored
+   * - read or write of ID or an unmapped address, any time outside ``hresetn``
+     - OKAY, no wait state (a write is ignored)
    * - core-register read, core running
-     - OKAY after at most 12 wait states, about 6 when the previous core read has settled
-   * - core-register read from 5 ``hclk`` cycles after ``rst_n`` falls until ``rst_n`` rises
+     - OKAY after at most 12 wait states, about 6 when the previous core access has settled
+   * - core-register write, core running
+     - OKAY after a few wait states, ignored
+   * - core-register access from 5 ``hclk`` cycles after ``rst_n`` falls until about 3 ``clk``
+       plus 3 ``hclk`` cycles after ``rst_n`` rises
      - ERROR (two cycles)
-   * - core-register read within 5 ``hclk`` cycles of either edge of ``rst_n``
-     - ERROR, or OKAY with the register's value at some time during the access
-   * - ``rst_n`` falls while a core-register read is pending
+   * - core-register access within 5 ``hclk`` cycles after ``rst_n`` falls, or at the end of the
+       window after it rises
+     - ERROR, or OKAY (a read returns the register's value at some time during the access)
+   * - ``rst_n`` falls while a core-register access is pending
      - ERROR within 5 ``hclk`` cycles, or OKAY if the acknowledge was already on its way
-   * - core-register read from 5 ``hclk`` cycles after ``rst_n`` rises
-     - OKAY with the reset value or later
+   * - core-register access from 5 ``hclk`` cycles after ``rst_n`` rises
+     - OKAY, and a read returns the reset value or later
    * - ``hresetn`` low
      - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, transfers ignored
    * - NONSEQ in the first cycle after ``hresetn`` rises
      - taken and answered as above
-   * - first core-register read after an ``hresetn`` that cut a read short
+   * - first core-register access after an ``hresetn`` that cut an access short
      - OKAY, with extra wait states until the old handshake has finished
 
-A core read is one round trip through the two synchronizers, about 5 ``hclk`` cycles. A read
+A core access is one round trip through the two synchronizers, about 5 ``hclk`` cycles. An access
 that closely follows another first waits for the previous acknowledge to fall, which takes one
-more round trip. The 5 ``hclk`` cycles around a core reset are its way through the distribution
-register and the AHB side's two-flop synchronizer. No access hangs and none takes a stale
+more round trip. A core reset reaches the AHB side through the distribution register and the AHB
+side's two-flop synchronizer, within 5 ``hclk`` cycles. Its release takes longer to arrive, since
+it passes the core's reset synchronizer and distribution register (3 ``clk`` cycles) before the
+AHB side's synchronizer (about 3 ``hclk`` cycles), and core-register accesses get ERROR until it
+has. After an ``hresetn`` alone, the AHB side's acknowledge synchronizer starts at 1, so no new
+request is raised until the acknowledge has been seen low. No access hangs and none takes a stale
 acknowledge, after either reset alone or both.
 
 
@@ -540,9 +555,10 @@ of each other in length. One top chain starts with the ``hclk`` flops and contin
 flops through a lockup latch.
 
 To run BIST, hold ``rst_n`` low, set ``bist_mode`` high, and release ``rst_n``. The five
-controllers start and finish within about 2,600 cycles. ``bist_done`` then rises, ``bist_fail`` is
-high if any macro failed, and the registers give the macro. The results stay readable over AHB
-while ``bist_mode`` stays high. Leaving BIST needs a core reset, which clears the results and
+controllers test all 38 macros in parallel (the specification, section Test, gives the time).
+``bist_done`` then rises, ``bist_fail`` is high if any macro failed, and the registers give the
+macro. Both pins are registered one cycle after the controllers. The results stay readable over
+AHB while ``bist_mode`` stays high. Leaving BIST needs a core reset, which clears the results and
 then clears the tables. Outside BIST mode ``bist_done`` and ``bist_fail`` are 0.
 
 
@@ -579,7 +595,7 @@ boundary, and the test ports are buffered only.
    * - ``req_op``
      - in
      - 3
-     - 0 PROBE, 1 WRITE, 2 INSERT, 3 KICK
+     - 0 PROBE, 1 WRITE, 2 INSERT, 3 KICK, 4 to 7 act as PROBE
    * - ``req_bucket``
      - in
      - 9
@@ -619,20 +635,19 @@ boundary, and the test ports are buffered only.
    * - ``rsp_slot``
      - out
      - 3
-     - matching slot (MATCH), first invalid slot (NOMATCH, when ``rsp_free``), slot written
-       (DONE)
+     - the slot that the response reports, table Bank responses
    * - ``rsp_fp``
      - out
      - 16
-     - fingerprint of the matching slot (MATCH) or the evicted item (EVICT)
+     - fingerprint held by the reported slot before the request
    * - ``rsp_faddr``
      - out
      - 36
-     - flash address of the matching slot (MATCH) or the evicted item (EVICT)
+     - flash address held by the reported slot before the request
    * - ``rsp_free``
      - out
      - 1
-     - the bucket has an invalid slot (PROBE)
+     - the bucket as read, before any write, has an invalid slot
    * - ``rsp_corrected``
      - out
      - 1
@@ -662,11 +677,54 @@ boundary, and the test ports are buffered only.
      - 8
      - bit m: ``u_mem{m}`` failed
 
-The operations, the slot layout and the response timing (a request on ``req_*`` in cycle t is on
-``rsp_*`` in cycle t+6 when the queue is empty) are in the specification, section Table
-organisation. After a reset the bank returns no credit until it has cleared its table (256 cycles),
-then 8 credits one a cycle, then one per request that it dequeues. An UNCORRECTABLE response
-writes nothing.
+The operations and the slot layout are in the specification, section Table organisation. A slot
+whose state is anything but 1 counts as invalid. Every response reports one slot and gives that
+slot's old contents, so a WRITE returns the item that it replaced and an EVICT the item that it
+evicted.
+
+.. list-table:: Bank responses
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Response
+     - ``rsp_slot``
+     - ``rsp_fp``, ``rsp_faddr``
+   * - MATCH
+     - first matching slot at or above ``req_slot``
+     - its fingerprint and flash address
+   * - NOMATCH, bucket not full
+     - first invalid slot
+     - its old contents
+   * - NOMATCH, bucket full
+     - 0
+     - 0
+   * - DONE to a WRITE
+     - ``req_slot``
+     - the item replaced
+   * - DONE to an INSERT or KICK
+     - the invalid slot written
+     - its old contents
+   * - FULL
+     - 0
+     - 0
+   * - EVICT
+     - ``req_slot``
+     - the evicted item
+   * - UNCORRECTABLE
+     - undefined
+     - undefined, and ``rsp_free`` is undefined too
+
+A ``req_slot`` of ``SLOTS`` or more selects no slot to start from, so a PROBE with it finds no
+match, and a WRITE to it reports DONE and writes nothing. An UNCORRECTABLE response writes
+nothing.
+
+A request on ``req_*`` in cycle t is on ``rsp_*`` in cycle t+6 when the queue is empty. The bank
+holds an 8-entry queue and sends ``req_credit`` pulses. After ``rst_n`` rises at the bank, it
+clears its table (256 cycles) and returns no credit until then. The first credit comes 259 cycles
+after the release, the other 7 initial credits follow one a cycle, and after that the bank returns
+one credit per request that it dequeues. The bank forwards nothing from a write to a later read
+of the same bucket, so the sender must not have a read and a write of one bucket in the bank at
+the same time. The scoreboard's bucket ordering guarantees that.
 
 
 Where requests meet
@@ -699,10 +757,12 @@ Where requests meet
      - waits for the chain, older or younger, then finds the item in its new place or in the stash
    * - kick chain
      - an operation accepted while a put's chain runs, on that put's own buckets
-     - waits while the pair in hand meets its buckets, then may complete before the put
+     - waits while the pair in hand meets its buckets, then may complete before the put, whose
+       effect counts from the start of its chain
    * - stash
-     - a put needing a chain while another chain runs
-     - parked, then searched again when that chain ends, giving INSERTED, UPDATED or TABLE_FULL
+     - a put needing a chain while another chain runs, or two puts needing one in the same cycle
+     - one chain runs and the other put is parked, then searched again when that chain ends,
+       giving INSERTED, UPDATED or TABLE_FULL
    * - stash
      - a put with both buckets full, no chain running, no free stash entry
      - TABLE_FULL, table unchanged
@@ -714,11 +774,11 @@ Where requests meet
      - the read goes first and the write waits in its queue, results unaffected
    * - key-buffer macro
      - a nearly full write queue
-     - the write goes first and verify waits that cycle (``fl_rsp_ready`` low). ``key_ready`` may
-       fall. Results are unaffected and no queue overflows.
+     - the writes go first and verify waits that cycle (``fl_rsp_ready`` low). ``key_ready`` does
+       not fall. Results are unaffected and no queue overflows.
    * - key-buffer word
-     - a verify read of a word still in a write queue
-     - the write goes first, so verify compares the key as accepted
+     - a flash request for a key whose beats are still in a write queue
+     - the request waits until they are written, so verify compares the key as accepted
    * - flash id
      - a second request for an id
      - not sent until the last beat of the first has been taken

@@ -75,25 +75,30 @@ and the flash interface sit at the mouth of the east channel, next to the flash 
 
 The units, in the order a key meets them:
 
-- **Ingest** takes 128-bit key beats and gives each key one of 64 operation ids from a free list.
-  The id addresses the key's 16 words in the key buffer, its scoreboard entry and its context. A
-  key of up to 16 bytes is a single beat, so one lookup a cycle can be accepted. A key that is
-  malformed (zero length, reserved opcode, wrong beat count) still gets an id and a result, but no
-  table access.
+- **Ingest** takes 128-bit key beats and gives each key one of 64 operation ids from a free list,
+  which hands out the lowest free id. The id addresses the key's 16 words in the key buffer, its
+  scoreboard entry and its context. A key of up to 16 bytes is a single beat, so one lookup a
+  cycle can be accepted. A key that is malformed (zero length, reserved opcode, wrong beat count,
+  or a ``key_first`` that disagrees with the framing) still gets an id and a result, but no table
+  access.
 - **Hash** takes one beat a cycle and gives the primary index, the alternate index and the
-  fingerprint (section Hash).
+  fingerprint 9 cycles after the last beat (section Hash). The operation reaches the scoreboard
+  12 cycles after a one-beat key is taken.
 - **Scoreboard** admits the operation in one cycle, holds it while an older operation on a shared
   bucket is live, and then runs it as a series of bank requests, flash verifies and stash
   searches (section Scoreboard).
-- **Crossbar** has four request lanes from the scoreboard and one port to each bank. It arbitrates
-  round-robin per bank and sends a request only when it holds a credit for that bank. Responses
-  return on one registered bus per bank, which the scoreboard takes every cycle.
+- **Crossbar** has four request lanes from the scoreboard and one port to each bank. Lane L
+  carries the requests of the 16 ids whose low two bits are L, and a kick chain's requests use the
+  lane of its put. Each bank grants round-robin, starting with the lane after the one it granted
+  last (lane 0 first after a reset), and only while the crossbar holds a credit for that bank.
+  Responses return on one registered bus per bank, which the scoreboard takes every cycle.
 - **Bank** stores 512 buckets and performs probes, slot writes, inserts and kicks
   (section Table organisation).
 - **Verify** sends the flash address of a matching slot to the flash back-end and compares the
   returned key with the staged one (section Verify and flash).
 - **Results** returns the tag, a status and a flash address for every accepted key. An operation
-  holds its id until its result has been transferred.
+  retires in the cycle after its result has been transferred, and only then does its id return
+  to the free list.
 - **AHB registers** give the ID, BIST status, ECC counters, stash occupancy, operations in flight
   and dropped flash beats on the 400 MHz fabric clock.
 
@@ -156,6 +161,11 @@ The lane products depend only on the incoming beat, and the accumulator loop hol
 rotate and two XORs. This means a long key is hashed at one beat a cycle with no multiply inside
 the loop. The three 64x64 multiplies keep the low 64 bits and are built from radix-4 Booth partial
 products and a 4:2 compressor tree in three pipeline stages.
+
+``hash_valid`` is asserted exactly 9 cycles after the cycle that presents a key's last beat, and a
+key can finish in every cycle. The alternate offset is itself a small multiply of the fingerprint,
+too deep to follow the finalizer's adder in the same cycle, so the mixed word is registered before
+it. That register is the ninth cycle.
 
 The alternate offset f depends only on the fingerprint and is never zero, so ``idx2`` differs
 from ``idx1`` and the alternate of ``idx2`` is ``idx1`` again. An item's other bucket is therefore
@@ -267,8 +277,11 @@ end of cycle k-1 and holds its value during cycle k.
 
 Inside the bank, a request on ``req_*`` in cycle t appears on ``rsp_*`` in cycle t+6. The
 latency is exactly 8 cycles for a request that was granted in its dispatch cycle and found its
-bank queue empty. A request that loses arbitration or waits in the queue takes longer, and the
-testbench records those latencies rather than asserting them.
+bank queue empty, and the core asserts it for every such probe. A request that loses arbitration
+or waits in the queue takes longer, and the testbench records those latencies rather than
+asserting them. Note that the crossbar sees a returned credit one cycle late, because the credit
+has its own port register. Its empty-queue flag (``lane_credit_full``) is therefore conservative,
+and the assertion skips a few probes that did find the queue empty.
 
 Clock-to-Q, syndrome, correction, compare and selection together take about 1,020 ps at SS,
 against about 820 ps left after setup and uncertainty, so the work is split over cycles 5 and 6.
@@ -279,8 +292,8 @@ repeater stage.
 Table organisation
 ==================
 
-Each bank holds 512 buckets of ``SLOTS`` slots. ``SLOTS`` is a package parameter, planned at 8
-and allowed from 4 to 8. At 8, the four banks hold 16,384 items, and the stash holds 8 more.
+Each bank holds 512 buckets of ``SLOTS`` slots. ``SLOTS`` is a package parameter, allowed from 4
+to 8, and is set to 8. The four banks then hold 16,384 items, and the stash holds 8 more.
 
 A slot is 56 bits and is stored with 8 SEC-DED check bits as a 64-bit codeword.
 
@@ -304,11 +317,12 @@ A slot is 56 bits and is stored with 8 SEC-DED check bits as a 64-bit codeword.
      - fp
      - fingerprint
 
-The code is a Hsiao code. Each data bit is covered by three check bits (the 56 distinct
-weight-three columns of eight rows), and each check bit covers itself. It corrects any single-bit
-error in the codeword and detects any double-bit error. The column order is fixed in the bank
-RTL, and nothing outside the bank depends on it. The code is linear, so an all-zero word is a
-valid codeword that holds two invalid slots.
+The code is a (64,56) Hsiao code with its check bits in [63:56]. Each data bit is covered by
+three check bits (the 56 distinct weight-three columns of eight rows), and each check bit covers
+itself. It corrects any single-bit error in the codeword and detects any double-bit error. The
+column order is fixed in the bank RTL, and nothing outside the bank depends on it. The code is
+linear and zero data encodes to zero check bits, so an all-zero word is a valid codeword that
+holds two invalid slots. A slot whose state is anything but 1 counts as invalid (free).
 
 A macro word of 128 bits holds two slots, the even slot in [63:0] and the odd slot in [127:64].
 The eight macros of a bank form two groups of four (``u_mem0`` to ``u_mem3`` and ``u_mem4`` to
@@ -316,17 +330,20 @@ The eight macros of a bank form two groups of four (``u_mem0`` to ``u_mem3`` and
 in macro ``4*b[8] + s/2``, half ``s%2``. A probe reads one group, 512 bits, in one cycle. For
 example, slot 3 of bucket 349 (``0x15D``) is in ``u_mem5``, word ``0x5D``, bits [127:64].
 
-At ``SLOTS`` = 4 a bucket is two words, in macros ``4*b[8]`` and ``4*b[8]+1``. The other two
-macros of each group then hold no slots, but they stay in place and are tested by BIST, and the
-capacity halves. ``SLOTS`` is set at the first synthesis to the value that comes nearest the cell
-estimate (section Cell counts).
+At ``SLOTS`` = 4 a bucket is two words, in macros ``4*b[8]`` and ``4*b[8]+1``. Macros 2, 3, 6 and
+7 then hold no slots, but they stay in place and are cleared and tested by BIST, and the capacity
+halves. ``SLOTS`` was to be set at the first synthesis to the value that comes nearest the cell
+estimate. Even at 8, which gives the most cells, the bank came to a fifth of its estimate, so it
+stays at 8 (section Cell counts).
 
 The macros have no bit mask, so a slot write is a read-modify-write of one word inside the bank.
 The word is read and corrected like a probe, and the corrected word with the new slot is written
-from a register that holds in cycle 7. The bank holds back a queued request that would need that
-macro in the same cycle. Probes do not write back a correction, but any write stores the corrected
-word, so a write scrubs a single-bit error in the word that it changes. The same-bucket ordering
-of the scoreboard guarantees that nothing else changes the word between the read and the write.
+from a register that holds in cycle 7. Every request other than a PROBE holds issue for one
+cycle, which keeps that cycle free for the write. Probes do not write back a correction, but any
+write stores the corrected word, so a write scrubs a single-bit error in the word that it changes.
+The bank forwards nothing from a pending write to a later read. The same-bucket ordering of the
+scoreboard keeps the reads and writes of one bucket apart, so nothing else reads or changes the
+word between the read and the write.
 
 A response reports ``rsp_corrected`` when any word read for the request had a single-bit error.
 An operation that meets an uncorrectable word anywhere in its bucket responds ``UNCORRECTABLE``
@@ -355,6 +372,9 @@ and writes nothing.
      - As INSERT when a slot is free. Otherwise replace slot ``req_slot`` with the new item.
      - DONE, or EVICT with the old item in ``rsp_fp`` and ``rsp_faddr``
 
+Opcodes 4 to 7 act as PROBE. What the response fields carry in each case is given in the
+interface specification, section Bank partition ports.
+
 Each bank has an 8-entry request queue, bypassed when it is empty and no write-back is pending.
 The crossbar starts with no credits. After every release of the core reset, each bank writes every
 word of all eight macros to zero in parallel (256 cycles), then returns its 8 credits on
@@ -373,36 +393,50 @@ Admission takes one cycle. The new operation's two indices are compared with bot
 64 entries. Every live entry that shares an index with it becomes a predecessor, unless both are
 gets. Every live entry is older than the new operation, so the check needs no age. An entry that
 retires in the admission cycle is not made a predecessor, because its id may be handed out again
-in the next cycle. An operation is dispatched when it has no predecessor left and the chain rule
-below does not hold it. A predecessor is cleared when it retires, that is, when its result has been
-transferred.
+in the next cycle. An operation is dispatched when it has no predecessor left and the chain rules
+below do not hold it. An operation retires in the cycle after its result has been transferred. Its
+column of the wait matrix clears in that cycle, and its id returns to the free list.
 
 Once dispatched, an operation waits for nothing but bank credits and arbitration, the key buffer
 and the flash back-end.
 
-A kick chain adds three rules.
+A kick chain adds four rules, which the protocol models follow (section Protocol model
+results).
 
 1. While a chain runs, the put that owns it holds the bucket pair of the item in hand in place of
    its own two indices. Every undispatched operation whose indices meet that pair waits for the
-   chain, whatever its age. This is decided again in every cycle in which the pair changes.
-2. Before each displacement, the chain waits for every dispatched operation whose indices include
+   chain, whatever its age. This holds for operations admitted before the chain started and for
+   younger ones admitted while a key is in hand. The in-hand wait bits are computed from the new
+   pair in the same cycle in which an EVICT response loads it, for the operations already waiting
+   and for the one admitted in that cycle. One cycle later is too late.
+2. The chain rules only add wait bits. Age wait bits set at admission are never cleared by them.
+3. Before each displacement, the chain waits for every dispatched operation whose indices include
    the bucket that it is about to change.
-3. A put that needs a chain while another one runs is parked. It returns to the undispatched state
-   and restarts from its first probe when the running chain ends.
+4. A put that needs a chain while another one runs is parked. A parked put counts as
+   undispatched, so the chain does not wait for it, and it restarts from its first probe when the
+   running chain ends. When two puts want to start a chain in the same cycle, one starts and the
+   other parks. A put that would park in the cycle in which the running chain ends restarts at
+   once.
 
-The chain waits only for dispatched operations, and nothing dispatched waits for the chain (a
-parked put counts as undispatched), so no cycle of waits can form. Rule 1 exists because an item
-in hand is in no bucket. Without it, a get that was admitted before the chain's put could search
-both buckets of a key while that key is in hand, and miss it. The orders that these rules give at
-the ports are listed in the interface specification, section Where requests meet.
+The chain waits only for dispatched operations, and nothing dispatched waits for the chain, so no
+cycle of waits can form. Rule 1 exists because an item in hand is in no bucket. Without it, an
+operation could search both buckets of a key while that key is in hand and miss it, or be
+dispatched in the same cycle as the chain's KICK to its bucket and then change an item that the
+KICK had just moved (section Protocol model results gives the case).
+
+A put's effect counts from the start of its chain. The chain's first KICK places the put's item in
+its primary bucket, so an operation on the put's key that is admitted while the chain runs can find
+the new item, once the pair in hand no longer meets its buckets, and complete before the put
+returns INSERTED. Its result is still the one that acceptance order gives. The orders that these
+rules give at the ports are listed in the interface specification, section Where requests meet.
 
 An operation runs as follows.
 
 1. Admit, as above.
 2. Search. PROBE ``idx1`` from slot 0. On MATCH, verify the key through flash. If the key is
-   equal it is found. If not, PROBE ``idx1`` again from the next slot, or go on to ``idx2`` when
-   the mismatching slot was the last one. On NOMATCH, search ``idx2`` in the same way, and then
-   the stash.
+   equal it is found. If not, PROBE ``idx1`` again from the next slot. When the mismatching slot
+   was the last one, go on to ``idx2`` without a PROBE, because ``req_slot`` cannot hold
+   ``SLOTS``. On NOMATCH, search ``idx2`` in the same way, and then the stash.
 3. Found. A get returns HIT. A put writes the slot with the new flash address (WRITE) and returns
    UPDATED. A delete writes the slot invalid and returns DELETED. A stash hit updates or frees the
    stash entry instead.
@@ -410,22 +444,33 @@ An operation runs as follows.
    FULL, to ``idx2``, and returns INSERTED on DONE. When both are full, the put is parked if a
    chain is running, returns TABLE_FULL if no stash entry is free, and otherwise reserves a stash
    entry and starts a chain.
-5. An UNCORRECTABLE response at any step ends the operation with UNCORRECTABLE.
+5. An UNCORRECTABLE response at any step ends the operation with UNCORRECTABLE (section Kick chain
+   for a put whose chain has started).
+6. Retire in the cycle after the result has been transferred.
+
+Two details of the RTL do not change any outcome. A put skips the INSERT into a bucket whose PROBE
+response reported it full (``rsp_free`` low), since the put's own ordering keeps it full, and goes
+on as if the INSERT had returned FULL. A MATCH waits in a 4-entry verify queue of its bank before
+its flash request is sent. If that queue is full, the match is dropped and the PROBE is repeated
+from the same slot, which is safe because the bucket cannot change in between.
 
 
 Stash
 =====
 
 The stash holds 8 items in flops in the core. An entry holds a valid bit, a reserved bit, the
-fingerprint, the item's bucket pair and its flash address. The stash compare may run beside the
+fingerprint, the item's bucket pair and its flash address. The pair is the bucket that the item
+was last evicted from and that bucket's alternate. The stash compare may run beside the
 bank probes, but a stash match is verified only after both buckets have been searched, so the
 search order is always the primary bucket, the alternate bucket, then the stash. An entry matches
 when it is valid, its fingerprint is equal and its pair is the operation's pair in either order.
 Matches are verified through flash in entry order, lowest first.
 
 An item leaves the stash only when it is deleted. Nothing moves stash items back into the table,
-so once the stash is full, a put that finds both of its buckets full returns TABLE_FULL. An entry
-reserved by a running chain counts as in use but is not searched until the chain writes it.
+so once the stash is full, a put that finds both of its buckets full returns TABLE_FULL. A chain
+reserves the lowest free entry. A reserved entry counts as in use but is not searched until the
+chain writes it. The STASH register counts valid and reserved entries, so a running chain counts
+as one entry.
 
 
 Kick chain
@@ -446,34 +491,39 @@ it has reserved a free stash entry, so the item in hand always has a place to go
 
 The put returns INSERTED in both cases. The victim slot rotates with the step, so a chain that
 comes back to a bucket evicts a different item rather than the one it just placed. When a KICK
-responds UNCORRECTABLE, the item in hand goes to the reserved stash entry and the put returns
-UNCORRECTABLE. The put's key is then stored (in one of its buckets or the stash) and no displaced
-item is lost.
+responds UNCORRECTABLE, the chain ends there. The item in hand goes to the reserved stash entry
+and the put returns UNCORRECTABLE. The put's key is then stored (in one of its buckets or the
+stash) and no displaced item is lost.
 
 
 Verify and flash
 ================
 
-A fingerprint match is confirmed against the stored key. The core passes the id, the slot's flash
-address and the staged length to verify, which sends a flash request with the operation's id.
-There is at most one request per id, and after every core reset no request is sent until
-``fl_idle`` has been seen high.
+A fingerprint match is confirmed against the stored key. Matches wait in the core in one 4-entry
+queue per bank and one for the stash, and one a cycle is taken in round-robin order. The core
+passes the id, the slot's flash address and the staged length to verify, which sends a flash
+request with the operation's id. There is at most one request per id, and after every core reset
+no request is sent until ``fl_idle`` has been seen high. A request that verify accepts in cycle c
+can be on ``fl_req_valid`` from cycle c+2.
 
 The back-end returns the stored key and its length, 16 bytes a beat. Beats of different ids may
 interleave, so verify keeps a beat count and a match state per id. It compares the lengths first
 and then each beat with the same beat of the staged key, ignoring bytes past the length. It takes
 every beat of a response, even after a mismatch. A beat whose id has no request outstanding is
-taken, dropped and counted.
+taken, dropped and counted. A beat taken in cycle d reaches the core as a verify answer in cycle
+d+6 when it is the last beat of its response.
 
 Verify reads the staged key from the key buffer, one word for each flash beat. Verify reads have
-priority, and ingest writes pass through a short write queue per macro. The queue can wait because
-a staged key is not read for tens of cycles. Two exceptions keep the queue safe.
+priority, and ingest writes pass through a 4-entry write queue per macro. The queue can wait
+because a staged key is not read for tens of cycles. Two exceptions keep the queue safe.
 
-- A nearly full write queue takes priority and holds verify for that cycle (``fl_rsp_ready`` is
-  low). An assertion checks that no queue overflows. Without this, one-beat keys on macro
-  ``id[1:0]`` could fill a queue. For example, the free list may hand out 32, 36, .. 60 while
-  verify reads 0, 4, .. 28, and all of these use macro 0.
-- A verify read of a word that is still in a write queue waits for that write.
+- When a queue reaches 3 entries, counting the push of the current cycle, ``fl_rsp_ready`` is low
+  for one cycle and every queue that holds an entry writes its oldest one. An assertion checks
+  that no queue overflows. Without this, one-beat keys on macro ``id[1:0]`` could fill a queue.
+  For example, the free list may hand out 32, 36, .. 60 while verify reads 0, 4, .. 28, and all
+  of these use macro 0. ``key_ready`` never falls for queue pressure.
+- A flash request is not sent until every write-queue entry that holds a beat of its key has been
+  written, so verify always compares the key as it was accepted.
 
 With ingest given priority instead, verify would lose a quarter of its cycles at full rate and hits
 would stop near 800 lookups per 1,000 cycles (section Budgets).
@@ -520,6 +570,10 @@ wrapper holds the BIST collar (one 2:1 mux on each address, data and control inp
 drives the wrapper from flops in cycle t and sees read data in cycle t+2. A read of the
 word being written returns the old word. Both clocks of the two-port macros are ``clk``, and the
 write mask is tied to all ones.
+
+The testbench uses our own models of the two macros. A model returns the old word on a read
+during a write and holds its output when it is not read. It makes its whole array unknown when
+``ce`` is unknown, or when ``ce`` is set and ``we`` or the address is unknown.
 
 
 Clocks, modes and resets
@@ -653,13 +707,13 @@ latch holds the last ``hclk`` bit for half a cycle and hides the skew between th
 
 One March C- controller sits in each partition and one at the top. A controller starts when
 ``rst_n`` is released with ``bist_mode`` high and tests all of its macros in parallel, with the
-elements below on a solid background of zeros and ones. Each macro's pass or fail and each
-controller's done are readable over AHB, and their summaries drive ``bist_done`` and
-``bist_fail``.
+elements below on solid all-zero and all-one backgrounds. Each macro's pass or fail and each
+controller's done are readable over AHB. Their summaries are registered once more and drive
+``bist_done`` and ``bist_fail`` one cycle after the controllers.
 
 .. code-block:: text
 
-   up/down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up/down (r0)
+   up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0)
 
 The collar is one 2:1 mux on each SRAM address, data and control input, selected by
 ``bist_mode``. Read data has no test logic. BIST compares the read capture register that also
@@ -667,27 +721,29 @@ feeds the ECC, so the macro output drives a single load, and the capture is 1,02
 bank because all 8 macros are read at once. Leaving BIST needs a core reset, after which the bank
 tables are cleared as after any reset.
 
-March C- takes 10 operations per word, so a 256-word macro takes 2,560 cycles and about 2,600
-with the turn-around between elements. A 64-word register file takes 640. With every controller
-testing its macros in parallel, all 38 macros finish in about 2,600 cycles, well inside the
-specification's 30,000. Testing all 38 one after another would take about 93,000 cycles, which is
-why each controller tests its macros together.
+March C- takes 10 operations per word, so a 256-word macro takes 2,560 cycles, and 2,564 with
+the turn-around between elements. A 64-word register file takes about 640. With every controller
+testing its macros in parallel, the ``bist`` run of the testbench measures 2,568 cycles from the
+release of ``rst_n`` to ``bist_done`` for all 38 macros, well inside the limit of 30,000. Testing
+all 38 one after another would take about 93,000 cycles, which is why each controller tests its
+macros together.
 
 
 Floorplan
 =========
 
-The die is a 2:1 rectangle, first estimated at 560 x 280 um (section Budgets) and sized at RTL
-freeze from the synthesized area. A vertical spine about 85 um wide runs down the middle, and the
-four partitions sit two by two on either side of it. Plain channels of at most 12 um separate the
-north and south partitions on each side.
+The die is a 2:1 rectangle of 501.12 x 250.56 um, sized from the first synthesis (section Die and
+partition size). A vertical spine 122.14 um wide runs down the middle, and the four partitions sit
+two by two on either side of it. Plain channels of 10.8 um separate the north and south partitions
+on each side.
 
-The key and result pins do not fit the 12 um mouth of the west channel, so a top-level strip about
-5 um wide runs along the west and east die edges. The pins spread about 40 um either side of the
-channel on M4 and M6, turn into the channel in the strip on M3, M5 and M7, and the channel
-carries them with repeaters to the spine. The flash pins do the same on the east side. Ingest
-sits where the west channel meets the spine, and verify where the east channel meets it. AHB,
-scan, BIST and the clock and reset pins are on the south edge at the spine.
+The key and result pins do not fit the mouth of the west channel, so a top-level strip 4.97 um
+wide runs along the west and east die edges. The pins spread 40 um either side of the channel,
+alternately on M4 and M6, turn into the channel in the strip on M3, M5 and M7, and the channel
+carries them with repeaters to the spine. The flash pins do the same on the east side. Soft
+placement blockages keep the spine's logic out of the channels and strips, while repair may still
+place buffers there. Ingest sits where the west channel meets the spine, and verify where the east
+channel meets it. AHB, scan, BIST and the clock and reset pins are on the south edge at the spine.
 
 .. list-table::
    :header-rows: 1
@@ -710,12 +766,14 @@ scan, BIST and the clock and reset pins are on the south edge at the spine.
      - 238
      - M5 and M7, across the spine
 
-Each partition starts at 62% utilization, about 230 x 130 um. Its eight macros (16.72 x 84.0 um
-each) stand in four back-to-back pairs along its long die-side edge, with their pins facing the
-logic between the pairs. The pairs take about 134 um of the 230 um edge, and the group nearer the
-spine holds buckets 0 to 255. The ECC and compare logic sits between the macros and the
-spine-facing edge, which carries every partition pin, grouped near the die's horizontal centre
-line. The block is drawn once as the SW copy, with its pins at the north end of its east edge.
+Each partition is 184.52 x 119.88 um and starts at 61.8% utilization. Its eight macros
+(16.72 x 84.0 um each) stand in four back-to-back pairs along its long die-side edge, with their
+pins facing a 9.72 um logic column west of each pair. A fifth column lies between the last pair
+and the spine-facing edge, and a band about 30 um high runs between the macros and the channel.
+The two pairs nearer the spine (``u_mem0`` to ``u_mem3``) hold buckets 0 to 255. The
+spine-facing edge carries every partition pin, grouped at its end near the die's horizontal centre
+line. The block is drawn once as the SW copy, with its macros along its south edge and its pins at
+the north end of its east edge.
 
 .. list-table::
    :header-rows: 1
@@ -737,9 +795,11 @@ line. The block is drawn once as the SW copy, with its pins at the north end of 
      - MY
      - north end of the west edge
 
-Every copy thus has its pins at the die centre. In the spine, the key buffer's four macros stand
-in a row at the north end (67 um of the 85 um), and the two context macros sit beside the
-scoreboard.
+Every copy thus has its macros on the die edge and its pins at the die centre. In the spine, the
+key buffer's four macros stand in two back-to-back pairs with their tops on the north die edge.
+Ingest writes them from the west and verify reads them from the east, and the column between the
+pairs serves both. The two context macros stand back to back in the middle of the spine, south of
+the crossbar.
 
 Partitions route on M1 to M6 and have their supply pins on M6. The top routes signals up to M7.
 Its M7 straps, with an M8 and M9 mesh, feed the spine and drop onto the partitions' M6 straps. The
@@ -750,25 +810,34 @@ Clock plan
 
 ``clk`` and ``hclk`` enter at the middle of the south edge. The ``clk`` tree runs up the spine to
 the die centre and branches to the four partition clock pins and to the spine's sinks. A
-partition's tree runs from its corner pin across about 345 um. The spine's sinks are delayed
-to match, so that every flop and macro of both levels sees about the same insertion delay.
+partition's tree runs from its corner pin across about 300 um of the block. The spine's sinks are
+delayed to match, so that every flop and macro of both levels sees about the same insertion
+delay. Each level's tree builder is held to 60 ps of skew, half of the 120 ps allowed across the
+hierarchy.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - Segment
-     - Delay (estimate)
+     - Planned (estimate)
+     - Measured
    * - south pin to the partition clock pins
      - about 190 ps
+     - top tree not built yet
    * - partition tree, corner pin to its farthest sink
      - about 360 ps
+     - 230 to 284 ps, routed bank, slow corner
    * - insertion to any flop or macro
      - about 550 ps, under the 640 ps cap
+     - top tree not built yet
    * - skew across both levels
      - under 120 ps
+     - top tree not built yet
 
-The ``hclk`` tree serves only the AHB side near the south edge.
+The measured partition figure is the clock tree delay that the routed bank's Liberty view gives the
+top for a sharp edge (layout run Bank route 1). The ``hclk`` tree serves only the AHB side near the
+south edge.
 
 
 Budgets
@@ -807,47 +876,67 @@ Targets
 Die and partition size
 ----------------------
 
-We estimate an average placed cell at 0.12 um². The 7.5-track ASAP7 cells are 0.27 um tall, a
-scan flop is about 0.36 um², and we assume about one cell in six is a flop and the rest average
-0.07 um². The first synthesis corrects this.
+We first assumed 0.12 um² per placed cell, 60,000 cells per partition and 35,000 at the top, which
+gave a 230 x 130 um partition, an 85 um spine and a 560 x 280 um die. The first synthesis found a
+far smaller bank and a far larger top (section Cell counts), at about 0.16 um² per cell, so both
+levels were sized again from the synthesized area after the scan swap. The bank is sized first,
+and its height sets the die.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 30 20
+   :widths: 40 40 20
 
    * - Item
      - Derivation
-     - um²
-   * - partition cells
-     - 60,000 x 0.12
-     - 7,200
-   * - partition macros
-     - 8 x 16.72 x 84.0
-     - 11,236
-   * - partition at 62%
-     - 18,436 / 0.62
-     - 29,735
-   * - partition outline
-     - 230 x 130
-     - 29,900
-   * - top cells
-     - 35,000 x 0.12
-     - 4,200
+     - Result
+   * - bank macros
+     - 8 x 16.72 x 84.0 um
+     - 11,236 um²
+   * - bank cells, synthesized
+     - after the scan swap
+     - 1,790 um²
+   * - bank core at 62%
+     - (11,236 + 1,790) / 0.62
+     - 21,010 um²
+   * - bank core width
+     - 4 pairs of 33.44 um and 5 columns of 9.72 um
+     - 182.36 um
+   * - bank core height
+     - 21,010 / 182.36, rounded up to 428 rows
+     - 115.56 um
+   * - bank utilization at start
+     - 13,026 / (182.36 x 115.56)
+     - 61.8%
+   * - bank outline
+     - core plus 1.08 um each side and 2.16 um at top and bottom
+     - 184.52 x 119.88 um
+   * - die height
+     - 119.88 + 10.8 + 119.88
+     - 250.56 um
+   * - die width
+     - 2 x 250.56, for the 2:1 outline
+     - 501.12 um
+   * - spine width
+     - 501.12 - 2 x 184.52 - 2 x 4.97
+     - 122.14 um
+   * - top cells, synthesized
+     - after the scan swap
+     - 14,560 um²
    * - top macros
      - 4 x 1,404 + 2 x 8.36 x 28.0
-     - 6,086
-   * - spine
-     - 85 x 280, 43% used
-     - 23,800
-   * - die width
-     - 5 + 230 + 85 + 230 + 5 = 555
-     - 560 um
-   * - die height
-     - 130 + 12 + 130 = 272
-     - 280 um
+     - 6,086 um²
+   * - spine, channels and strips
+     - 122.14 x 250.56 + 2 x 184.52 x 10.8 + 2 x 4.97 x 250.56
+     - 37,080 um²
+   * - top utilization at start
+     - (14,560 + 6,086) / 37,080
+     - 56%
 
-The spine is left at 43% because the crossbar buses cross it, and it carries the channel repeaters
-and the trunk of the clock tree. Cells and macros fill about 54% of the 156,800 um² die.
+The top's cells fill 47% of the room that its macros leave, and after placement and repair the
+area outside the partitions is 58% used (layout run Top placement 3). Keeping the bank at 62% and
+making it taller and narrower is what keeps the die at 2:1. With the first 204.66 x 108 um bank
+outline, a spine wide enough for the top would have made the die about 2.5:1. The planned 85 um
+spine had room for a top of 35,000 cells.
 
 Pins and the channel mouth
 --------------------------
@@ -886,12 +975,12 @@ Pins and the channel mouth
      - 191
      - 78 request, 1 credit, 67 response, 2 clock and reset, 33 scan, 10 BIST
 
-A 12 um mouth has 250 M4 tracks (48 nm pitch) and 187 M6 tracks (64 nm). With a free track between
-neighbouring pins that is about 218 pin sites, fewer than the 252 west pins, and the partitions
-own M1 to M6 along the rest of the edge. Spread over 92 um of the 5 um strip (12 um plus 40 um
-either side), the same layers give about 1,670 sites, and in the channel the 252 wires use 58% of
-the 437 M4 and M6 tracks. A partition's 191 pins at four M4 tracks apart take about 37 um of its
-spine-facing edge.
+The 10.8 um mouth has 225 M4 tracks (48 nm pitch) and 168 M6 tracks (64 nm). With a free track
+between neighbouring pins that is about 196 pin sites, fewer than the 252 west pins, and the
+partitions own M1 to M6 along the rest of the edge. In the strip the 252 pins are spread over
+80 um, alternately on M4 and M6, so pins on one layer are 0.63 um apart (13 M4 or 10 M6 tracks).
+In the channel the 252 wires use 64% of the 393 M4 and M6 tracks. A partition's 191 pins, four
+M4 tracks (0.192 um) apart, take about 37 um of its spine-facing edge.
 
 Port and partition budgets
 --------------------------
@@ -954,64 +1043,96 @@ Throughput
 ----------
 
 The sustained workload offers keys of at most 16 bytes, most of them present, every cycle, with
-the flash model answering after 24 cycles. It prints the lookups accepted per 1,000 cycles, and the
-goal is at least 950.
+the flash model answering 24 cycles after each request. It prints the lookups accepted per 1,000
+cycles, and the goal is at least 950.
 
 An id is held for the whole life of its operation, so by Little's law the sustained rate is at
-most 64 divided by the mean lifetime. A short-key hit lives about 50 cycles.
+most 64 divided by the mean lifetime. We first estimated about 50 cycles for a short-key hit. As
+built, an uncontended one-beat hit takes about 62 cycles from its last beat to its result. The
+as-built column below is read from the port trace of the ``cases`` run, except the first row,
+which is fixed by the RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 50 25 25
 
    * - Step of a short-key hit
-     - Cycles (estimate)
-   * - ingest and key-buffer write
-     - 2
-   * - hash (two multiplies and the fold)
-     - 8
-   * - admission
-     - 1
-   * - probe
-     - 8
-   * - verify request to the flash port
-     - 2
-   * - flash answer
+     - Planned (estimate)
+     - As built
+   * - ingest, key-buffer write and hash, up to the scoreboard
+     - 10
+     - 12
+   * - admission, probe and verify issue, up to the flash request
+     - 11
+     - 14
+   * - flash answer, request to beat
      - 24
-   * - compare, update and result
+     - 25
+   * - verify compare, update and result
      - 5
+     - 11
    * - total
      - about 50
+     - 62
 
-At 950 lookups per 1,000 cycles the mean lifetime may reach 64 / 0.95, about 67 cycles. The flash
-answer is half of the lifetime and the one part that we do not control, so the flash-read loop
-bounds sustained throughput. With 64 ids, a flash latency above about 40 cycles would hold the
-rate under the goal. A miss needs two probes and no flash read, so misses do not limit it. The
-other limits are one flash beat a cycle (one hit a cycle for short keys), four probes a cycle in
-the banks, and the key buffer, whose four macros see one write and one read per short hit. With
-ingest given priority at the key buffer, verify gets at most 1 - x/4 of the cycles at rate x, and
-x <= 1 - x/4 caps hits at 800. The 5% margin covers bank conflicts, false fingerprint matches
-(each an extra flash read, about 15 in 65,536 lookups) and cycles in which a nearly full write
-queue holds verify.
+.. list-table:: Workload run of the testbench, current RTL
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Goal
+     - Measured
+   * - lookups per 1,000 cycles (``lookups_per_kcycle``)
+     - at least 950
+     - 921 to 929
+   * - hit fraction
+     - above one half
+     - 88%
+   * - result latency from the last beat, minimum, mean and maximum
+     -
+     - 38, 65 to 66, and 245 to 373 cycles
+
+The ranges are the two simulators, which draw different random streams. **The goal of 950 is
+missed.** The ids run out. By Little's law the measured rate means a mean id lifetime of about 69
+cycles, which is the mean result latency of 66 cycles plus the cycles in which an id is held
+before its key's last beat and after its result is taken. Reaching 950 needs a mean lifetime of at
+most 67 cycles, or more ids. The shortest result, 38 cycles, is a miss, which needs two probes and
+no flash read.
+
+Puts are slower, about 490 per 1,000 cycles, because the read port of context file 0 is shared
+between the lanes, which fetch a put's new flash address from it, and the results, which read the
+tag from it.
+
+The other limits are one flash beat a cycle (one hit a cycle for short keys), four probes a cycle
+in the banks, and the key buffer, whose four macros see one write and one read per short hit. With
+ingest given priority at the key buffer, verify would get at most 1 - x/4 of the cycles at rate x,
+and x <= 1 - x/4 caps hits at 800, which is why verify reads first (section Verify and flash).
+False fingerprint matches cost an extra flash read each, about 15 in 65,536 lookups.
 
 Admission check
 ---------------
 
 The admission check compares the new operation's 2 indices with 2 indices of each of 64 entries,
-256 compares of 11 bits (2,816 XNOR bits). The chain rule compares every entry's pair with the
-in-hand pair, another 256 compares, but in a separate cycle. The admission path is about 13 gate
-levels: 3 of buffering for the fanout of each index bit to 128 compares, 1 XNOR, 2 for the 11-bit
-AND, 1 to combine the four compares, 1 for the get and liveness mask, 3 for the 64-input OR and 2
-for the stall decision. At about 30 ps a level that is 390 ps, plus 60 ps clock-to-Q, 25 ps setup
-and 30 ps uncertainty, about 505 ps of the 900 ps cycle. Both checks together are about 8,000
-cells.
+256 compares of 11 bits (2,816 XNOR bits). The chain rule compares every entry's indices with the
+pair that an EVICT response is loading, another 256 compares, in the cycle of that response. The
+admission path is about 13 gate levels: 3 of buffering for the fanout of each index bit to 128
+compares, 1 XNOR, 2 for the 11-bit AND, 1 to combine the four compares, 1 for the get and
+liveness mask, 3 for the 64-input OR and 2 for the stall decision. At about 30 ps a level that is
+390 ps, plus 60 ps clock-to-Q, 25 ps setup and 30 ps uncertainty, about 505 ps of the 900 ps
+cycle (estimate). We estimated both checks at about 8,000 cells. Synthesized, the scoreboard with
+its 64 x 64 wait matrix and its 512 compares of 11 bits is about 24,000 cells.
 
 Cell counts
 -----------
 
+The bank synthesized to a fifth of its estimate and the top to 2.5 times its own. ``SLOTS`` stays
+at 8, the top of its range, which gives the bank the most cells and still leaves it far below the
+estimate. Synthesis is at the slow corner with RVT and LVT cells, and the placed count includes
+the scan swap and repair.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 31 23 23 23
 
    * - Figure
      - ``hix_bank``
@@ -1021,21 +1142,141 @@ Cell counts
      - 60,000
      - 35,000
      - 275,000
+   * - synthesis
+     - 11,388 to 11,588 (2,961 registers)
+     - 86,191 to 89,268 (about 20,600 registers)
+     - 132,000 to 136,000
+   * - placed
+     - 13,613
+     - about 100,000
+     - about 155,000
    * - ``SLOTS``
-     - 8 planned
+     - 8
      -
      -
-   * - **measured at first synthesis**
-     - see the runs table
-     - see the runs table
-     - see the runs table
+
+The counts at synthesis are a range because the RTL changed between the netlists that the layout
+runs used. The placed figures are layout runs Bank placement 3 and Top placement 3.
+
+.. list-table:: Top at synthesis, by unit
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells (about)
+   * - core
+     - 50,000
+   * - of which the scoreboard (64 x 64 wait matrix, 512 compares of 11 bits)
+     - 24,000
+   * - of which the 64 entries
+     - 14,000
+   * - front
+     - 23,000
+   * - of which the hash
+     - 9,400
+   * - of which the key buffer control
+     - 5,400
+   * - of which verify
+     - 4,700
+
+The top is also over its cell ceiling of 70,000, twice its estimate. The sign-off size check
+allows 1.5 times the ceiling (105,000 cells), so it still passes.
 
 
 Protocol model results
 ======================
 
 Before the scoreboard RTL was written, two small Murphi models checked the ordering rules at the
-smallest size at which requests collide. One models the operations and bank messages, and any
-message that a state does not expect is an error. The other models the scoreboard pipeline cycle by
-cycle, with all of its tables and only the stalls and bypasses stated here. The models check
-ownership, data, order and deadlock, and their findings are listed below.
+smallest size at which requests collide. ``ordering_ops`` models the operations and bank messages,
+and any message that a state does not expect is an error. ``ordering_pipeline`` models the
+scoreboard cycle by cycle, with its entries, age and wait matrices, in-hand wait bits, dispatch
+register and chain register, and only the stalls and bypasses stated here. Both check ownership
+(one writer per bucket), data, order and deadlock. Their set-up is described in the document
+Reference model and protocol models, section Protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 14 10 16
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - ``ordering_ops``
+     - 4 buckets of 1 slot, 1 stash entry, kick limit 2, 2 operations in flight, 4 keys
+     - 5,846,025
+     - 106 s
+     - no error found
+   * - ``ordering_pipeline``
+     - the same table, 3 entries, 3 operations a run, 6 keys
+     - 686,666
+     - 66 s
+     - no error found
+
+With the in-hand rule (rule 1 of section Scoreboard) turned off, both models lose a key, in 33
+steps and in 24 cycles. So does the pipeline model when the in-hand wait bits are computed one
+cycle after the EVICT response, for the waiting operations or for the one being admitted. In the
+shortest case a chain has an item for bucket 3 in hand, and a delete of a key in bucket 3 is
+admitted. The delete shares no bucket with a live entry, so it waits for nothing, and its PROBE is
+dispatched in the same cycle as the chain's KICK to bucket 3. The bank serves the PROBE first,
+which finds the key. The KICK then stores the item in hand in that slot and evicts the key, which
+ends in the stash, and the delete's WRITE invalidates the slot. The delete returns DELETED, yet
+its key stays in the stash and the item that the chain carried is lost. With the rule, the delete
+waits from its admission, because its buckets meet the pair in hand, and later finds its key in
+the stash. The directed case ``chain_order`` runs this race on the engine, together with the race
+of finding R1 in the design review (an older get held behind an update while a younger put's chain
+evicts its key).
+
+Writing the models forced these decisions, which the RTL follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Decision
+     - Where stated
+   * - The in-hand wait bits are computed from the new pair in the cycle of the EVICT response,
+       including the operation admitted in that cycle.
+     - section Scoreboard, rule 1
+   * - The hazard also holds younger operations admitted while a key is in hand.
+     - section Scoreboard, rule 1
+   * - Age wait bits set at admission are never cleared by the chain rules.
+     - section Scoreboard, rule 2
+   * - Of two puts that start a chain in one cycle, one starts and the other parks. A parked put
+       counts as undispatched.
+     - section Scoreboard, rule 4
+   * - A put that would park in the cycle in which the chain ends restarts at once. Neither model
+       reaches this case, so it rests on reasoning.
+     - section Scoreboard, rule 4
+   * - A put's effect counts from the start of its chain, so an operation on its key may see the
+       new item before INSERTED returns.
+     - section Scoreboard
+   * - A verify mismatch in the last slot moves on without a PROBE.
+     - section Scoreboard, step 2
+   * - A chain reserves the lowest free stash entry, and an entry's pair is the bucket that the
+       item was last evicted from and its alternate.
+     - section Stash
+
+The models leave out more than one slot or stash entry, chains longer than two displacements, the
+full probe pipeline (cut to dispatch, bank and response stages), bank queues, credits, more than
+one bank, UNCORRECTABLE responses, resets, key ingest and the result stream. The testbench's
+``kick`` and ``cases`` runs cover the chains of 16 and the stash at full size. No run produces an
+UNCORRECTABLE response at the top (section Known misses).
+
+
+Known misses
+============
+
+These are the places where the design, as built, falls short of this specification or has not
+been checked.
+
+- Sustained lookups are 921 to 929 per 1,000 cycles against the goal of 950 (section Throughput).
+- The testbench's fault injection flips one bit of a word, so no run produces an UNCORRECTABLE
+  response. That path, including a chain that ends UNCORRECTABLE, is untested at the top.
+- At the top, placement missed setup by 138.7 ps (layout run Top placement 3), mostly on test
+  pins under the flow's merged mode, before their budgets were fixed. Later figures are in the
+  layout runs table.
+- The top has 2.5 times its estimated cells (section Cell counts).
+- The flow's own drop analysis of the routed bank reads 4.1% on VDD and 3.6% on VSS with its
+  default activity, against the 1.0% budgeted for a partition. It has not been looked into.
