@@ -46,6 +46,7 @@ $(BUILD)/hix_bank:
 
 -include flow/flow.mk
 -include model/model.mk
+-include checks/checks.mk
 
 clean:
 	rm -rf $(BUILD)/hix_bank $(BUILD)/hix_top $(BUILD)/sim $(BUILD)/signoff

@@ -55,6 +55,8 @@ export POST_RESIZE_TCL = $(HIX_SCRIPTS)/place_repair.tcl
 export PRE_CTS_TCL = $(HIX_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(HIX_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Half of the 120 ps that the hierarchy allows stays inside the partition.
+export HIX_CLOCK_SKEW = 60
 
 # repair
 # The block leaves 10 ps of hold margin, because flat timing at the top reads hold inside a copy
@@ -62,5 +64,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
-# views for the top
-export ABSTRACT_SOURCE = 4_cts
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(HIX_SCRIPTS)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HIX_SCRIPTS)/grt_post.tcl

@@ -24,6 +24,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(HIX_BANK_VIEWS)/hix_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(HIX_BANK_VIEWS)/hix_bank_fast.lib
+export ADDITIONAL_GDS = $(HIX_BANK_VIEWS)/hix_bank.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
@@ -56,10 +57,19 @@ export POST_RESIZE_TCL = $(HIX_SCRIPTS)/place_repair.tcl
 export PRE_CTS_TCL = $(HIX_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(HIX_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The top gets the other half of the 120 ps of skew. The partitions' own tree delay comes from their
+# timing views, and the tree builder balances the top's sinks against it.
+export HIX_CLOCK_SKEW = 60
 
 # repair
 export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
+# The worst ends wait for RTL changes, so repair must go on to close the others.
+export HIX_CLOSE_REACHABLE = 1
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(HIX_SCRIPTS)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HIX_SCRIPTS)/grt_post.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(HIX_SCRIPTS)/final_rc.tcl

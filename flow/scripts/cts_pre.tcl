@@ -3,6 +3,12 @@
 # The tree is routed on M5, whose resistance is well under the platform's clock wire value.
 set_wire_rc -clock -layer M5
 
+# skew bound
+# The bound is an option of the tree builder, kept in a hook of the tool set (HIX_CTS_HOOK).
+if {[info exists ::env(HIX_CTS_HOOK)] && $::env(HIX_CTS_HOOK) ne ""} {
+  source $::env(HIX_CTS_HOOK)
+}
+
 # SRAM clock pins
 # Left on the clock net, the SRAMs get a macro tree of their own and are clocked well ahead of the
 # flops that capture their data. They come off the net here and join the register tree after it.

@@ -1,4 +1,4 @@
-# Picture of a placed level from its DEF
+# Picture of a level from its DEF
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -12,9 +12,16 @@ if {$::env(HIX_LEVEL) eq "hix_top"} {
 }
 read_def $::env(HIX_DEF)
 
-# Cells, macros and pins only: the grid straps would hide the cells.
+# Only the layers in HIX_LAYERS are drawn. The supply straps would hide the cells.
+set shown [expr {[info exists ::env(HIX_LAYERS)] ? $::env(HIX_LAYERS) : {}}]
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-  lappend options -display_option [list Layers/$layer false]
+  lappend options -display_option [list Layers/$layer [expr {$layer in $shown}]]
 }
-save_image {*}$options -width [expr {$::env(HIX_LEVEL) eq "hix_top" ? 3000 : 1600}] $::env(HIX_IMAGE)
+
+if {[info exists ::env(HIX_WIDTH)]} {
+  set width $::env(HIX_WIDTH)
+} else {
+  set width [expr {$::env(HIX_LEVEL) eq "hix_top" ? 2000 : 1200}]
+}
+save_image {*}$options -width $width $::env(HIX_IMAGE)

@@ -1,12 +1,33 @@
 # Report of a level after a stage, with the DEF for pictures and checks
 
 set stage [expr {[info exists ::env(HIX_STAGE)] ? $::env(HIX_STAGE) : "3_place"}]
+set routed [expr {$stage in {5_route 6_final}}]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $stage.odb $stage.sdc
+
+# parasitics
+# Routed stages are extracted and each corner reads the result on its own, because a SPEF read once
+# for all corners left the fast corner's hold a few picoseconds off.
 if {$stage ne "3_place"} {
   set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$routed} {
+  set spef $::env(RESULTS_DIR)/$stage.spef
+  if {$stage ne "6_final" || ![file exists $spef]} {
+    set spef $::env(REPORTS_DIR)/${stage}.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} elseif {$stage eq "5_1_grt"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # timing
 # Setup binds at the slow corner and hold at the fast one, so the worst of both corners is reported.
@@ -16,7 +37,18 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/${stage}_setup_slow.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack > $::env(REPORTS_DIR)/${stage}_hold_fast.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded > $::env(REPORTS_DIR)/${stage}_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/${stage}_electrical.rpt
+
+# clock tree
+# Latency counts from the clock pin. A hardened block's own tree delay comes from its timing view.
+if {$stage ne "3_place"} {
+  foreach corner $::env(CORNERS) {
+    report_clock_latency -clock clk -corner $corner -include_internal_latency -digits 1
+  }
+  report_clock_skew -clock clk -corner slow -include_internal_latency -digits 1
+}
 
 # area
 set block [ord::get_db_block]
@@ -25,13 +57,16 @@ set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$c
 set cells 0
 set cell_area 0.0
 set macro_area 0.0
+set partition_area 0.0
 set flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[$master isBlock] && ![string match fake* [$master getName]]} {
+    set partition_area [expr {$partition_area + $area}]
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![string match DECAP* [$master getName]]} {
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
@@ -39,12 +74,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts [format "area cells %d flops %d cell_um2 %.1f macro_um2 %.1f core_um2 %.1f utilization_pct %.1f" \
-  $cells $flops $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+# At the top, utilization counts the room that the partitions leave.
+set free_area [expr {$core_area - $partition_area}]
+puts [format "area cells %d flops %d cell_um2 %.1f macro_um2 %.1f partition_um2 %.1f core_um2 %.1f utilization_pct %.1f" \
+  $cells $flops $cell_area $macro_area $partition_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $free_area}]]
 
-# congestion from a trial global route, not saved
-source $::env(FASTROUTE_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt -allow_congestion
+# congestion
+# Before global routing, a trial route that is not saved gives the congestion. Later stages keep
+# the flow's own congestion report.
+if {$stage in {3_place 4_cts}} {
+  source $::env(FASTROUTE_TCL)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -congestion_report_file $::env(REPORTS_DIR)/${stage}_congestion.rpt -allow_congestion
+}
 
-write_def $::env(RESULTS_DIR)/$stage.def
+if {$stage ne "6_final"} {
+  write_def $::env(RESULTS_DIR)/$stage.def
+}

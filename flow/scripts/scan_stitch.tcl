@@ -52,26 +52,6 @@ foreach inst [$block getInsts] {
 set hclk_order [lmap item [lsort -integer -index 0 [dict get $keyed hclk]] { lindex $item 1 }]
 set clk_order [lmap item [lsort -integer -index 0 [dict get $keyed clk]] { lindex $item 1 }]
 
-# The clk part of the first chain starts at the clk flop nearest the last hclk flop.
-if {[llength $hclk_order] > 0} {
-  lassign [[lindex $hclk_order end] getLocation] hx hy
-  set nearest 0
-  set best ""
-  set position 0
-  foreach inst $clk_order {
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $hx) + abs($y - $hy)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set nearest $position
-    }
-    incr position
-  }
-  set clk_order [concat [lrange $clk_order $nearest end] [lrange $clk_order 0 [expr {$nearest - 1}]]]
-}
-set order [concat $hclk_order $clk_order]
-set last_hclk [expr {[llength $hclk_order] - 1}]
-
 # ports by name
 set terms {}
 foreach bterm [$block getBTerms] {
@@ -88,27 +68,75 @@ proc port_net {block terms name} {
   return $net
 }
 
+proc pin_centre {terms name} {
+  set box [[dict get $terms $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc nearest_flop {flops x y} {
+  set best ""
+  set nearest ""
+  foreach inst $flops {
+    lassign [$inst getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set nearest $inst
+    }
+  }
+  return $nearest
+}
+
+# chain ends
+# The scan ports keep only a small share of the period at this level, so every chain ends on the
+# clk flop nearest its scan_out pin and starts on the one nearest its scan_in pin. The chain that
+# the hclk flops head keeps them at its start.
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set tail [nearest_flop $clk_order {*}[pin_centre $terms "scan_out\[$chain\]"]]
+  set clk_order [lsearch -all -inline -not -exact $clk_order $tail]
+  lappend tails $tail
+  if {$chain == 0 && [llength $hclk_order] > 0} {
+    lappend heads ""
+    continue
+  }
+  set head [nearest_flop $clk_order {*}[pin_centre $terms "scan_in\[$chain\]"]]
+  set clk_order [lsearch -all -inline -not -exact $clk_order $head]
+  lappend heads $head
+}
+
+# The clk part of the hclk chain starts at the clk flop nearest the last hclk flop.
+if {[llength $hclk_order] > 0} {
+  lassign [[lindex $hclk_order end] getLocation] hx hy
+  set first [lsearch -exact $clk_order [nearest_flop $clk_order $hx $hy]]
+  set clk_order [concat [lrange $clk_order $first end] [lrange $clk_order 0 [expr {$first - 1}]]]
+}
+set order [concat $hclk_order $clk_order]
+set last_hclk [expr {[llength $hclk_order] - 1}]
+
 # chains
-# Runs are cut from the curve in order. A run of clk flops alone is turned round where that puts its
-# last flop nearer scan_out, since the scan output carries a port budget and the input has slack.
-set total [llength $order]
+# Runs are cut from the curve in order, so that every chain stays in one region, and each run is
+# turned to start at the end nearer its head flop. Lengths count the end flops too.
+set total [expr {[llength $order] + [llength $tails] + [llength [lsearch -all -inline -not -exact $heads ""]]}]
 set base [expr {$total / $chains}]
 set extra [expr {$total % $chains}]
 set runs {}
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set head [lindex $heads $chain]
+  set length [expr {$base + ($chain < $extra ? 1 : 0) - 1 - ($head ne "" ? 1 : 0)}]
   set run [lrange $order $start [expr {$start + $length - 1}]]
-  if {$start > $last_hclk} {
-    set pin [[dict get $terms "scan_out\[$chain\]"] getBBox]
-    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {$head ne ""} {
+    lassign [$head getLocation] px py
     lassign [[lindex $run 0] getLocation] hx hy
     lassign [[lindex $run end] getLocation] tx ty
-    if {abs($hx - $px) + abs($hy - $py) < abs($tx - $px) + abs($ty - $py)} {
+    if {abs($tx - $px) + abs($ty - $py) < abs($hx - $px) + abs($hy - $py)} {
       set run [lreverse $run]
     }
+    set run [linsert $run 0 $head]
   }
+  lappend run [lindex $tails $chain]
   lappend runs $run
   incr start $length
 }

@@ -1,6 +1,6 @@
 # LEF and Liberty views of the bank for the top, one corner a session
 # The SDC is read without its set_driving_cell lines, because write_timing_model would count the
-# driving cell into every arc. The views start from the clock tree stage.
+# driving cell into every arc.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -12,7 +12,12 @@ set ::clock_tree_built 1
 read_sdc $::env(HIX_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 
 # The top adds its own latency up to the partition pin.
