@@ -12,3 +12,7 @@ SIM := poppy
 
 # equivalence
 EQUIV := eqcheck
+
+# hooks of the place-and-route tool, sourced by the flow's own scripts
+CTS_HOOK := $(ROOT)/tools/cts_skew.tcl
+REPAIR_HOOK := $(ROOT)/tools/repair_settings.tcl
