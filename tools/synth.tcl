@@ -43,6 +43,12 @@ if {$top eq "hix_top"} {
   read_rtl -top $top {*}$files
 }
 
+# The top's units keep their borders and ports, so that the equivalence check can prove the netlist one
+# unit at a time; the whole top at once does not finish.
+if {$top eq "hix_top"} {
+  set_keep_hierarchy -ports {hix_front hix_core hix_xbar hix_mbist}
+}
+
 # Registers keep the names and the polarity of the RTL, so that the RTL-to-netlist check can pair them.
 set_register_policy keep
 set_keep_registers
