@@ -37,6 +37,11 @@ def fps_for_offset(offset):
     return [fp for fp in range(1 << 16) if hm.fp_offset(fp) == offset]
 
 
+def fps_for_product(value):
+    """Fingerprints whose product t has t[15:5] equal to value, before 0 is replaced by 1."""
+    return [fp for fp in range(1 << 16) if ((fp * hm.KFP) & 0xFFFF) >> 5 == value]
+
+
 def make_key(idx1, fp, length=16, fill=b"", salt=0):
     """Build a key whose hash has the given idx1 and fp.
 
@@ -133,7 +138,7 @@ def spare_indexes(rng, used, count):
     return chosen
 
 
-def fill_bucket(rng, case, index, count, used, label):
+def fill_bucket(rng, case, index, count, used, label, serial=None):
     """Put keys with primary index `index` whose alternates are distinct unused buckets."""
     keys = []
     while len(keys) < count:
@@ -143,7 +148,7 @@ def fill_bucket(rng, case, index, count, used, label):
             continue
         used.add(alternate)
         key = make_key(index, fp, 16, b"%s%02d" % (label, len(keys)))
-        case.put(key, hm.INSERTED)
+        case.put(key, hm.INSERTED, serial=serial)
         keys.append(key)
     return keys
 
@@ -386,6 +391,8 @@ def case_kick(number):
     item = table.stash[table.find(stashed_keys[1])[1]]
     lookalike = make_key(item.pair[0], item.fp, 16, b"lookalik")
     case.get(lookalike, hm.MISS)
+    first_entry = table.stash[0]
+    case.get(make_key(first_entry.pair[1], first_entry.fp, 16, b"lookalk0"), hm.MISS)
     case.put(lookalike, hm.TABLE_FULL)
     case.delete(stashed_keys[1], hm.DELETED)
     case.get(stashed_keys[1], hm.MISS)
@@ -492,7 +499,124 @@ def case_ordering(number):
     return case
 
 
-CASE_BUILDERS = [case_basic, case_bad, case_long_keys, case_collisions, case_kick, case_ordering]
+def case_full_buckets(number):
+    case = CaseFile("full_bucket", number, serial=False)
+    table = case.table
+    slots = table.slots
+    rng = random.Random(0xF011)
+    used = set()
+
+    # one bucket of every bank, filled to the last slot
+    homes = []
+    for bank in range(4):
+        while True:
+            index = 4 * rng.randrange(hm.INDEXES // 4) + bank
+            if index not in used:
+                used.add(index)
+                homes.append(index)
+                break
+
+    # The first pass stores flash addresses with every bit set outside bits 6 to 11, which count
+    # the puts, and the updates store them with those bits clear. Bit 35 keeps them apart from
+    # the addresses of the other files.
+    case.next_faddr = 0xF_FFFF_F03F
+    keys = []
+    for index in homes:
+        keys += fill_bucket(rng, case, index, slots, used, b"full-%03x-" % index)
+        assert table.bucket_full(index)
+    for key in keys:
+        case.get(key, hm.HIT)
+
+    # keys with the fingerprint of the last slot's key, one from each side of the pair
+    lookalikes = []
+    for index in homes:
+        last = table.buckets[index][slots - 1]
+        near = make_key(index, last.fp, 16, b"near-%03x" % index)
+        far = make_key(index ^ hm.fp_offset(last.fp), last.fp, 16, b"far-%03x" % index)
+        case.get(near, hm.MISS)
+        case.get(far, hm.MISS)
+        lookalikes += [near, far]
+    for key in lookalikes:
+        case.put(key, hm.INSERTED)
+    for key in lookalikes:
+        case.get(key, hm.HIT)
+    for key in lookalikes:
+        case.delete(key, hm.DELETED)
+
+    case.next_faddr = 0x40
+    for key in keys:
+        case.put(key, hm.UPDATED)
+    for key in reversed(keys):
+        case.get(key, hm.HIT)
+    for key in keys:
+        case.delete(key, hm.DELETED)
+    for key in keys[::4]:
+        case.get(key, hm.MISS)
+    return case
+
+
+def chain_setup(case, rng, used, victim_fp, label):
+    """Fill two buckets and build a key of both, whose put kicks the victim out of slot 0 of
+    the first bucket and into the victim's other bucket, which is empty. The fill needs no
+    serial flag, because puts to one bucket are served in acceptance order."""
+    slots = case.table.slots
+    while True:
+        home, = spare_indexes(rng, used, 1)
+        landing = home ^ hm.fp_offset(victim_fp)
+        if landing not in used:
+            used.add(landing)
+            break
+
+    victim = make_key(home, victim_fp, 16, label + b"-victim")
+    case.put(victim, hm.INSERTED, serial=False)
+    keys = [victim]
+    keys += fill_bucket(rng, case, home, slots - 1, used, label + b"-home", serial=False)
+    other, = spare_indexes(rng, used, 1)
+    keys += fill_bucket(rng, case, other, slots, used, label + b"-other", serial=False)
+    newcomer = make_key(home, rng.choice(fps_for_offset(home ^ other)), 16, label + b"-new")
+    return dict(home=home, landing=landing, victim=victim, newcomer=newcomer, keys=keys)
+
+
+def chain_put(case, chain, serial=None):
+    case.put(chain["newcomer"], hm.INSERTED, serial=serial)
+    moves = [(index, slot) for index, slot, _ in case.table.last_chain]
+    assert moves == [(chain["home"], 0), (chain["landing"], 0)], case.table.last_chain
+    chain["keys"].append(chain["newcomer"])
+
+
+def chain_clear(case, chain):
+    for key in chain["keys"]:
+        case.get(key, hm.HIT, serial=False)
+    for key in chain["keys"]:
+        case.delete(key, hm.DELETED, serial=False)
+    case.get(chain["victim"], hm.MISS)
+
+
+def case_kick_offset(number):
+    case = CaseFile("kick_offset", number, serial=True)
+    rng = random.Random(0x0FF5)
+    used = set()
+
+    # A victim whose product gives t[15:5] = 0x080 moves by 0x080, one that gives 0 moves by 1.
+    for value in (0x080, 0x000):
+        chain = chain_setup(case, rng, used, rng.choice(fps_for_product(value)), b"t%03x" % value)
+        chain_put(case, chain)
+        chain_clear(case, chain)
+
+    # Two chains on separate bucket pairs, sent together, so the second put is parked until the
+    # first chain ends. Their results do not depend on the order.
+    chains = [chain_setup(case, rng, used, rng.randrange(1 << 16), b"pair%d" % n) for n in range(2)]
+    for chain in chains:
+        case.get(chain["keys"][-1], hm.HIT)
+    for chain in chains:
+        chain_put(case, chain, serial=False)
+    for chain in chains:
+        chain_clear(case, chain)
+    return case
+
+
+CASE_BUILDERS = [case_basic, case_bad, case_long_keys, case_collisions, case_kick, case_ordering,
+                 case_full_buckets, case_kick_offset]
 
 
 def build_cases():

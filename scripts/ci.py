@@ -24,7 +24,7 @@ STEPS = [
     ("floorplan-bank", ["flow-bank"], "make check-floorplan-hix_bank"),
     ("early-bank", ["flow-bank"], "make early-bank"),
     ("equiv-bank-layout", ["flow-bank"], "make equiv-layout-hix_bank"),
-    ("synth-top", [], f"make synth-top THREADS={THREADS}"),
+    ("synth-top", ["flow-bank"], f"make synth-top THREADS={THREADS}"),
     ("equiv-top-synth", ["synth-top"], f"tools/equiv.sh hix_top rtl/hix_top.f build/hix_top/synth/hix_top.v build/hix_top/synth/stages build/equiv/hix_top-synth {THREADS}"),
     ("flow-top", ["synth-top", "flow-bank"], f"make layout-top THREADS={THREADS}"),
     ("floorplan-top", ["flow-top"], "make check-floorplan-hix_top"),

@@ -251,3 +251,44 @@ def test_order_dependent_records_are_serial():
     unordered = [record for record in records["chain_order.memh"] if not record.serial]
     assert [(record.op, record.status) for record in unordered] == [
         (hm.PUT, hm.UPDATED), (hm.GET, hm.HIT), (hm.GET, hm.HIT), (hm.PUT, hm.INSERTED)]
+
+
+def replay(name):
+    """Apply a case file record by record, yielding the table and the record after each one."""
+    table = hm.Table()
+    for record in hm.decode_records((CASES / name).read_text().splitlines()):
+        table.apply(record.op, record.key, record.faddr, record.beat_error)
+        yield table, record
+
+
+def test_full_bucket_fills_one_bucket_of_every_bank():
+    full_banks = set()
+    bits_set = set()
+    bits_clear = set()
+    for table, record in replay("full_bucket.memh"):
+        for index in range(hm.INDEXES):
+            if table.bucket_full(index):
+                full_banks.add(index & 3)
+        if record.op == hm.PUT:
+            bits = {bit for bit in range(36) if record.faddr >> bit & 1}
+            bits_set |= bits
+            bits_clear |= set(range(36)) - bits
+    assert full_banks == {0, 1, 2, 3}
+    assert bits_set == bits_clear == set(range(36))
+
+
+def test_kick_offset_chains_move_victims_by_the_edge_offsets():
+    assert all(hm.fp_offset(fp) == 0x080 for fp in gen_cases.fps_for_product(0x080))
+    assert all(hm.fp_offset(fp) == 1 for fp in gen_cases.fps_for_product(0))
+
+    distances = []
+    unordered_chains = 0
+    for table, record in replay("kick_offset.memh"):
+        moves = [(index, victim) for index, _, victim in table.last_chain]
+        if len(moves) == 2:
+            first, landing = moves[0][0], moves[1][0]
+            distances.append(first ^ landing)
+            assert landing == first ^ hm.fp_offset(moves[0][1].fp)
+            unordered_chains += not record.serial
+    assert distances[:2] == [0x080, 0x001]
+    assert unordered_chains == 2
