@@ -14,5 +14,5 @@ SIM := poppy
 EQUIV := eqcheck
 
 # hooks of the place-and-route tool, sourced by the flow's own scripts
-CTS_HOOK := $(ROOT)/tools/cts_skew.tcl
-REPAIR_HOOK := $(ROOT)/tools/repair_settings.tcl
+CTS_HOOK = $(ROOT)/tools/cts_skew.tcl
+REPAIR_HOOK = $(ROOT)/tools/repair_settings.tcl
