@@ -58,7 +58,7 @@ prove() {
   local box_args=()
   for box in "${boxes[@]}"; do box_args+=(--blackbox "$box"); done
   local remove=()
-  if grep -q "output .*scan_out;" <(sed -n "/^module $module(/,/^endmodule/p" "$netlist"); then
+  if grep -q "output .*scan_out;" <(sed -n "/^module $module *(/,/^endmodule/p" "$netlist"); then
     remove=(--remove-port scan_out)
   fi
   # the top's BIST controller serves four single-port and two two-port macros
