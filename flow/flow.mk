@@ -165,7 +165,7 @@ pictures: runs/img/hix_bank_place.png runs/img/hix_top_place.png
 # floorplan and scan targets
 # The floorplan DEF gives the utilization at the start, the placed DEF the rest.
 LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
-  fakeram_256x128.lef fakeregfile_64x64.lef) --lef $(BANK_VIEWS)/hix_bank.lef
+  fakeram_256x128.lef fakeregfile_64x64.lef)
 
 define floorplan_def
 $(call results,$(1))/2_floorplan.def: $(call results,$(1))/2_floorplan.odb
@@ -179,7 +179,8 @@ check-floorplan: check-floorplan-hix_bank check-floorplan-hix_top
 
 check-floorplan-%: $(BUILD)/%/results/asap7/$$*/base/2_floorplan.def
 	python3 $(FLOW_SCRIPTS)/check_floorplan.py --level $* --flow-config flow/$*/config.mk \
-	  --floorplan-def $(call results,$*)/2_floorplan.def --def $(call results,$*)/3_place.def $(LEFS)
+	  --floorplan-def $(call results,$*)/2_floorplan.def --def $(call results,$*)/3_place.def $(LEFS) \
+	  $(if $(filter hix_top,$*),--lef $(BANK_VIEWS)/hix_bank.lef)
 
 # early sign-off on the placed layouts
 early-bank:
