@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-OUT=build/sim/xcheck
+OUT=${SIM_OUT:-build/sim}/xcheck
 mkdir -p "$OUT"
 FILES=$OUT/files.f
 {

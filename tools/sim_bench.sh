@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Build the top-level testbench and make its runs in Verilator and in Poppy
-# usage: tools/sim_bench.sh [--verilator | --poppy] [TEST ...]   (SEED=N repeats a random start)
+# usage: tools/sim_bench.sh [--verilator | --poppy] [TEST ...]   (SEED=N repeats a random start, SIM_OUT=DIR moves the build)
 set -u
 cd "$(dirname "$0")/.."
 
@@ -31,8 +31,9 @@ ORDER="workload cases long_keys collisions kick bist bist_fault ahb reset_core r
 TESTS="${*:-$ORDER}"
 
 # design, macro models, bench
-mkdir -p build/sim
-FILES=build/sim/hix_tb_files.f
+SIM_OUT=${SIM_OUT:-build/sim}
+mkdir -p "$SIM_OUT"
+FILES=$SIM_OUT/hix_tb_files.f
 {
   grep -v '^\s*#' rtl/hix_top.f | grep -v '^\s*$'
   echo tb/macros/ICGx1_ASAP7_75t_R.v
@@ -67,7 +68,7 @@ STATUS=0
 echo "random start of reset_both: SEED=$SEED"
 
 if [[ " $SIMULATORS " == *" verilator "* ]]; then
-  OUT=build/sim/verilator
+  OUT=$SIM_OUT/verilator
   mkdir -p "$OUT"
   echo "verilator: building"
   if ! verilator --binary --timing --assert -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
@@ -94,7 +95,7 @@ if [[ " $SIMULATORS " == *" verilator "* ]]; then
 fi
 
 if [[ " $SIMULATORS " == *" poppy "* ]]; then
-  OUT=build/sim/poppy
+  OUT=$SIM_OUT/poppy
   mkdir -p "$OUT"
   for test in $TESTS; do
     EXTRA=""
