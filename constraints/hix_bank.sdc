@@ -68,8 +68,9 @@ if {$mode eq "shift"} {
   set_output_delay {*}$clk_ref -max 495 $response_out
   set_output_delay {*}$clk_ref -min 0 $response_out
   # The chain ends are bare wires to the first and last scan flops, so the top keeps most of the period
-  # for its own wiring to the die edge.
-  set_input_delay {*}$clk_ref -max 700 [get_ports {scan_in[*]}]
+  # for its own wiring to the die edge. A chain's head flop needs hold buffers at the fast corner that
+  # are three times slower at the slow one, so its input keeps 100 ps less than the output.
+  set_input_delay {*}$clk_ref -max 600 [get_ports {scan_in[*]}]
   set_input_delay {*}$clk_ref -min 0 [get_ports {scan_in[*]}]
   set_output_delay {*}$clk_ref -max 700 [get_ports {scan_out[*]}]
   set_output_delay {*}$clk_ref -min 0 [get_ports {scan_out[*]}]

@@ -98,10 +98,21 @@ route-$(1): $(2)
 final-$(1): $(2)
 	$$(call orfs,hix_$(1)) finish
 	$$(MAKE) report-hix_$(1) HIX_STAGE=6_final
+	$$(MAKE) $(BUILD)/hix_$(1)/final/hix_$(1).odb
 	$$(MAKE) runs/img/hix_$(1)_final.png
 endef
 $(eval $(call routed_stages,bank,$(BANK_INPUTS)))
 $(eval $(call routed_stages,top,$(TOP_INPUTS)))
+
+# final layout, as sign-off and the own checks read it
+define final_files
+$(BUILD)/$(1)/final/$(1).odb: $(call results,$(1))/6_final.odb
+	mkdir -p $$(@D)
+	for kind in def gds v sdc; do cp $(call results,$(1))/6_final.$$$$kind $$(@D)/$(1).$$$$kind; done
+	cp $$< $$@
+endef
+$(eval $(call final_files,hix_bank))
+$(eval $(call final_files,hix_top))
 
 # bank views
 # The top is synthesized against the bank's slow view, so a new view means a new top netlist.

@@ -67,3 +67,6 @@ export TNS_END_PERCENT = 100
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(HIX_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HIX_SCRIPTS)/grt_post.tcl
+
+# detailed routing
+export POST_DETAIL_ROUTE_TCL = $(HIX_SCRIPTS)/route_eco.tcl

@@ -71,5 +71,8 @@ export HIX_CLOSE_REACHABLE = 1
 export PRE_GLOBAL_ROUTE_TCL = $(HIX_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HIX_SCRIPTS)/grt_post.tcl
 
+# detailed routing
+export POST_DETAIL_ROUTE_TCL = $(HIX_SCRIPTS)/route_eco.tcl
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(HIX_SCRIPTS)/final_rc.tcl
