@@ -76,7 +76,18 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases",
+      "+test=long_keys",
+      "+test=collisions",
+      "+test=kick",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_bank2.u_mem5 +sram_fault_addr=17 +sram_fault_bit=3 +sram_fault_kind=1",
+      "+test=ahb +sram_fault=u_bank0.u_mem0 +sram_fault_addr=17 +sram_fault_bit=3 +sram_fault_kind=2",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_both",
+      "+test=reset_cdc"
     ]
   },
   "macros": [

@@ -74,7 +74,7 @@ def main():
             "data": ["tests/cases"],
             "seconds": 40,
             "instance": "dut.u_bank0",
-            "plusargs": ["+test=workload"],
+            "plusargs": BENCH_RUNS,
         },
         "macros": ["fakeram_256x128"],
         "flow": {"config": "flow/hix_bank/config.mk", "sdc": ["constraints/hix_bank.sdc"]},
