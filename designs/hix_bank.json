@@ -80,7 +80,7 @@
       "+test=cases",
       "+test=long_keys",
       "+test=collisions",
-      "+test=kick",
+      "+test=kick +sram_fault=u_bank1.u_mem4 +sram_fault_addr=40 +sram_fault_bit=5 +sram_fault_kind=3",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_bank2.u_mem5 +sram_fault_addr=17 +sram_fault_bit=3 +sram_fault_kind=1",
       "+test=ahb +sram_fault=u_bank0.u_mem0 +sram_fault_addr=17 +sram_fault_bit=3 +sram_fault_kind=2",
