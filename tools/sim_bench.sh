@@ -18,7 +18,7 @@ declare -A RUNS=(
   [cases]="+test=cases"
   [long_keys]="+test=long_keys"
   [collisions]="+test=collisions"
-  [kick]="+test=kick"
+  [kick]="+test=kick +sram_fault=u_bank1.u_mem4 +sram_fault_addr=40 +sram_fault_bit=5 +sram_fault_kind=3"
   [bist]="+test=bist"
   [bist_fault]="+test=bist_fault +sram_fault=u_bank2.u_mem5 +sram_fault_addr=17 +sram_fault_bit=3 +sram_fault_kind=1"
   [ahb]="+test=ahb +sram_fault=u_bank0.u_mem0 +sram_fault_addr=17 +sram_fault_bit=3 +sram_fault_kind=2"
