@@ -94,13 +94,19 @@ if {$mode ne "shift"} {
 # scan
 if {$mode eq "shift"} {
   set shift_in [get_ports {scan_en scan_in[*] key_valid key_data[*] key_first key_last key_len[*] key_tag[*] key_op[*] key_faddr[*]
-                            res_ready fl_req_ready fl_rsp_valid fl_rsp_id[*] fl_rsp_data[*] fl_rsp_len[*] fl_rsp_last fl_idle
-                            ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn}]
+                            res_ready fl_req_ready fl_rsp_valid fl_rsp_id[*] fl_rsp_data[*] fl_rsp_len[*] fl_rsp_last fl_idle}]
   set_input_delay {*}$clk_ref -max 5000 $shift_in
   set_input_delay {*}$clk_ref -min 0 $shift_in
-  set shift_out [get_ports {scan_out[*] key_ready res_valid res_tag[*] res_status[*] res_faddr[*] fl_req_valid fl_req_id[*] fl_req_faddr[*] fl_rsp_ready ahb_hrdata[*] ahb_hreadyout ahb_hresp bist_done bist_fail}]
+  set shift_out [get_ports {scan_out[*] key_ready res_valid res_tag[*] res_status[*] res_faddr[*] fl_req_valid fl_req_id[*] fl_req_faddr[*] fl_rsp_ready bist_done bist_fail}]
   set_output_delay {*}$clk_ref -max 5000 $shift_out
   set_output_delay {*}$clk_ref -min 0 $shift_out
+  # The AHB port stays on its own clock in shift, as in the capture modes.
+  set ahb_shift_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready hresetn}]
+  set_input_delay {*}$hclk_ref -max 5000 $ahb_shift_in
+  set_input_delay {*}$hclk_ref -min 0 $ahb_shift_in
+  set ahb_shift_out [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+  set_output_delay {*}$hclk_ref -max 5000 $ahb_shift_out
+  set_output_delay {*}$hclk_ref -min 0 $ahb_shift_out
 } else {
   set_input_delay {*}$clk_ref -max 450 [get_ports {scan_in[*]}]
   set_input_delay {*}$clk_ref -min 0 [get_ports {scan_in[*]}]
@@ -125,6 +131,13 @@ if {$mode ne "shift"} {
   set_max_delay -ignore_clock_latency 900 -from [get_clocks hclk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
   set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+} else {
+  # In shift both clocks come from the tester and the chains cross from hclk into clk through a
+  # lockup latch, which ends on an SI pin and stays timed. scan_en holds every flop on SI, so the
+  # functional crossings into clk (the request synchronizer's first stage, and the read word, whose
+  # select is held under the handshake) capture nothing, and their hold is dropped.
+  set_false_path -hold -from [get_clocks hclk] \
+    -to [get_pins {u_ahb.u_cdc.read_word*/D u_ahb.u_cdc.u_request_sync.stage1*/D}]
 }
 
 # asynchronous reset
