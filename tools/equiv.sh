@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Proves a synthesized or laid-out netlist equal to the RTL with eqcheck.
 # tools/equiv.sh TOP FILE_LIST NETLIST STAGES_DIR OUT_DIR [THREADS]
+# With GOLDEN_NETLIST set, the netlist is proved against that netlist instead of the RTL.
 # The top is proved one kept unit at a time, then its own logic with the units as black boxes, because
 # the whole top at once ends without an answer.
 set -euo pipefail
@@ -115,6 +116,54 @@ YAML
   fi
   echo "EQUIVALENCE PASS: $module"
 }
+
+# prove_netlists TOP CLOCKS EXTRA_JOB_LINES BOX_FILE
+# Gate against gate: a laid-out top is flat, and is proved against its synthesized netlist, which
+# the unit proofs tie to the RTL. Both lose the scan outputs that layout adds.
+prove_netlists() {
+  local module=$1 clocks=$2 extra=$3 boxes=$4
+  local job="$out/$module"
+  mkdir -p "$job/in"
+  python3 "$root/scripts/strip_ports.py" "$GOLDEN_NETLIST" "$job/in/golden.v" "$module" scan_out
+  python3 "$root/scripts/strip_ports.py" "$netlist" "$job/in/net.v" "$module" scan_out
+  cp "$boxes" "$job/in/boxes.v"
+  cat > "$job/job.yaml" <<YAML
+input_paths:
+  - ['in/golden.v', 'in/boxes.v']
+  - ['in/net.v', 'in/boxes.v']
+verilog_design1_top: '$module'
+verilog_design2_top: '$module'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: $clocks
+constants: {scan_en: 0}
+report_json: report.json
+log_file: eqcheck.log
+threads: $threads
+budget_wall_s: 1800
+$extra
+YAML
+  local status=0
+  (cd "$job" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
+  grep "Verdict" "$job/run.log" | tail -1 | cut -c1-300
+  if [ $status -ne 0 ]; then
+    echo "EQUIVALENCE FAIL: $module against $(basename "$GOLDEN_NETLIST") (exit $status)"
+    return 1
+  fi
+  echo "EQUIVALENCE PASS: $module against $(basename "$GOLDEN_NETLIST")"
+}
+
+if [ -n "${GOLDEN_NETLIST:-}" ]; then
+  if [ "$top" = hix_top ]; then
+    prove_netlists hix_top "[clk, hclk]" "control_rule: off" "$out/partition_stub.v"
+  else
+    echo "// no boxes" > "$out/no_boxes.v"
+    prove_netlists "$top" "[clk]" "" "$out/no_boxes.v"
+  fi
+  exit
+fi
 
 if [ "$top" = hix_top ]; then
   units="hix_front hix_core hix_xbar hix_mbist"
