@@ -47,6 +47,7 @@ $(BUILD)/hix_bank:
 -include flow/flow.mk
 -include model/model.mk
 -include checks/checks.mk
+-include flow/gate.mk
 
 clean:
 	rm -rf $(BUILD)/hix_bank $(BUILD)/hix_top $(BUILD)/sim $(BUILD)/signoff
@@ -56,8 +57,19 @@ clean:
 test ci: designs
 	python3 scripts/ci.py
 
-# equivalence of the placed netlist, scan flops included, against the RTL
-equiv-layout-%: $(BUILD)/%/results/asap7/$$*/base/3_place.odb
-	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl ODB_FILE=$< \
-	  VERILOG_FILE=$(BUILD)/$*/place.v RUN_LOG_NAME_STEM=write_place_verilog
-	tools/equiv.sh $* rtl/$*.f $(BUILD)/$*/place.v $(BUILD)/$*/synth/stages $(BUILD)/equiv/$*-layout $(THREADS)
+# equivalence against the RTL
+# The synthesized levels and the routed bank are proved against the RTL. The routed top is flat, so it
+# is proved against the synthesized top, which is proved against the RTL unit by unit.
+equiv-synth-hix_bank: $(BUILD)/hix_bank/synth/hix_bank.v
+	tools/equiv.sh hix_bank rtl/hix_bank.f $< $(BUILD)/hix_bank/synth/stages $(BUILD)/equiv/hix_bank-synth $(THREADS)
+
+equiv-synth-hix_top: $(BUILD)/hix_top/synth/hix_top.v
+	tools/equiv.sh hix_top rtl/hix_top.f $< $(BUILD)/hix_top/synth/stages $(BUILD)/equiv/hix_top-synth $(THREADS)
+
+equiv-final-hix_bank:
+	tools/equiv.sh hix_bank rtl/hix_bank.f $(BUILD)/hix_bank/final/hix_bank.v $(BUILD)/hix_bank/synth/stages \
+	  $(BUILD)/equiv/hix_bank-final $(THREADS)
+
+equiv-final-hix_top:
+	GOLDEN_NETLIST=$(BUILD)/hix_top/synth/hix_top.v tools/equiv.sh hix_top rtl/hix_top.f \
+	  $(BUILD)/hix_top/final/hix_top.v $(BUILD)/hix_top/synth/stages $(BUILD)/equiv/hix_top-final $(THREADS)
