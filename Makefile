@@ -6,6 +6,9 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 THREADS ?= 4
+# Synthesis and layout give the same netlist and layout only at the same thread count, so theirs is
+# fixed; THREADS sets the rest.
+BUILD_THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
@@ -30,13 +33,13 @@ synth-bank: $(BUILD)/hix_bank/synth/hix_bank.v
 synth-top: $(BUILD)/hix_top/synth/hix_top.v
 
 $(BUILD)/hix_bank/synth/hix_bank.v: $(RTL) rtl/hix_bank.f constraints/hix_bank.sdc $(SYNTH_SCRIPT)
-	$(SYNTH) $(SYNTH_SCRIPT) hix_bank rtl/hix_bank.f constraints/hix_bank.sdc $(BUILD)/hix_bank/synth $(THREADS) \
+	$(SYNTH) $(SYNTH_SCRIPT) hix_bank rtl/hix_bank.f constraints/hix_bank.sdc $(BUILD)/hix_bank/synth $(BUILD_THREADS) \
 	  > $(BUILD)/hix_bank/synth.log 2>&1 || { tail -20 $(BUILD)/hix_bank/synth.log; exit 1; }
 	grep -E "^(cells|registers|area|worst slack)" $(BUILD)/hix_bank/synth.log
 
 $(BUILD)/hix_top/synth/hix_top.v: $(RTL) rtl/hix_top.f constraints/hix_top.sdc $(SYNTH_SCRIPT)
 	mkdir -p $(BUILD)/hix_top
-	$(SYNTH) $(SYNTH_SCRIPT) hix_top rtl/hix_top.f constraints/hix_top.sdc $(BUILD)/hix_top/synth $(THREADS) \
+	$(SYNTH) $(SYNTH_SCRIPT) hix_top rtl/hix_top.f constraints/hix_top.sdc $(BUILD)/hix_top/synth $(BUILD_THREADS) \
 	  $(wildcard $(BANK_VIEWS)/hix_bank_slow.lib) > $(BUILD)/hix_top/synth.log 2>&1 || { tail -20 $(BUILD)/hix_top/synth.log; exit 1; }
 	grep -E "^(cells|registers|area|worst slack)" $(BUILD)/hix_top/synth.log
 

@@ -14,7 +14,7 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) \
-  NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR) DONT_USE_CELLS="$(ORFS_DONT_USE)" \
+  NUM_CORES=$(BUILD_THREADS) OPENROAD_EXE=$(PNR) DONT_USE_CELLS="$(ORFS_DONT_USE)" \
   HIX_CTS_HOOK=$(CTS_HOOK) HIX_REPAIR_HOOK=$(REPAIR_HOOK) \
   -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 
