@@ -108,8 +108,15 @@ if {$mode eq "shift"} {
   set_output_delay {*}$hclk_ref -max 5000 $ahb_shift_out
   set_output_delay {*}$hclk_ref -min 0 $ahb_shift_out
 } else {
-  set_input_delay {*}$clk_ref -max 450 [get_ports {scan_in[*]}]
-  set_input_delay {*}$clk_ref -min 0 [get_ports {scan_in[*]}]
+  # Chain 0 starts on the hclk flops, so its input is timed against hclk.
+  set clk_scan_in {}
+  for {set chain 1} {$chain < 72} {incr chain} {
+    lappend clk_scan_in "scan_in\[$chain\]"
+  }
+  set_input_delay {*}$clk_ref -max 450 [get_ports $clk_scan_in]
+  set_input_delay {*}$clk_ref -min 0 [get_ports $clk_scan_in]
+  set_input_delay {*}$hclk_ref -max 1250 [get_ports {scan_in[0]}]
+  set_input_delay {*}$hclk_ref -min 0 [get_ports {scan_in[0]}]
   set_output_delay {*}$clk_ref -max 450 [get_ports {scan_out[*]}]
   set_output_delay {*}$clk_ref -min 0 [get_ports {scan_out[*]}]
 }
