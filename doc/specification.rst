@@ -1019,6 +1019,16 @@ budgets give each side 45% of the period (405 ps) and leave 90 ps for the crossi
 partition's SDC sets 495 ps of input and output delay on its functional ports. The test pins
 are not registered and are timed in shift mode only.
 
+The flash and result inputs reach the spine over about 190 um of channel on repeaters, and the
+clock gates and scoreboard registers there are clocked up to 150 ps before the mean arrival that
+their budget counts from. Each of these inputs therefore meets at most three simple cells before a
+flop, and never a clock-gate enable. The flash request and result ports are skid buffers. A ready
+input only selects between two words that come from registers and sets two valid flags, and the
+queue behind the port sees only the registered flag of the skid entry. A word offered while the
+port is free is on the port in the next cycle, so the skid buffer adds no latency. A response beat
+is registered as it arrives in every cycle in which ``fl_rsp_ready`` is high, and its id is kept as
+two decoded halves of three bits for the per-id lookup.
+
 SRAM paths
 ----------
 
