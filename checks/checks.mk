@@ -31,7 +31,7 @@ CHECK_FUNCTION_LIBS := $(CHECK_NLDM)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
   $(CHECK_NLDM)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz $(CHECK_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
 OWN_CHECKS := check-clock-latency check-flat-timing check-clock-slew check-slvt-share check-partition-floorplan \
-  check-scan-chains check-sram-collars check-sram-slack check-cell-count
+  check-scan-chains check-sram-collars check-sram-slack check-cell-count check-scan-shift
 
 .PHONY: own-checks flat-sessions $(OWN_CHECKS)
 
@@ -90,3 +90,14 @@ check-sram-collars:
 check-cell-count:
 	python3 checks/cell_count.py --bank-def $(CHECK_BANK_DEF) --top-def $(CHECK_TOP_DEF) --copies 4 \
 	  --estimate 275000 $(CHECK_LEFS)
+
+# scan shift through every chain of the final netlists
+CHECK_BANK_FINAL_NETLIST ?= $(BUILD)/hix_bank/final/hix_bank.v
+CHECK_TOP_FINAL_NETLIST ?= $(BUILD)/hix_top/final/hix_top.v
+CHECK_CELL_LIBS := $(filter-out %_FAKE.lib,$(sort $(wildcard $(foreach vt,RVT LVT SLVT,$(CHECK_NLDM)/asap7sc7p5t_*_$(vt)_SS_*.lib*))))
+CHECK_MACRO_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeregfile_64x64.v
+
+check-scan-shift:
+	python3 checks/scan_shift.py --bank $(CHECK_BANK_FINAL_NETLIST) --top $(CHECK_TOP_FINAL_NETLIST) \
+	  --out $(CHECKS_OUT)/scan_shift --jobs $(THREADS) $(addprefix --liberty ,$(CHECK_CELL_LIBS)) \
+	  $(addprefix --macro-model ,$(CHECK_MACRO_MODELS))
