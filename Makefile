@@ -52,6 +52,16 @@ $(BUILD)/hix_bank:
 -include checks/checks.mk
 -include flow/gate.mk
 
+# sign-off of both levels: the layout to GDS, the sign-off command on the bank and then the top,
+# and the own checks. Every step runs, and the target fails if any of them did.
+signoff:
+	$(MAKE) final-bank views-bank final-top
+	status=0; \
+	signoff run signoff/hix_bank.toml -j $(THREADS) || status=1; \
+	signoff run signoff/hix_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/hix_bank $(BUILD)/hix_top $(BUILD)/sim $(BUILD)/signoff
 

@@ -201,3 +201,33 @@ early-bank:
 early-top:
 	signoff run signoff/hix_top.toml --early $(call results,hix_top)/3_place.def \
 	  --out $(BUILD)/signoff/early-hix_top -j $(THREADS)
+
+# hand-off
+# Each level hands over its GDS, netlist, parasitics of each corner from sign-off, constraints of each
+# mode with the clock references resolved, and pin order; the bank adds its LEF and Liberty views.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func bist shift
+
+define handoff
+handoff-$(1): $(BUILD)/$(1)/final/$(1).odb
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(HANDOFF)/$(1)/
+	for corner in SS TT FF; do \
+	  test -s $(BUILD)/signoff/$(1)/parasitics/$$$$corner.spef || { echo "handoff-$(1): no $$$$corner parasitics from sign-off"; exit 1; }; \
+	  cp $(BUILD)/signoff/$(1)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_sdc.tcl HIX_MODE=$$$$mode \
+	    HIX_SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc RUN_LOG_NAME_STEM=write_sdc_$$$$mode || exit 1; \
+	done
+	python3 scripts/pin_order.py $(BUILD)/$(1)/final/$(1).def $(HANDOFF)/$(1)/$(1)_pins.txt
+	$(if $(filter hix_bank,$(1)),cp $(BANK_VIEWS)/hix_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/hix_bank_$(corner).lib) $(HANDOFF)/hix_bank/)
+endef
+$(eval $(call handoff,hix_bank))
+$(eval $(call handoff,hix_top))
+
+handoff-hix_bank: $(BANK_VIEWS)/source.txt
+
+.PHONY: handoff handoff-hix_bank handoff-hix_top
+handoff: handoff-hix_bank handoff-hix_top
