@@ -30,6 +30,9 @@ Run                                     Level     Stage      WNS (ps)  TNS (ps) 
 `top_c2_clock_tree.rst`_                hix_top   placement  +2.1      0          +6.1      0 (10)             92,830   14,750.9 um2  56.2%
 `top_c2_clock_tree.rst`_                hix_top   tree       -73.3     -6,530     +5.0      0 (28)             99,050   15,382.4 um2  57.9%
 `top_r1_route.rst`_                     hix_top   routed     -63.6     -553.5     +4.8      0 (23)      0      114,937  16,775.3 um2  61.7%
+`bank_r2_hold_eco.rst`_                 hix_bank  routed     +25.7     0          +11.3     0 (627)     0      15,264   2,375.5 um2   64.6%
+`top_r2_port_registers.rst`_            hix_top   placement  +17.2     0          +0.5                         92,531   14,695.3 um2  56.0%
+`top_r2_port_registers.rst`_            hix_top   routed     +28.7     0          +7.9      0 (4)       0      115,920  16,731.7 um2  61.5%
 ======================================  ========  =========  ========  =========  ========  ==========  =====  =======  ============  =====
 
 The first two bank rows are the 204.66 x 108 um floorplan, the others the 184.52 x 119.88 um one.
@@ -51,6 +54,8 @@ and constraints, and the top from top clock tree 2 on is timed by the routed ban
 .. _top_c1_reachable_ends.rst: top_c1_reachable_ends.rst
 .. _top_c2_clock_tree.rst: top_c2_clock_tree.rst
 .. _top_r1_route.rst: top_r1_route.rst
+.. _bank_r2_hold_eco.rst: bank_r2_hold_eco.rst
+.. _top_r2_port_registers.rst: top_r2_port_registers.rst
 
 Both levels are routed to GDS: ``make final-bank`` and ``make final-top``, with ``grt-*`` to judge a
 global route first. The routed bank meets setup, and misses hold by 1.1 ps on one scan input. The
