@@ -1271,8 +1271,8 @@ Writing the models forced these decisions, which the RTL follows.
 The models leave out more than one slot or stash entry, chains longer than two displacements, the
 full probe pipeline (cut to dispatch, bank and response stages), bank queues, credits, more than
 one bank, UNCORRECTABLE responses, resets, key ingest and the result stream. The testbench's
-``kick`` and ``cases`` runs cover the chains of 16 and the stash at full size. No run produces an
-UNCORRECTABLE response at the top (section Known misses).
+``kick`` and ``cases`` runs cover the chains of 16 and the stash at full size, and the ``kick``
+run also ends a chain UNCORRECTABLE (section Known misses).
 
 
 Known misses
@@ -1282,11 +1282,8 @@ These are the places where the design, as built, falls short of this specificati
 been checked.
 
 - Sustained lookups are 921 to 929 per 1,000 cycles against the goal of 950 (section Throughput).
-- The testbench's fault injection flips one bit of a word, so no run produces an UNCORRECTABLE
-  response. That path, including a chain that ends UNCORRECTABLE, is untested at the top.
-- At the top, placement missed setup by 138.7 ps (layout run Top placement 3), mostly on test
-  pins under the flow's merged mode, before their budgets were fixed. Later figures are in the
-  layout runs table.
+  The 64 ids run out at a mean result latency of 65 to 66 cycles.
+- UNCORRECTABLE responses are tested at one place only: a double-bit error planted in one word of
+  bank 1 in the testbench's ``kick`` run (get, put, delete and a kick chain into that bucket). Other
+  banks, the check bits, and a chain that meets the error after its first move are not tested.
 - The top has 2.5 times its estimated cells (section Cell counts).
-- The flow's own drop analysis of the routed bank reads 4.1% on VDD and 3.6% on VSS with its
-  default activity, against the 1.0% budgeted for a partition. It has not been looked into.
