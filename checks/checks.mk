@@ -96,8 +96,10 @@ CHECK_BANK_FINAL_NETLIST ?= $(BUILD)/hix_bank/final/hix_bank.v
 CHECK_TOP_FINAL_NETLIST ?= $(BUILD)/hix_top/final/hix_top.v
 CHECK_CELL_LIBS := $(filter-out %_FAKE.lib,$(sort $(wildcard $(foreach vt,RVT LVT SLVT,$(CHECK_NLDM)/asap7sc7p5t_*_$(vt)_SS_*.lib*))))
 CHECK_MACRO_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeregfile_64x64.v
+SIM_NETLIST ?= tools/sim_netlist.sh
+CELL_MODELS ?= tools/cell_models.sh
 
 check-scan-shift:
 	python3 checks/scan_shift.py --bank $(CHECK_BANK_FINAL_NETLIST) --top $(CHECK_TOP_FINAL_NETLIST) \
-	  --out $(CHECKS_OUT)/scan_shift --jobs $(THREADS) $(addprefix --liberty ,$(CHECK_CELL_LIBS)) \
-	  $(addprefix --macro-model ,$(CHECK_MACRO_MODELS))
+	  --out $(CHECKS_OUT)/scan_shift --simulator=$(SIM_NETLIST) --cell-models=$(CELL_MODELS) --jobs $(THREADS) \
+	  $(addprefix --liberty ,$(CHECK_CELL_LIBS)) $(addprefix --macro-model ,$(CHECK_MACRO_MODELS))

@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
-"""Scan shift through every chain of the final netlists, simulated with Verilator."""
+"""Scan shift through every chain of the final netlists, in a four-state simulation."""
 import argparse
 import gzip
-import hashlib
 import os
 import re
 import shutil
@@ -13,15 +12,13 @@ import time
 from scan_shift_netlist import NOISE, model_ports, read_netlist, shift_cone, trace, write_cone
 from verdict import CannotRun, run
 
-HERE = os.path.dirname(os.path.abspath(__file__))
 TOP = "hix_top"
 BANK = "hix_bank"
 CONTROL_PORTS = ("clk", "hclk", "rst_n", "hresetn", "scan_en", "bist_mode", "scan_in", "scan_out")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_\w+$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
-# Initial values of every flop and latch: name, Verilator's reset mode, seed.
-INITIAL_STATES = (("zeros", 0, 1), ("ones", 1, 1), ("random", 2, 7))
-PATTERN_SEED = "0x1f2e3d4c5b6a7988"
+BENCH = "scan_shift_bench"
+PATTERN_SEED = 0x1F2E3D4C
 NOISE_WIDTH = 64
 
 
@@ -38,31 +35,23 @@ def tool(name):
     return found
 
 
-def execute(command, log, timeout):
+def execute(command, log, timeout, report=None, environment=None):
     """Runs a tool in its own process group, so that a time-out also ends the compilers it started."""
     started = time.time()
+    report = report or log
     with open(log, "w") as output:
-        process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, start_new_session=True)
+        process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, start_new_session=True,
+                                   env=environment)
         try:
             code = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
-            raise CannotRun(f"{os.path.basename(command[0])} timed out after {timeout} s, see {log}")
+            raise CannotRun(f"{os.path.basename(command[0])} timed out after {timeout} s, see {report}")
     if code != 0:
-        tail = open(log, errors="replace").read().strip().splitlines()[-3:]
+        tail = open(report, errors="replace").read().strip().splitlines()[-3:] if os.path.isfile(report) else []
         raise CannotRun(f"{os.path.basename(command[0])} exited {code}: {' / '.join(tail)}")
     return time.time() - started
-
-
-def digest(paths, extra=""):
-    hasher = hashlib.sha256(extra.encode())
-    for path in paths:
-        hasher.update(path.encode())
-        with open(path, "rb") as stream:
-            for block in iter(lambda: stream.read(1 << 20), b""):
-                hasher.update(block)
-    return hasher.hexdigest()
 
 
 # cell models
@@ -106,8 +95,8 @@ def own_model(master):
     return None
 
 
-def build_models(masters, liberties, out, timeout):
-    """Verilog models of every standard cell in the netlists, from Liberty by Yosys."""
+def build_models(masters, liberties, out, timeout, hook):
+    """Verilog models of every standard cell in the netlists, from Liberty through the project's hook."""
     own = {master: own_model(master) for master in masters}
     own = {master: text for master, text in own.items() if text}
     wanted = set(masters) - set(own)
@@ -125,19 +114,20 @@ def build_models(masters, liberties, out, timeout):
         raise CannotRun(f"no model for {', '.join(missing[:5])}" + (" and more" if len(missing) > 5 else ""))
 
     models = os.path.join(out, "cells.v")
-    script = "".join(f"read_liberty {library}\n" for library in libraries) + f"write_verilog -noattr {models}\n"
-    open(os.path.join(out, "cells.ys"), "w").write(script)
-    execute([tool("yosys"), "-q", "-s", os.path.join(out, "cells.ys")], os.path.join(out, "yosys.log"), timeout)
+    if not hook or not os.access(hook, os.X_OK):
+        raise CannotRun(f"cell model hook {hook} missing or not executable")
+    execute([os.path.abspath(hook), models, os.path.join(out, "cell_models.log")] + libraries,
+            os.path.join(out, "cell_models.run.log"), timeout)
     written = set(re.findall(r"^module\s+(\w+)", open(need(models)).read(), re.M))
     if wanted - written:
-        raise CannotRun(f"Yosys wrote no model for {', '.join(sorted(wanted - written)[:5])}")
+        raise CannotRun(f"no cell model written for {', '.join(sorted(wanted - written)[:5])}")
 
     own_models = os.path.join(out, "own_cells.sv")
     open(own_models, "w").write("".join(own[master] for master in sorted(own)))
     return [models, own_models]
 
 
-# harness
+# testbench
 
 def write_wrapper(top, path, extra=()):
     """A wrapper that ties every functional input of the top, and any extra port, to one noise bus."""
@@ -178,59 +168,107 @@ def write_wrapper(top, path, extra=()):
     return chains, noise
 
 
-def build_simulator(sources, chains, noise, out, jobs, timeout):
-    """Verilator model and harness, rebuilt only when a source changed."""
-    harness = need(os.path.join(HERE, "scan_shift_harness.cpp"))
-    version = subprocess.run([tool("verilator"), "--version"], capture_output=True, text=True).stdout.strip()
-    key = digest(sources + [harness], f"{version} {chains} {noise}")
-    objects = os.path.join(out, "obj")
-    binary = os.path.join(objects, "scan_shift_sim")
-    stamp = os.path.join(objects, "sources.sha256")
-    if os.path.isfile(binary) and os.path.isfile(stamp) and open(stamp).read().strip() == key:
-        return binary, 0.0
-    shutil.rmtree(objects, ignore_errors=True)
-    os.makedirs(objects)
-    # Two-state simulation: unknowns are looked for by running from several initial states instead.
-    command = [tool("verilator"), "--cc", "--exe", "--build", "-j", str(jobs), "--top-module", "scan_shift_top",
-               "-Mdir", objects, "-o", "scan_shift_sim", "--no-timing", "--x-assign", "unique",
-               "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
-               "-Wno-LATCH", "-Wno-MULTIDRIVEN", "-Wno-COMBDLY",
-               "-CFLAGS", f"-O1 -DCHAINS={chains} -DNOISE_BITS={noise}",
-               "--output-split", "20000", "--output-split-cfuncs", "2000"] + sources + [harness]
-    elapsed = execute(command, os.path.join(out, "verilator.log"), timeout)
-    need(binary)
-    open(stamp, "w").write(key + "\n")
-    return binary, elapsed
+def write_bench(path, chains, noise, flush, random_cycles):
+    """A testbench that shifts every chain at once, as a tester drives it, and writes each cycle to a trace."""
+    chain_words = (chains + 31) // 32
+    noise_words = (noise + 31) // 32
+    text = f"""module {BENCH};
+  logic clock = 0;
+  logic [{32 * chain_words - 1}:0] pattern = '0;
+  logic [{32 * noise_words - 1}:0] noise = '0;
+  wire [{chains - 1}:0] scan_out;
+  int seed;
+  int trace;
+  int cycle;
+  string trace_path;
+
+  scan_shift_top dut (
+    .clk(clock), .hclk(clock), .rst_n(1'b1), .hresetn(1'b1), .scan_en(1'b1), .bist_mode(1'b0),
+    .scan_in(pattern[{chains - 1}:0]), .functional(noise[{noise - 1}:0]), .scan_out(scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed) || !$value$plusargs("trace=%s", trace_path))
+      $fatal(1, "usage: +seed=N +trace=FILE");
+    trace = $fopen(trace_path, "w");
+    if (trace == 0)
+      $fatal(1, "cannot write %s", trace_path);
+    void'($urandom(seed));
+
+    // Functional inputs carry noise, because a scan flop that still listens to its D pin must show.
+    for (cycle = 0; cycle < {flush + random_cycles}; cycle++) begin
+      for (int word = 0; word < {chain_words}; word++)
+        pattern[32 * word +: 32] = cycle < {flush} ? 32'h0 : $urandom;
+      for (int word = 0; word < {noise_words}; word++)
+        noise[32 * word +: 32] = $urandom;
+      #1;
+
+      // strobe before the edge
+      $fdisplay(trace, "%0d %b %b", cycle, pattern[{chains - 1}:0], scan_out);
+      clock = 1;
+      #1;
+      clock = 0;
+      #1;
+    end
+
+    $fclose(trace);
+    $display("shifted %0d cycles", cycle);
+    $finish;
+  end
+endmodule
+"""
+    open(path, "w").write(text)
+
+
+def simulate(hook, sources, out, threads, timeout):
+    """One run of the testbench in the simulator, through the project's hook."""
+    if not os.path.isfile(hook) or not os.access(hook, os.X_OK):
+        raise CannotRun(f"simulator hook {hook} missing or not executable")
+    files = os.path.join(out, "files.f")
+    open(files, "w").write("".join(os.path.abspath(source) + "\n" for source in sources))
+    log = os.path.join(out, "simulator.log")
+    trace_path = os.path.join(out, "shift.trace")
+    for stale in (log, trace_path):
+        if os.path.exists(stale):
+            os.remove(stale)
+    environment = dict(os.environ, SIM_THREADS=str(threads))
+    elapsed = execute([os.path.abspath(hook), files, BENCH, log, f"+seed={PATTERN_SEED}", f"+trace={trace_path}"],
+                      os.path.join(out, "hook.log"), timeout, report=log, environment=environment)
+    return log, trace_path, elapsed
 
 
 # analysis
 
 def read_trace(path, chains, cycles):
-    """Bits of every chain at the scan_in and scan_out ports, by cycle, as integers."""
-    words = (chains + 31) // 32
+    """Bits of every chain at scan_in and scan_out by cycle, as integers, and the cycles where scan_out was X or Z."""
     inputs = [0] * chains
     outputs = [0] * chains
+    unknown = [0] * chains
     count = 0
     for line in open(need(path)):
         fields = line.split()
-        if len(fields) != 1 + 2 * words or int(fields[0]) != count:
+        if (len(fields) != 3 or fields[0] != str(count) or len(fields[1]) != chains or len(fields[2]) != chains
+                or set(fields[1]) - set("01") or set(fields[2].lower()) - set("01xz")):
             raise CannotRun(f"unparsed trace line {count} in {path}")
-        shifted_in = int("".join(fields[1:1 + words]), 16)
-        shifted_out = int("".join(fields[1 + words:]), 16)
+        shifted_in = fields[1][::-1]
+        shifted_out = fields[2][::-1].lower()
         for chain in range(chains):
-            inputs[chain] |= ((shifted_in >> chain) & 1) << count
-            outputs[chain] |= ((shifted_out >> chain) & 1) << count
+            inputs[chain] |= (shifted_in[chain] == "1") << count
+            outputs[chain] |= (shifted_out[chain] == "1") << count
+            unknown[chain] |= (shifted_out[chain] in "xz") << count
         count += 1
     if count != cycles:
         raise CannotRun(f"{path} holds {count} of {cycles} cycles")
-    return inputs, outputs
+    return inputs, outputs, unknown
 
 
-def measure(bits_in, bits_out, flush, cycles, window):
-    """Delays and inversions at which scan_out repeats scan_in over every observed cycle."""
+def measure(bits_in, bits_out, unknown, flush, cycles, window):
+    """Delays and inversions at which scan_out repeats scan_in, with no unknown bit, over every observed cycle."""
     matches = []
     for delay in range(0, cycles - flush - window + 1):
         mask = ((1 << (cycles - delay)) - 1) << delay
+        if unknown & mask:
+            continue
         difference = ((bits_in << delay) ^ bits_out) & mask
         if difference == 0:
             matches.append((delay, 0))
@@ -239,12 +277,12 @@ def measure(bits_in, bits_out, flush, cycles, window):
     return matches
 
 
-def mismatches(bits_in, bits_out, delay, parity, cycles):
+def mismatches(bits_in, bits_out, unknown, delay, parity, cycles):
     mask = ((1 << (cycles - delay)) - 1) << delay
     difference = ((bits_in << delay) ^ bits_out) & mask
     if parity:
         difference ^= mask
-    return bin(difference).count("1"), cycles - delay
+    return bin((difference | unknown) & mask).count("1"), cycles - delay
 
 
 def main():
@@ -256,13 +294,17 @@ def main():
     parser.add_argument("--out", default="build/checks/scan_shift")
     parser.add_argument("--margin", type=int, default=64, help="cycles past the longest chain")
     parser.add_argument("--whole", action="store_true", help="simulate every cell, not only the shift cone")
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--simulator", help="hook that runs the simulator: FILE_LIST TOP LOG [+plusarg ...]")
+    parser.add_argument("--cell-models", help="hook that writes cell models: OUT LOG LIBERTY...")
+    parser.add_argument("--jobs", type=int, default=4, help="simulator threads")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool run")
     arguments = parser.parse_args()
 
     def check():
         if not arguments.liberty or not arguments.macro_model:
             raise CannotRun("no Liberty or no macro model given")
+        if not arguments.simulator:
+            raise CannotRun("no simulator hook given")
         macro_models = [need(path) for path in arguments.macro_model]
         liberties = [need(path) for path in arguments.liberty]
 
@@ -295,11 +337,11 @@ def main():
             if not result.error and result.blocks != crossing:
                 result.error = f"crosses {result.blocks or 'no bank'}, not {crossing or 'no bank'}"
 
-        # models and simulator
+        # models and reduction
         masters = set(bank.masters.values()) | set(top.masters.values())
         masters -= {BANK, "assign"}
         masters -= {re.search(r"^module\s+(\w+)", open(path).read(), re.M).group(1) for path in macro_models}
-        models = build_models(sorted(masters), liberties, out, arguments.timeout)
+        models = build_models(sorted(masters), liberties, out, arguments.timeout, arguments.cell_models)
         wrapper = os.path.join(out, "scan_shift_top.sv")
         if arguments.whole:
             width, noise = write_wrapper(top, wrapper)
@@ -318,23 +360,19 @@ def main():
             print(f"shift cone: {len(bank_kept)} of {len(bank.masters)} {BANK} instances, "
                   f"{len(top_kept)} of {len(top.masters)} {TOP} instances, reading "
                   f"{', '.join(sorted({net.split('[')[0] for net in top_inputs}))}")
-        binary, build_time = build_simulator(sources, width, noise, out, arguments.jobs, arguments.timeout)
 
-        # shift runs
+        # shift run
         longest = max([result.flops for result in expected if not result.error] or [0]) + arguments.margin
         flush = longest
         cycles = flush + longest
         window = arguments.margin // 2
-        results = {}
-        run_time = 0.0
-        for name, reset_mode, seed in INITIAL_STATES:
-            trace_path = os.path.join(out, f"shift_{name}.trace")
-            run_time += execute([binary, str(flush), str(longest), PATTERN_SEED, trace_path,
-                                 f"+verilator+rand+reset+{reset_mode}", f"+verilator+seed+{seed}"],
-                                os.path.join(out, f"shift_{name}.log"), arguments.timeout)
-            bits_in, bits_out = read_trace(trace_path, chains, cycles)
-            results[name] = [(measure(bits_in[chain], bits_out[chain], flush, cycles, window),
-                              bits_in[chain], bits_out[chain]) for chain in range(chains)]
+        bench = os.path.join(out, f"{BENCH}.sv")
+        write_bench(bench, width, noise, flush, longest)
+        log, trace_path, run_time = simulate(arguments.simulator, sources + [bench], out, arguments.jobs,
+                                             arguments.timeout)
+        if f"shifted {cycles} cycles" not in open(log, errors="replace").read():
+            raise CannotRun(f"the testbench did not finish, see {log}")
+        bits_in, bits_out, unknown = read_trace(trace_path, chains, cycles)
 
         # verdict for each chain
         report = [f"{'chain':>5} {'flops':>6} {'parity':>6} {'measured':>8}  result"]
@@ -342,19 +380,18 @@ def main():
         problems = []
         for chain in range(chains):
             structure = expected[chain]
-            runs = [results[name][chain] for name, _, _ in INITIAL_STATES]
-            matches, bits_in, bits_out = runs[-1]
-            # Past the chain's length every flop holds shifted data, so the states must agree.
-            settled = ((1 << cycles) - 1) >> (flush if structure.error else structure.flops)
-            settled <<= flush if structure.error else structure.flops
-            unknown = any(run[0] != matches or (run[2] ^ bits_out) & settled for run in runs)
+            matches = measure(bits_in[chain], bits_out[chain], unknown[chain], flush, cycles, window)
+            # Past the chain's length every flop holds flushed or shifted data, so no X may reach scan_out.
+            settle = flush if structure.error else structure.flops
+            late = bin(unknown[chain] >> settle).count("1")
             measured = str(matches[0][0]) if len(matches) == 1 else "-"
-            if unknown:
-                verdict = "scan_out depends on the initial state (unknown values)"
+            if late:
+                verdict = f"scan_out unknown in {late} of the {cycles - settle} cycles from cycle {settle} on"
             elif not matches:
                 verdict = "no delay repeats scan_in"
                 if not structure.error:
-                    wrong, total = mismatches(bits_in, bits_out, structure.flops, structure.parity, cycles)
+                    wrong, total = mismatches(bits_in[chain], bits_out[chain], unknown[chain], structure.flops,
+                                              structure.parity, cycles)
                     verdict += f" ({wrong} of {total} cycles differ at {structure.flops} flops)"
             elif len(matches) > 1:
                 verdict = f"{len(matches)} delays repeat scan_in"
@@ -383,8 +420,8 @@ def main():
             lengths = [expected[chain].flops for chain in range(first, last) if not expected[chain].error]
             return f"{name} chains of {min(lengths)} to {max(lengths)} flops" if lengths else f"no {name} chain traced"
 
-        print(f"simulator build {build_time:.0f} s, {len(INITIAL_STATES)} runs {run_time:.0f} s")
-        figure = (f"{passed} of {chains} chains shift their pattern from {len(INITIAL_STATES)} initial states "
+        print(f"simulation {run_time:.0f} s")
+        figure = (f"{passed} of {chains} chains shift their pattern with no unknown after their length "
                   f"({span(TOP, 0, own_chains)}, {span(BANK, own_chains, chains)}, {cycles} cycles)")
         if problems:
             figure += " -- " + "; ".join(problems[:6]) + (f" and {len(problems) - 6} more" if len(problems) > 6 else "")
