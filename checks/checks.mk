@@ -31,7 +31,7 @@ CHECK_FUNCTION_LIBS := $(CHECK_NLDM)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
   $(CHECK_NLDM)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz $(CHECK_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 
 OWN_CHECKS := check-clock-latency check-flat-timing check-clock-slew check-slvt-share check-partition-floorplan \
-  check-scan-chains check-sram-collars check-sram-slack check-cell-count check-scan-shift
+  check-scan-chains check-sram-collars check-sram-slack check-cell-count check-scan-shift check-reset-xcheck
 
 .PHONY: own-checks flat-sessions $(OWN_CHECKS)
 
@@ -103,3 +103,7 @@ check-scan-shift:
 	python3 checks/scan_shift.py --bank $(CHECK_BANK_FINAL_NETLIST) --top $(CHECK_TOP_FINAL_NETLIST) \
 	  --out $(CHECKS_OUT)/scan_shift --simulator=$(SIM_NETLIST) --cell-models=$(CELL_MODELS) --jobs $(THREADS) \
 	  $(addprefix --liberty ,$(CHECK_CELL_LIBS)) $(addprefix --macro-model ,$(CHECK_MACRO_MODELS))
+
+# four-state reset simulation of the RTL, with a run that holds rst_n high and must fail
+check-reset-xcheck:
+	SIM_OUT=$(CHECKS_OUT) tools/reset_xcheck.sh --negative
