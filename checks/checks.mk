@@ -75,7 +75,9 @@ check-slvt-share:
 	python3 checks/slvt_share.py --bank-def $(CHECK_BANK_DEF) --top-def $(CHECK_TOP_DEF) --copies 4 \
 	  --limit-pct 32 $(CHECK_LEFS)
 
+# The floorplan DEF is written from the flow's floorplan database when it is missing.
 check-partition-floorplan:
+	-@$(CHECKS_MAKE) $(CHECK_BANK_FLOORPLAN)
 	python3 checks/partition_floorplan.py --bank-floorplan $(CHECK_BANK_FLOORPLAN) --top-def $(CHECK_TOP_DEF) \
 	  --partition hix_bank --utilization-pct 62 --tolerance-pct 2 --channel-um 12 $(CHECK_LEFS)
 
