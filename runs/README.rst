@@ -58,22 +58,22 @@ and constraints, and the top from top clock tree 2 on is timed by the routed ban
 .. _top_r2_port_registers.rst: top_r2_port_registers.rst
 
 Both levels are routed to GDS: ``make final-bank`` and ``make final-top``, with ``grt-*`` to judge a
-global route first. The routed bank meets setup, and misses hold by 1.1 ps on one scan input. The
-routed top misses setup on 32 ends, every one a port path that waits for an RTL or constraint
-change (see top route 1). Pictures are in ``img/``: the placed levels (``hix_bank_place.png``,
-``hix_top_place.png``), the routed ones with M3 and M4 (``hix_bank_final.png``,
-``hix_top_final.png``) and small copies of those (``hix_bank_small.png``, ``hix_top_small.png``).
+global route first, and ``make signoff`` builds both from a clean checkout and runs the sign-off
+command and the own checks on them. Route 2 of each level meets setup and hold in every mode and
+corner, with no router DRC marker. Pictures are in ``img/``: the placed levels of route 1
+(``hix_bank_place.png``, ``hix_top_place.png``), the routed levels of route 2 with M3 and M4
+(``hix_bank_final.png``, ``hix_top_final.png``) and small copies of those (``hix_bank_small.png``,
+``hix_top_small.png``).
 
-On the last placed database of each level, the floorplan check (``make check-floorplan-*``) passes,
-and ``signoff run --early`` gives SIGNOFF PARTIAL, with lock, placement, exceptions, constrained and
-sdc passing. The placed bank netlist and the routed one are proved equal to the RTL.
+`signoff_r1_whole.rst`_ records the whole sign-off runs of both levels in every mode and the own
+checks on the same layouts. The bank passes sign-off. The top passes every check of the layout,
+and stays open on the workload goal of 950 lookups per 1,000 cycles (926 measured).
 
-Not run yet
------------
+.. _signoff_r1_whole.rst: signoff_r1_whole.rst
 
-Flat timing of both levels with their own parasitics has not been run, so the skew between a
-partition's registers and the spine's is known only through the partition's timing view. The
-flow's drop analysis reads 4.1% in the bank and 6.1% at the top with its default activity, against
-1.0% and 1.5%, and has not been looked into. The equivalence check of the top, synthesized or
-placed, ends without an answer. No scan shift simulation has been run through the stitched chains,
-and sign-off itself has not been run past its early checks.
+RTL freeze
+----------
+
+The RTL is frozen as of the commit that added skid buffers to the flash request and result ports
+(top route 2). From then on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit message.
