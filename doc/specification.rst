@@ -803,7 +803,10 @@ the crossbar.
 
 Partitions route on M1 to M6 and have their supply pins on M6. The top routes signals up to M7.
 Its M7 straps, with an M8 and M9 mesh, feed the spine and drop onto the partitions' M6 straps. The
-supply sources are a regular bump array on M9.
+supply sources are a regular bump array on M9. At the top, M5 straps stand 2.7 um apart and M7
+straps 5.4 um, M8 and M9 straps of 1.6 um stand 10.8 um apart, and the macros get M5 straps every
+1.08 um, which joins each rail of an 8.36 um wide register file several times. The static drop at
+the workload's power is then 1.23% at the top, against its 1.5%.
 
 Clock plan
 ----------
@@ -1016,8 +1019,11 @@ Port and partition budgets
 
 Every functional partition port is registered on both sides of the boundary. The partition
 budgets give each side 45% of the period (405 ps) and leave 90 ps for the crossing wire, so the
-partition's SDC sets 495 ps of input and output delay on its functional ports. The test pins
-are not registered and are timed in shift mode only.
+partition's SDC sets 495 ps of input and output delay on its functional ports. The scan chain
+ends are not registered. In the capture modes the partition gives 600 ps of the period to the
+outside on ``scan_in`` and 700 ps on ``scan_out``, because a chain's head flop needs hold buffers at
+FF that take three times as long at SS. At the top, ``scan_in[0]`` feeds the ``hclk`` flops at the
+head of chain 0 and is timed against ``hclk``.
 
 The flash and result inputs reach the spine over about 190 um of channel on repeaters, and the
 clock gates and scoreboard registers there are clocked up to 150 ps before the mean arrival that
