@@ -805,8 +805,9 @@ Partitions route on M1 to M6 and have their supply pins on M6. The top routes si
 Its M7 straps, with an M8 and M9 mesh, feed the spine and drop onto the partitions' M6 straps. The
 supply sources are a regular bump array on M9. At the top, M5 straps stand 2.7 um apart and M7
 straps 5.4 um, M8 and M9 straps of 1.6 um stand 10.8 um apart, and the macros get M5 straps every
-1.08 um, which joins each rail of an 8.36 um wide register file several times. The static drop at
-the workload's power is then 1.23% at the top, against its 1.5%.
+1.08 um, which joins each rail of an 8.36 um wide register file several times. At the workload's
+power the static drop is then at most 1.23% under the top's own cells and macros, but 1.97% where
+each partition's power enters the grid, against the top's 1.5% (section Known misses).
 
 Clock plan
 ----------
@@ -1292,4 +1293,6 @@ been checked.
 - UNCORRECTABLE responses are tested at one place only: a double-bit error planted in one word of
   bank 1 in the testbench's ``kick`` run (get, put, delete and a kick chain into that bucket). Other
   banks, the check bits, and a chain that meets the error after its first move are not tested.
+- The top's static drop is 1.92% on VDD and 1.97% on VSS against 1.5%, worst at the centres of
+  the partitions, where each one's 60 mW enters the top's grid.
 - The top has 2.5 times its estimated cells (section Cell counts).

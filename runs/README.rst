@@ -66,8 +66,9 @@ corner, with no router DRC marker. Pictures are in ``img/``: the placed levels o
 ``hix_top_small.png``).
 
 `signoff_r1_whole.rst`_ records the whole sign-off runs of both levels in every mode and the own
-checks on the same layouts. The bank passes sign-off. The top passes every check of the layout,
-and stays open on the workload goal of 950 lookups per 1,000 cycles (926 measured).
+checks on the same layouts. The bank passes sign-off. The top misses its static drop limit at the
+partitions' centres (1.97% against 1.5%) and the workload goal of 950 lookups per 1,000 cycles
+(926 measured), and passes the other checks.
 
 .. _signoff_r1_whole.rst: signoff_r1_whole.rst
 

@@ -48,19 +48,32 @@ Second runs
    SIGNOFF FAIL hix_top (not signed off): 26 passed; failed: slack, levels, record; open: goals
 
 The bank passes every check; the run with ``--record`` wrote its row of ``runs/signoff.csv``.
-The top's three failures are of the run, not of the layout. Slack failed only because
-``signoff/pending`` still listed the top's old setup miss, which nothing matched any more, and the
-row is gone. ``levels`` found no run of the bank on its GDS, because the bank's run with
-``--record`` replaced the bank's folder while the top's run was going. ``record`` had no row for
-the top yet. The run with ``--record`` of the top repeats it on the same layout. ``goals`` stays
-open on the workload's 926 lookups per 1,000 cycles against 950, which ``signoff/pending`` lists.
+The top's first run of the second pair failed slack only because ``signoff/pending`` still listed
+the top's old setup miss, which nothing matched any more, and the row is gone. Its ``levels``
+found no run of the bank on its GDS, because the bank's run with ``--record`` replaced the bank's
+folder while the top's run was going. That also left the partitions' power out of the top's drop
+analysis, which therefore read 1.23% (78.6 mW in all) and passed. The top's run with ``--record``
+on the same layout, with the bank's run in place, reads the drop with the partitions' power
+(320 mW in all):
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 1.919 % (at most 1.5), 12.1 mV at u_bank1 (97.227, 190.779)
+         fail drop/VSS: 1.9679 % (at most 1.5), 12.4 mV at u_bank3 (403.893, 59.373)
+
+The worst points are the partitions' centres, where each partition's 60 mW enters the top's grid.
+Away from them the top's own cells and macros read at most 1.17% on VDD and 1.23% on VSS. The
+grid over the partitions (M7 at 5.4 um, joined to the partitions' M6 pins) has not been reinforced
+yet, and ``signoff/pending`` lists the miss. ``goals`` stays open on the workload's 926 lookups per
+1,000 cycles against 950, which ``signoff/pending`` lists too.
 
 =====================================  ===================  ===================
 Figure (SS unless noted)               hix_bank             hix_top
 =====================================  ===================  ===================
 Setup slack, worst mode                +34.2 ps             +34.5 ps
 Hold slack, worst mode and corner      +11.1 ps             +8.3 ps
-Static drop, worst rail                0.69% (limit 1.0)    1.23% (limit 1.5)
+Static drop, worst rail                0.69% (limit 1.0)    1.97% (limit 1.5)
 Power on the workload                  60.4 mW              78.7 mW
 Clock latency, own registers           270 ps               409 ps
 Clock skew, own registers              35 ps                34 ps

@@ -14,9 +14,10 @@ four times, with 38 SRAM macros, March C- BIST on every macro and full scan.
 The specification is in `doc/` (start with `doc/specification.rst` and `doc/interface.rst`).
 
 **Status: the bank is signed off (SIGNOFF PASS); the top is not.** Both levels are routed to GDS
-with no router DRC marker and meet setup and hold in every mode and corner. The top passes every
-sign-off check of its layout and stays open on one goal: the sustained workload gives 926 lookups
-per 1,000 cycles against 950 (listed in `signoff/pending`). The RTL is frozen (see `runs/README.rst`).
+with no router DRC marker and meet setup and hold in every mode and corner. The top misses two
+targets, both listed in `signoff/pending`: its static drop is 1.92% on VDD and 1.97% on VSS against
+1.5%, worst where each partition's power enters the top's grid, and the sustained workload gives
+926 lookups per 1,000 cycles against 950. The RTL is frozen (see `runs/README.rst`).
 
 ## Targets and results
 
@@ -32,7 +33,7 @@ setup uncertainty, hold at FF.
 | Clock insertion, top pin to any flop or macro | <= 640 ps | 478.6 ps (flat, func SS) | `make check-clock-latency`, same record |
 | Skew across the hierarchy | <= 120 ps | 59.4 ps (flat, func SS) | same |
 | SLVT share | <= 32% | 0% at each level (RVT and LVT only) | `make check-slvt-share` |
-| Static IR drop | 1.5% top, 1.0% partition | top 1.23%, bank 0.69% (sign-off, workload power) | `runs/signoff_r1_whole.rst` |
+| Static IR drop | 1.5% top, 1.0% partition | top 1.92% VDD, 1.97% VSS (missed; at most 1.23% away from the partitions), bank 0.69% (sign-off, workload power) | `runs/signoff_r1_whole.rst` |
 | Partition utilization at start | 62% | 62.8% | `make check-partition-floorplan` |
 | Plain channels between partitions | <= 12 um | 10.78 um | same |
 | Scan chains | 16 per partition, 8 at the top, within 10% | 16 x 185 to 186; 8 x 2,583 to 2,584; all 72 shift their pattern | `make check-scan-chains`, `make check-scan-shift` |
@@ -71,10 +72,9 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
 ## What was run and what was not
 
 - Sign-off ran whole on both levels in `func`, `bist` and `shift` (`runs/signoff_r1_whole.rst`).
-  The bank passes. The top passes every check of its layout, but the run recorded there failed
-  `levels` and `record` for reasons of the run's order (the bank's record run replaced its folder
-  meanwhile, and the top had no row in `runs/signoff.csv` yet), and the run that records the
-  top is the one named in that record.
+  The bank passes. The top's run with `--record` fails `ir` (1.92% and 1.97%) and stays open on
+  the workload goal; every other check passes. An earlier top run read 1.23% because the bank's
+  folder was being rewritten and the partitions' power was left out, so that figure does not hold.
 - The bench passes all twelve runs in Verilator and in the simulator, including an UNCORRECTABLE
   result planted at one place in bank 1. Other places of a double-bit error are not tested.
 - Equivalence: the synthesized and routed bank are proved equal to the RTL. The synthesized top is
