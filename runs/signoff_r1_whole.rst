@@ -62,6 +62,14 @@ on the same layout, with the bank's run in place, reads the drop with the partit
          fail drop/VDD: 1.919 % (at most 1.5), 12.1 mV at u_bank1 (97.227, 190.779)
          fail drop/VSS: 1.9679 % (at most 1.5), 12.4 mV at u_bank3 (403.893, 59.373)
 
+That run ends with the top's rows written to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hix_top (not signed off): 27 passed; failed: ir; open: goals; not applicable:
+   frozen, antenna, rebuilt, faults, record
+
+The ``ir`` row of ``signoff/pending`` was added after it, so a run on this layout now ends OPEN.
 The worst points are the partitions' centres, where each partition's 60 mW enters the top's grid.
 Away from them the top's own cells and macros read at most 1.17% on VDD and 1.23% on VSS. The
 grid over the partitions (M7 at 5.4 um, joined to the partitions' M6 pins) has not been reinforced
