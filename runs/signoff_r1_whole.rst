@@ -69,7 +69,8 @@ That run ends with the top's rows written to ``runs/signoff.csv``:
    SIGNOFF FAIL hix_top (not signed off): 27 passed; failed: ir; open: goals; not applicable:
    frozen, antenna, rebuilt, faults, record
 
-The ``ir`` row of ``signoff/pending`` was added after it, so a run on this layout now ends OPEN.
+The ``ir`` row of ``signoff/pending`` was added after it; with it, a run on this layout should end
+OPEN, which has not been run.
 The worst points are the partitions' centres, where each partition's 60 mW enters the top's grid.
 Away from them the top's own cells and macros read at most 1.17% on VDD and 1.23% on VSS. The
 grid over the partitions (M7 at 5.4 um, joined to the partitions' M6 pins) has not been reinforced
