@@ -101,9 +101,13 @@ CHECK_MACRO_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeregfile_64x64.v
 SIM_NETLIST ?= tools/sim_netlist.sh
 CELL_MODELS ?= tools/cell_models.sh
 
+# clk behind hclk across the lockup latch on the routed top, at SS
+CHECK_SCAN_CLOCK_OFFSET_PS ?= 292
+
 check-scan-shift:
 	python3 checks/scan_shift.py --bank $(CHECK_BANK_FINAL_NETLIST) --top $(CHECK_TOP_FINAL_NETLIST) \
 	  --out $(CHECKS_OUT)/scan_shift --simulator=$(SIM_NETLIST) --cell-models=$(CELL_MODELS) --jobs $(THREADS) \
+	  --clock-offset-ps=$(CHECK_SCAN_CLOCK_OFFSET_PS) --shift-period-ps 10000 \
 	  $(addprefix --liberty ,$(CHECK_CELL_LIBS)) $(addprefix --macro-model ,$(CHECK_MACRO_MODELS))
 
 # four-state reset simulation of the RTL, with a run that holds rst_n high and must fail

@@ -20,6 +20,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 BENCH = "scan_shift_bench"
 PATTERN_SEED = 0x1F2E3D4C
 NOISE_WIDTH = 64
+LATE_CLOCKS = ("clk", "hclk")
 
 
 def need(path):
@@ -168,12 +169,16 @@ def write_wrapper(top, path, extra=()):
     return chains, noise
 
 
-def write_bench(path, chains, noise, flush, random_cycles):
-    """A testbench that shifts every chain at once, as a tester drives it, and writes each cycle to a trace."""
+def write_bench(path, chains, noise, flush, random_cycles, late, offset, period):
+    """A testbench that shifts every chain at once, with the edges of one clock offset from the other's."""
+    early = "hclk" if late == "clk" else "clk"
     chain_words = (chains + 31) // 32
     noise_words = (noise + 31) // 32
+    high = period // 2
+    wait = (high - offset) // 2
     text = f"""module {BENCH};
-  logic clock = 0;
+  logic clk = 0;
+  logic hclk = 0;
   logic [{32 * chain_words - 1}:0] pattern = '0;
   logic [{32 * noise_words - 1}:0] noise = '0;
   wire [{chains - 1}:0] scan_out;
@@ -183,7 +188,7 @@ def write_bench(path, chains, noise, flush, random_cycles):
   string trace_path;
 
   scan_shift_top dut (
-    .clk(clock), .hclk(clock), .rst_n(1'b1), .hresetn(1'b1), .scan_en(1'b1), .bist_mode(1'b0),
+    .clk(clk), .hclk(hclk), .rst_n(1'b1), .hresetn(1'b1), .scan_en(1'b1), .bist_mode(1'b0),
     .scan_in(pattern[{chains - 1}:0]), .functional(noise[{noise - 1}:0]), .scan_out(scan_out)
   );
 
@@ -201,14 +206,18 @@ def write_bench(path, chains, noise, flush, random_cycles):
         pattern[32 * word +: 32] = cycle < {flush} ? 32'h0 : $urandom;
       for (int word = 0; word < {noise_words}; word++)
         noise[32 * word +: 32] = $urandom;
-      #1;
+      #{wait};
 
-      // strobe before the edge
+      // strobe before the first edge, then {late} {offset} ps behind {early}
       $fdisplay(trace, "%0d %b %b", cycle, pattern[{chains - 1}:0], scan_out);
-      clock = 1;
-      #1;
-      clock = 0;
-      #1;
+      {early} = 1;
+      #{offset};
+      {late} = 1;
+      #{high - offset};
+      {early} = 0;
+      #{offset};
+      {late} = 0;
+      #{wait};
     end
 
     $fclose(trace);
@@ -285,6 +294,34 @@ def mismatches(bits_in, bits_out, unknown, delay, parity, cycles):
     return bin((difference | unknown) & mask).count("1"), cycles - delay
 
 
+def judge(structure, bits_in, bits_out, unknown, flush, cycles, window):
+    """The delay measured on one chain, and its verdict."""
+    matches = measure(bits_in, bits_out, unknown, flush, cycles, window)
+    # Past the chain's length every flop holds flushed or shifted data, so no X may reach scan_out.
+    settle = flush if structure.error else structure.flops
+    stray = bin(unknown >> settle).count("1")
+    measured = str(matches[0][0]) if len(matches) == 1 else "-"
+    if stray:
+        return measured, f"scan_out unknown in {stray} of the {cycles - settle} cycles from cycle {settle} on"
+    if not matches:
+        verdict = "no delay repeats scan_in"
+        if not structure.error:
+            wrong, total = mismatches(bits_in, bits_out, unknown, structure.flops, structure.parity, cycles)
+            verdict += f" ({wrong} of {total} cycles differ at {structure.flops} flops)"
+        return measured, verdict
+    if len(matches) > 1:
+        return measured, f"{len(matches)} delays repeat scan_in"
+    if structure.error:
+        return measured, "shifts, but the structure is broken"
+    if matches[0][0] == 0:
+        return measured, "empty chain"
+    if matches[0][0] != structure.flops:
+        return measured, f"{matches[0][0]} cycles against {structure.flops} flops"
+    if matches[0][1] != structure.parity:
+        return measured, f"inverts {'odd' if matches[0][1] else 'even'} times, the structure says otherwise"
+    return measured, "pass"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bank", default="build/hix_bank/final/hix_bank.v", help="the bank's final netlist")
@@ -296,6 +333,8 @@ def main():
     parser.add_argument("--whole", action="store_true", help="simulate every cell, not only the shift cone")
     parser.add_argument("--simulator", help="hook that runs the simulator: FILE_LIST TOP LOG [+plusarg ...]")
     parser.add_argument("--cell-models", help="hook that writes cell models: OUT LOG LIBERTY...")
+    parser.add_argument("--clock-offset-ps", help="how far one clock's edges trail the other's")
+    parser.add_argument("--shift-period-ps", type=int, default=10000, help="the tester's shift period")
     parser.add_argument("--jobs", type=int, default=4, help="simulator threads")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool run")
     arguments = parser.parse_args()
@@ -305,6 +344,15 @@ def main():
             raise CannotRun("no Liberty or no macro model given")
         if not arguments.simulator:
             raise CannotRun("no simulator hook given")
+        # Inputs change and scan_out is strobed while both clocks are low, which leaves room for an
+        # offset of just under half the period.
+        highest = arguments.shift_period_ps // 2 - 2
+        if not arguments.clock_offset_ps:
+            raise CannotRun("no clock offset given")
+        if not arguments.clock_offset_ps.isdigit() or not 0 < int(arguments.clock_offset_ps) <= highest:
+            raise CannotRun(f"the clock offset '{arguments.clock_offset_ps}' is not a whole number of ps from 1 to "
+                            f"{highest}")
+        offset = int(arguments.clock_offset_ps)
         macro_models = [need(path) for path in arguments.macro_model]
         liberties = [need(path) for path in arguments.liberty]
 
@@ -361,50 +409,42 @@ def main():
                   f"{len(top_kept)} of {len(top.masters)} {TOP} instances, reading "
                   f"{', '.join(sorted({net.split('[')[0] for net in top_inputs}))}")
 
-        # shift run
+        # shift runs, first with clk late and then with hclk late
         longest = max([result.flops for result in expected if not result.error] or [0]) + arguments.margin
         flush = longest
         cycles = flush + longest
         window = arguments.margin // 2
-        bench = os.path.join(out, f"{BENCH}.sv")
-        write_bench(bench, width, noise, flush, longest)
-        log, trace_path, run_time = simulate(arguments.simulator, sources + [bench], out, arguments.jobs,
-                                             arguments.timeout)
-        if f"shifted {cycles} cycles" not in open(log, errors="replace").read():
-            raise CannotRun(f"the testbench did not finish, see {log}")
-        bits_in, bits_out, unknown = read_trace(trace_path, chains, cycles)
+        traces = {}
+        run_times = []
+        for late in LATE_CLOCKS:
+            folder = os.path.join(out, f"{late}_late")
+            os.makedirs(folder, exist_ok=True)
+            bench = os.path.join(folder, f"{BENCH}.sv")
+            write_bench(bench, width, noise, flush, longest, late, offset, arguments.shift_period_ps)
+            log, trace_path, run_time = simulate(arguments.simulator, sources + [bench], folder, arguments.jobs,
+                                                 arguments.timeout)
+            if f"shifted {cycles} cycles" not in open(log, errors="replace").read():
+                raise CannotRun(f"the testbench did not finish, see {log}")
+            traces[late] = read_trace(trace_path, chains, cycles)
+            run_times.append(run_time)
 
         # verdict for each chain
-        report = [f"{'chain':>5} {'flops':>6} {'parity':>6} {'measured':>8}  result"]
+        report = [f"{'chain':>5} {'flops':>6} {'parity':>6} " +
+                  " ".join(f"{late + ' late':>10}" for late in LATE_CLOCKS) + "  result"]
         passed = 0
         problems = []
         for chain in range(chains):
             structure = expected[chain]
-            matches = measure(bits_in[chain], bits_out[chain], unknown[chain], flush, cycles, window)
-            # Past the chain's length every flop holds flushed or shifted data, so no X may reach scan_out.
-            settle = flush if structure.error else structure.flops
-            late = bin(unknown[chain] >> settle).count("1")
-            measured = str(matches[0][0]) if len(matches) == 1 else "-"
-            if late:
-                verdict = f"scan_out unknown in {late} of the {cycles - settle} cycles from cycle {settle} on"
-            elif not matches:
-                verdict = "no delay repeats scan_in"
-                if not structure.error:
-                    wrong, total = mismatches(bits_in[chain], bits_out[chain], unknown[chain], structure.flops,
-                                              structure.parity, cycles)
-                    verdict += f" ({wrong} of {total} cycles differ at {structure.flops} flops)"
-            elif len(matches) > 1:
-                verdict = f"{len(matches)} delays repeat scan_in"
-            elif structure.error:
-                verdict = "shifts, but the structure is broken"
-            elif matches[0][0] == 0:
-                verdict = "empty chain"
-            elif matches[0][0] != structure.flops:
-                verdict = f"{matches[0][0]} cycles against {structure.flops} flops"
-            elif matches[0][1] != structure.parity:
-                verdict = f"inverts {'odd' if matches[0][1] else 'even'} times, the structure says otherwise"
-            else:
-                verdict = "pass"
+            measured = []
+            failures = {}
+            for late in LATE_CLOCKS:
+                bits_in, bits_out, unknown = traces[late]
+                delay, verdict = judge(structure, bits_in[chain], bits_out[chain], unknown[chain], flush, cycles,
+                                       window)
+                measured.append(delay)
+                if verdict != "pass":
+                    failures.setdefault(verdict, []).append(late)
+            verdict = "; ".join(f"{' and '.join(lates)} late, {reason}" for reason, lates in failures.items()) or "pass"
             if structure.error:
                 verdict += f"; structure {structure.error}"
             if verdict == "pass":
@@ -412,7 +452,8 @@ def main():
             else:
                 problems.append(f"chain {chain}: {verdict}")
             report.append(f"{chain:>5} {structure.flops if not structure.error else '-':>6} "
-                          f"{structure.parity if not structure.error else '-':>6} {measured:>8}  {verdict}")
+                          f"{structure.parity if not structure.error else '-':>6} " +
+                          " ".join(f"{delay:>10}" for delay in measured) + f"  {verdict}")
         open(os.path.join(out, "chains.txt"), "w").write("\n".join(report) + "\n")
         print("\n".join(report))
 
@@ -420,9 +461,10 @@ def main():
             lengths = [expected[chain].flops for chain in range(first, last) if not expected[chain].error]
             return f"{name} chains of {min(lengths)} to {max(lengths)} flops" if lengths else f"no {name} chain traced"
 
-        print(f"simulation {run_time:.0f} s")
-        figure = (f"{passed} of {chains} chains shift their pattern with no unknown after their length "
-                  f"({span(TOP, 0, own_chains)}, {span(BANK, own_chains, chains)}, {cycles} cycles)")
+        print("simulation " + " and ".join(f"{seconds:.0f} s" for seconds in run_times))
+        figure = (f"{passed} of {chains} chains shift their pattern with no unknown after their length, with clk "
+                  f"and then hclk {offset} ps late ({span(TOP, 0, own_chains)}, {span(BANK, own_chains, chains)}, "
+                  f"{cycles} cycles)")
         if problems:
             figure += " -- " + "; ".join(problems[:6]) + (f" and {len(problems) - 6} more" if len(problems) > 6 else "")
         return passed == chains, figure
