@@ -53,12 +53,14 @@ $(BUILD)/hix_bank:
 -include flow/gate.mk
 
 # sign-off of both levels: the layout to GDS, the sign-off command on the bank and then the top,
-# and the own checks. Every step runs, and the target fails if any of them did.
+# and the own checks. Every step runs, and the target fails if any of them did. SIGNOFF_FLAGS
+# passes --record or --release to both runs.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) final-bank views-bank final-top
 	status=0; \
-	signoff run signoff/hix_bank.toml -j $(THREADS) || status=1; \
-	signoff run signoff/hix_top.toml -j $(THREADS) || status=1; \
+	signoff run signoff/hix_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/hix_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
