@@ -110,3 +110,32 @@ the fixed plan found S1 and S2.
      - They may. Beat count and match state are kept per id, and the flash model interleaves at
        random.
      - ``workload``, ``long_keys`` and ``collisions``
+
+
+Throughput change
+=================
+
+The change that shortens the id lifetime (Zonda-HIX specification, section Throughput) was given
+with the specification to a reviewer who had no part in it. The reviewer worked cases through the
+changed RTL and reported only faults that could be shown with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 49 9 17 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``hix_core_rr`` grants the lowest requester in every cycle rather than the next one after the
+       last winner, because its start mask keeps the positions below the winner. With four requests
+       held and ``advance`` high it grants 0 in eight cycles out of eight. The results, verify issue,
+       lanes and stash all use it. In the ``workload`` run, with the results picking in every cycle,
+       ids 59 to 63 stay done and unpicked for up to 321 cycles while lower ids pass them. With the
+       flash model answering at once, id 45 waits 1,530 cycles and one get's result comes 2,597
+       cycles after its key. The picker is older than the change, which did not make this worse.
+     - medium
+     - open
+     - open

@@ -385,9 +385,12 @@ keeps ``key_ready`` low until every bank has returned its initial credits.
 Scoreboard
 ==========
 
-The scoreboard has one entry per id. An entry holds the operation's state and the two indices that
-it may touch (11 bits each, bank and bucket). The rest of the context (tag, length, flash addresses
-and search position) lives in the two context register files.
+The scoreboard has one entry per id. An entry holds the operation's state and search position, the
+two indices that it may touch (11 bits each, bank and bucket), its fingerprint and opcode, and the
+new flash address of a put, which the lanes read for its INSERT, WRITE and chain start. The tag and
+the new flash address are also written to context file 0 at admission, and the flash address found
+by the search to context file 1. Only the results read the two files, and verify keeps the key
+length.
 
 Admission takes one cycle. The new operation's two indices are compared with both indices of all
 64 entries. Every live entry that shares an index with it becomes a predecessor, unless both are
@@ -451,8 +454,9 @@ An operation runs as follows.
 Two details of the RTL do not change any outcome. A put skips the INSERT into a bucket whose PROBE
 response reported it full (``rsp_free`` low), since the put's own ordering keeps it full, and goes
 on as if the INSERT had returned FULL. A MATCH waits in a 4-entry verify queue of its bank before
-its flash request is sent. If that queue is full, the match is dropped and the PROBE is repeated
-from the same slot, which is safe because the bucket cannot change in between.
+its flash request is sent, unless every verify queue is empty. If its queue is full, the match is
+dropped and the PROBE is repeated from the same slot, which is safe because the bucket cannot
+change in between.
 
 
 Stash
@@ -500,11 +504,17 @@ Verify and flash
 ================
 
 A fingerprint match is confirmed against the stored key. Matches wait in the core in one 4-entry
-queue per bank and one for the stash, and one a cycle is taken in round-robin order. The core
-passes the id, the slot's flash address and the staged length to verify, which sends a flash
-request with the operation's id. There is at most one request per id, and after every core reset
-no request is sent until ``fl_idle`` has been seen high. A request that verify accepts in cycle c
-can be on ``fl_req_valid`` from cycle c+2.
+queue per bank and one for the stash, and one a cycle is taken in round-robin order into the verify
+request register. A bank match that arrives while every queue is empty goes straight into that
+register, lowest bank first. The register passes the id and the slot's flash address to the front,
+and in its first cycle writes the address to context file 1. The front queues the request in a
+4-entry flash request queue and sends it with the operation's id. A request that finds that queue
+empty, the port's skid entry free, and no beat of its key in a key-buffer write queue goes straight
+to the port register. A MATCH in the crossbar response register in cycle t, with all of these
+queues empty, is therefore in the verify request register in cycle t+1 and on ``fl_req_valid`` in
+cycle t+2. There is at most one request per id, and after every core reset no request is sent until
+``fl_idle`` has been seen high. Verify takes each operation's key length from the front's op
+register when the operation reaches the core.
 
 The back-end returns the stored key and its length, 16 bytes a beat. Beats of different ids may
 interleave, so verify keeps a beat count and a match state per id. It compares the lengths first
@@ -548,9 +558,9 @@ Memories
    * - ``u_ctx_mem0``, ``u_ctx_mem1``
      - ``fakeregfile_64x64`` (``hix_rf_64x64``)
      - 2
-     - context, word i for id i. ``u_ctx_mem0`` holds what is fixed at admission (tag, length,
-       the put's flash address), ``u_ctx_mem1`` what changes as the operation runs (search position,
-       flash address for the result).
+     - context, word i for id i. ``u_ctx_mem0`` holds the tag and the put's new flash address,
+       written at admission, ``u_ctx_mem1`` the flash address found by the search, written by the
+       verify request. Only the results read them, both at one address, one read per result.
    * - ``u_bank0.u_mem0`` .. ``u_bank3.u_mem7``
      - ``fakeram_256x128`` (``hix_sram_256x128``)
      - 32
@@ -1069,72 +1079,373 @@ from the sustained workload's activity at sign-off.
 Throughput
 ----------
 
-The sustained workload offers keys of at most 16 bytes, most of them present, every cycle, with
+The sustained workload offers keys of at most 16 bytes, most of them present, in every cycle, with
 the flash model answering 24 cycles after each request. It prints the lookups accepted per 1,000
-cycles, and the goal is at least 950.
+cycles, and the goal is at least 950. The bench offers one key a cycle, so it can show no more than
+1,000.
 
-An id is held for the whole life of its operation, so by Little's law the sustained rate is at
-most 64 divided by the mean lifetime. We first estimated about 50 cycles for a short-key hit. As
-built, an uncontended one-beat hit takes about 62 cycles from its last beat to its result. The
-as-built column below is read from the port trace of the ``cases`` run, except the first row,
-which is fixed by the RTL.
+An id is held from the cycle in which its key's first beat is taken until the cycle in which it
+returns to the free list. By Little's law the sustained rate is at most 64 divided by the mean id
+lifetime, so 950 needs a mean lifetime of at most 67.4 cycles. Every cycle that an operation spends
+anywhere, waiting included, counts against that bound.
+
+.. list-table:: An uncontended one-beat hit, cycle 0 being the cycle in which its beat is taken
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Cycle
+     - Register or unit
+     - Work
+   * - 0
+     - key port
+     - the beat is taken and an id is reserved in the free count
+   * - 1
+     - ingest port register
+     - the lowest free id is allocated
+   * - 2
+     - ingest output register
+     - the beat goes to the hash and to its key-buffer write queue, the request fields to the op
+       queue
+   * - 3 to 11
+     - hash
+     - ``hash_valid`` in cycle 11
+   * - 12
+     - op register
+     - admission (section Scoreboard), and verify takes the key length
+   * - 13
+     - entry
+     - the registered ready flag is set, and the lane loads the entry into its dispatch register
+   * - 14 to 22
+     - probe cycles 0 to 8
+     - section Probe pipeline. The MATCH is in the crossbar response register in cycle 22.
+   * - 23
+     - verify request register
+     - loaded from the response, since every verify queue is empty
+   * - 24
+     - ``fl_req_valid``
+     - loaded from the request, since the flash request queue is empty, and taken at the end of
+       the cycle
+   * - 25 to 48
+     - flash back-end
+     - the beat is taken at the end of cycle 48, 24 cycles after the request
+   * - 49 to 54
+     - verify
+     - response register, length mask, key-buffer read, compare, verdict, and the answer to the
+       core in cycle 54
+   * - 55
+     - entry done
+     - the results pick it and register the address of both context files
+   * - 56 and 57
+     - context files
+     - read and capture
+   * - 58
+     - results
+     - the record is formed and passes the empty result queue
+   * - 59
+     - ``res_valid``
+     - taken at the end of the cycle
+   * - 60
+     - retire
+     - the entry is freed and the id returns to the free list, whose count lets a new key in from
+       cycle 61
+
+Such a hit holds its id for 61 cycles, and a miss, with two probes and no flash read, for 40. The
+table below splits the time from the key's transfer to the result's transfer as the plan did. It is
+read from the port trace of the ``cases`` run (``+trace_ports``) at the RTL before and after the
+throughput change described below. The trace of the earlier RTL gives 24 cycles for the flash step
+and 61 in all, one less than this table showed until then.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 52 16 16 16
 
-   * - Step of a short-key hit
+   * - Step of a short-key hit, between transfers
      - Planned (estimate)
+     - Before the change
      - As built
-   * - ingest, key-buffer write and hash, up to the scoreboard
+   * - key, ingest and hash, up to the op register
      - 10
+     - 12
      - 12
    * - admission, probe and verify issue, up to the flash request
      - 11
      - 14
+     - 12
    * - flash answer, request to beat
      - 24
-     - 25
+     - 24
+     - 24
    * - verify compare, update and result
      - 5
      - 11
+     - 11
    * - total
      - about 50
-     - 62
+     - 61
+     - 59
 
-.. list-table:: Workload run of the testbench, current RTL
+Under load the operations also wait. ``scripts/profile_workload.sh`` runs the workload in Verilator
+with a monitor bound into the bench (``tb/hix_tb_lifetime.sv``). It reads the design's internal
+state, so it is not in the bench's file list and runs on the RTL only. For every operation whose id
+was reserved inside the measuring window it counts each cycle of the id's life into one stage, and
+it checks that the stages of each operation add up to the lifetime taken from the reserve and the
+return. A run with ``--negative`` drops one counted cycle of one record on purpose, and the check
+fails it. The stages are these, and their means are in the next table.
+
+- ingest, from the reserve to the last beat leaving ingest
+- hash, up to the op register
+- admission, from the op register until the lane loads the dispatch register, hazard waits included
+- probe, every bank and stash request with its arbitration and bank queue waits, and the search's
+  decide cycle
+- flash request, from a verify request until its transfer, and flash, until the last beat's
+  transfer
+- verify, up to the verify answer, and result, until the result's transfer
+- free, until the id is back in the free list
+
+.. list-table:: Mean cycles per stage, workload run with seed 1, operations reserved in the 8,000-cycle window
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 28 18 18 18 18
+
+   * - Stage
+     - Hits, before
+     - Hits, as built
+     - All, before
+     - All, as built
+   * - ingest
+     - 2.0
+     - 2.0
+     - 2.0
+     - 2.0
+   * - hash
+     - 10.0
+     - 10.0
+     - 10.0
+     - 10.0
+   * - admission
+     - 3.5
+     - 3.0
+     - 4.2
+     - 3.5
+   * - probe
+     - 9.1
+     - 9.1
+     - 12.2
+     - 11.8
+   * - flash request
+     - 4.5
+     - 2.5
+     - 3.9
+     - 2.1
+   * - flash
+     - 24.1
+     - 24.2
+     - 20.8
+     - 20.9
+   * - verify
+     - 6.0
+     - 6.0
+     - 5.2
+     - 5.2
+   * - result
+     - 8.5
+     - 7.9
+     - 8.8
+     - 8.2
+   * - free
+     - 2.0
+     - 1.0
+     - 2.0
+     - 1.0
+   * - lifetime
+     - 69.8
+     - 65.6
+     - 69.1
+     - 64.8
+   * - operations
+     - 5,798
+     - 6,156
+     - 7,416
+     - 7,908
+
+Misses live 48.2 cycles on average before and 46.7 now, puts 84.2 and 74.0, and deletes 76.6 and
+72.2. No put ran a kick chain in this run. Of the admission wait of a hit, 0.9 cycles are hazards,
+most of them gets behind a put or delete of the same key, which the ordering rules require. The
+monitor also counts the structural conflicts in the same window.
+
+.. list-table:: Structural conflicts in the 8,000-cycle window, seed 1
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Conflict
+     - Before
+     - As built
+   * - cycles in which the lanes and the results both wanted the read port of context file 0
+     - 970
+     - none, the lanes no longer read it
+   * - of those, cycles in which the results lost the port, and lane-cycles of lanes that lost it
+     - 485 and 518
+     - none
+   * - macro-cycles in which a verify read held back a waiting key-buffer write
+     - 1,717
+     - 1,972
+   * - cycles with ``fl_rsp_ready`` low for a nearly full write queue
+     - 100
+     - 138
+   * - bank matches dropped for a full verify queue, and repeated
+     - 1
+     - 0
+   * - cycles with the flash request queue full, or its head waiting for a key-buffer write
+     - 0
+     - 0
+   * - id-cycles spent done and not yet picked by the results
+     - 28,231
+     - 25,648
+   * - cycles with a result or flash request offered and not taken
+     - 0
+     - 0
+   * - lane-cycles of requests that lost the crossbar's arbitration
+     - 860
+     - 767
+
+The bench's receivers are always ready in this run, so the ports never stall it. Before the change
+the largest waits were at the results and the flash request. A lane fetched a put's new flash
+address from context file 0 while holding its dispatch register, and the results read the tag from
+the same port. The results port serves about one result a cycle, so every cycle lost to a lane
+left a backlog that later results queued behind. The flash request passed a stage register in
+verify issue and then the flash request queue even when both were empty, and the free list
+registered each return once more before counting it.
+
+The change removes these waits at their cause.
+
+- The lanes no longer read context file 0. Each scoreboard entry keeps a put's new flash address
+  (36 bits) with its other admission fields, and a lane reads it, by the id in its dispatch
+  register, in the dispatch cycle. The fetch, which kept a put's request in the dispatch register
+  for 4 cycles or more, is gone, and the results own both context read ports. Puts no longer need two reads of one port, which had held them to about 500
+  per 1,000 cycles.
+- Verify issue has no stage register. A bank match that finds every verify queue empty goes
+  straight into the verify request register, which also writes the found address to context
+  file 1. The front sends a request that finds its queue empty straight to the port register.
+- Verify takes the key length from the front's op register at admission, so neither the scoreboard
+  nor the request carries it.
+- The free list counts a return in the retire cycle, from the core's retire register.
+
+These take 3 cycles off an uncontended hit and the port conflict off the results, and the mean
+lifetime falls from 69.1 to 64.8 cycles. Nothing in the scoreboard's rules changed, so the protocol
+models stand as they are.
+
+.. list-table:: Workload run of the testbench
+   :header-rows: 1
+   :widths: 46 18 18 18
 
    * - Figure
      - Goal
-     - Measured
+     - Before the change
+     - As built
    * - lookups per 1,000 cycles (``lookups_per_kcycle``)
      - at least 950
-     - 921 to 929
+     - 919 to 929
+     - 988 to 992
    * - hit fraction
      - above one half
-     - 88%
+     - 88% to 89%
+     - 88% to 89%
    * - result latency from the last beat, minimum, mean and maximum
      -
-     - 38, 65 to 66, and 245 to 373 cycles
+     - 38, 65 to 66, and 236 to 589 cycles
+     - 38, 62, and 335 to 565 cycles
+   * - puts per 1,000 cycles while the table is filled
+     -
+     - 496 to 506
+     - 820 to 872
 
-The ranges are the two simulators, which draw different random streams. **The goal of 950 is
-missed.** The ids run out. By Little's law the measured rate means a mean id lifetime of about 69
-cycles, which is the mean result latency of 66 cycles plus the cycles in which an id is held
-before its key's last beat and after its result is taken. Reaching 950 needs a mean lifetime of at
-most 67 cycles, or more ids. The shortest result, 38 cycles, is a miss, which needs two probes and
-no flash read.
-
-Puts are slower, about 490 per 1,000 cycles, because the read port of context file 0 is shared
-between the lanes, which fetch a put's new flash address from it, and the results, which read the
-tag from it.
+The figures are the ranges over seeds 1 to 8 of ``scripts/profile_workload.sh``, which builds the
+bench in Verilator. The bench's own ``workload`` run gives 987 in Verilator and 986 in the
+simulator (``tools/sim_bench.sh``), and 990 in sign-off's bench check. The ids still run out, now at a
+mean lifetime of 64.5 to 64.8 cycles. The results port is then busy in 99% of the cycles, so the
+result stage of a hit still waits about 3 cycles over its uncontended 5, and the bench cannot offer
+more than 1,000 keys per 1,000 cycles.
 
 The other limits are one flash beat a cycle (one hit a cycle for short keys), four probes a cycle
 in the banks, and the key buffer, whose four macros see one write and one read per short hit. With
 ingest given priority at the key buffer, verify would get at most 1 - x/4 of the cycles at rate x,
 and x <= 1 - x/4 caps hits at 800, which is why verify reads first (section Verify and flash).
 False fingerprint matches cost an extra flash read each, about 15 in 65,536 lookups.
+
+.. list-table:: Worst setup slack into the registers that the change touches, synthesized top
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Registers
+     - Before (ps)
+     - As built (ps)
+   * - verify issue from a bank match (the stage register before, the request register now)
+     - 217.4
+     - 222.6
+   * - flash request queue
+     - 256.2
+     - 247.5
+   * - flash send and skid registers, ``fl_req_ready`` among their inputs
+     - 107.0
+     - 174.9
+   * - flash request clock gates
+     - 248.8
+     - 278.5
+   * - verify's per-id key length
+     - 476.1
+     - 491.4
+   * - lane dispatch registers, from the picker
+     - 132.0
+     - 128.0
+   * - crossbar request registers, from the dispatch registers
+     - 261.0
+     - 237.2
+   * - stash request register, from the dispatch registers
+     - 272.1
+     - 239.5
+   * - free list
+     - 103.2
+     - 127.0
+   * - ``key_ready``
+     - 231.2
+     - 216.5
+   * - any load of the results' retire register
+     - 225.5
+     - 249.9
+   * - results picker
+     - 147.3
+     - 151.9
+
+The slacks come from OpenSTA on the two synthesized netlists (``scripts/path_slack.tcl``) at the
+slow corner with the top's func-mode constraints, ideal clocks and no wires, and with the reset
+distribution register left out, since layout buffers its fan-out. They compare the netlists and are
+not sign-off figures. The logic that moved fits as follows.
+
+- The verify request register takes the stage register's input logic as it was (queue pick, or the
+  bank bypass), so that path keeps its depth. The 64-to-1 length multiplexer that followed the
+  stage register is gone, because verify now loads the length from the op register, 8 bits into
+  the register of the admitted id.
+- The direct flash request adds a compare of the request's id with the 16 write-queue slots, from
+  registers alone, and one multiplexer level in front of the send and skid registers beside the
+  queue read. The valid flags' queue side is kept as separate nets, so ``fl_req_ready`` still
+  meets only the last multiplexer in front of each register.
+- A lane reads a put's new flash address through a 16-to-1 multiplexer of 36 bits, selected by
+  the id in its dispatch register. This runs in the dispatch cycle beside the crossbar's grant,
+  which then selects it into the bank's request register, and it stays off the picker's path.
+  The picker's logic is unchanged, and the 4 ps between the two runs is synthesis's own scatter.
+- The free list's return register is gone, so the core's retire register drives the free mask,
+  the free count and the in-flight count across the spine from the results to ingest. That is a
+  6-to-64 decode and a 7-bit increment, with 249.9 ps before wires for a crossing from the core in
+  the middle of the spine to ingest at its west edge, about 60 um. The free count was rewritten so that the reserve, which comes late from the
+  key port, only picks between two counts that the return has already settled.
+
+Synthesis reports a worst slack of -434.4 ps before the change and -573.9 ps after it, both on the
+unbuffered fan-out of the reset distribution register into the AHB side's read word, before any
+repair, and a total negative slack of -316,989 ps and -110,106 ps. Its estimate of the layout
+misses the period by 26 ps in both runs, on the path from ``hresetn`` into the AHB side's reset
+synchronizer, which the change does not touch. The core grows from 56,261 to 58,124 cells and from
+7,714 to 8,246 um², mostly the 2,304 flops of the scoreboard's flash addresses less its 512 length
+flops, and the top from 87,362 to 89,266 cells with 22,237 registers. The equivalence check proves
+the synthesized top equal to the RTL unit by unit.
 
 Admission check
 ---------------
@@ -1183,7 +1494,11 @@ the scan swap and repair.
      -
 
 The counts at synthesis are a range because the RTL changed between the netlists that the layout
-runs used. The placed figures are layout runs Bank placement 3 and Top placement 3.
+runs used. The placed figures are layout runs Bank placement 3 and Top placement 3. The throughput
+change (section Throughput) came later and gives the top 89,266 cells with 22,237 registers at
+synthesis, 1,904 more than the same synthesis of the RTL before it. They add 532 um² of cells
+before the scan swap, 1.4% of the spine, channels and strips, whose start utilization was 56%
+(section Die and partition size). The new netlist has not been placed.
 
 .. list-table:: Top at synthesis, by unit
    :header-rows: 1
@@ -1298,8 +1613,9 @@ Known misses
 These are the places where the design, as built, falls short of this specification or has not
 been checked.
 
-- Sustained lookups are 921 to 929 per 1,000 cycles against the goal of 950 (section Throughput).
-  The 64 ids run out at a mean result latency of 65 to 66 cycles.
+- The top has not been laid out or signed off since the throughput change of section Throughput.
+  Its layout, timing, power and sign-off figures in this document come from the RTL before it, and
+  the timing of the changed paths rests on the synthesized netlist alone.
 - UNCORRECTABLE responses are tested at one place only: a double-bit error planted in one word of
   bank 1 in the testbench's ``kick`` run (get, put, delete and a kick chain into that bucket). Other
   banks, the check bits, and a chain that meets the error after its first move are not tested.
