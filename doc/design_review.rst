@@ -137,5 +137,7 @@ changed RTL and reported only faults that could be shown with a failing case.
        flash model answering at once, id 45 waits 1,530 cycles and one get's result comes 2,597
        cycles after its key. The picker is older than the change, which did not make this worse.
      - medium
-     - open
-     - open
+     - The start mask keeps the positions above the winner. The workload's worst result latency
+       falls from 380 to 214 cycles.
+     - the assertion ``a_round_robin`` in every picker and every run, which failed the
+       ``workload`` run on the old picker
