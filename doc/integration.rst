@@ -1,180 +1,517 @@
-=================
-Integration notes
-=================
+=====================
+Zonda-HIX integration
+=====================
 
-Zonda-HIX is delivered as one hard block, ``hix_top``, which contains four placed copies of the
-``hix_bank`` partition. These notes give the chip team what it needs at the block's boundary. The
-ports and registers are specified in the Zonda-HIX interface, and the design in the Zonda-HIX
-specification.
+Zonda-HIX comes to the chip as one hard block, ``hix_top``, with four placed copies of the
+``hix_bank`` partition inside it. The chip sees a 501.12 x 250.56 um rectangle with signal pins on
+three edges, a supply mesh on M9, two asynchronous clocks and two resets. Everything inside,
+partitions included, is routed and signed off as one block, so the chip only has to meet the
+block's boundary. This page tells you what that boundary asks for. What the ports and registers do
+is in the Zonda-HIX interface, and how the engine works is in the Zonda-HIX specification.
+
+Figures below come from the run records Sign-off 1 (both levels, on bank route 2 and top route 2)
+and Top route 3 (the top's supply grid), at SS (0.63 V, 100 C) unless the row says otherwise.
+Where no run has measured a figure, the page says "to be measured". The RTL has changed since
+these layouts, as the last section explains.
 
 
-Clocks and resets
-=================
+Outline and pins
+================
 
-``clk`` (1.11 GHz) and ``hclk`` (400 MHz) are asynchronous to each other and enter at the middle
-of the south edge. The block's tree gives about 550 ps of insertion delay from ``clk`` to every
-flop and macro, under the specification's cap of 640 ps. The port budgets below are measured
-from the clock at the neighbours' flops, so the chip must give the front-end and flash neighbours
-an insertion delay matched to ours. A path across the boundary then sees only the skew between
-the two trees.
-
-In shift mode the chip must drive the same 100 MHz tester clock, in phase, on both ``clk`` and
-``hclk``. Both clocks must run while their reset is low, because the flops are reset
-synchronously.
+The die is 501.12 um wide and 250.56 um high. The four partitions (184.52 x 119.88 um each) fill
+the west and east halves, and the block's own logic sits in a 122.14 um spine down the middle.
+Signal pins sit on the west, south and east edges. The north edge has none.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 45 40
+   :widths: 10 42 9 12 27
+
+   * - Edge
+     - Interfaces
+     - Pins
+     - Layers
+     - Where along the edge
+   * - west
+     - key stream (194), results (58)
+     - 252
+     - M4, M6
+     - about 40 um either side of the die's centre line, over the west channel
+   * - east
+     - flash request (44), flash response (146)
+     - 190
+     - M4, M6
+     - about 40 um either side of the die's centre line, over the east channel
+   * - south
+     - AHB (86), scan (145), BIST (3), ``clk`` and ``hclk``, ``rst_n`` and ``hresetn``
+     - 238
+     - M5, M7
+     - across the spine, from about 215 to 310 um
+
+Pins alternate between the two layers of their edge. The exact order, with each pin's offset,
+layer and interface, is in the pin order file of the hand-off. For example, on the south edge
+``clk`` is on M5 and ``hclk`` on M7, both close to the middle of the die.
+
+The block routes signals on M2 to M7, and its abstract covers M1 to M7 over the whole die. M8
+holds the block's own supply mesh, so the abstract gives its straps as obstructions one by one.
+M9 carries only the supply pins. The chip may route on M8 and M9 between those straps, but
+nowhere else over the block.
+
+
+Supply
+======
+
+``VDD`` and ``VSS`` are pins on M9, vertical straps 1.6 um wide that alternate across the whole
+width and run the full height of the die. The LEF and the pin order file give every strap. The
+chip must feed these straps from its own bumps or mesh. Our drop analysis holds every M9 strap at
+the rail along its full length, so the chip's own drop up to the straps is not part of the figures
+below and comes on top of them.
+
+On the sustained workload the block draws 320.3 mW at SS, which is 508 mA through each rail at
+0.63 V. The top's own cells and macros take 78.7 mW of that and each partition 60.4 mW. The
+macros' share rests on an assumed 4 mW for every 256x128 SRAM and 3 mW for every register file,
+which sign-off adds to what their models give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Budget
+     - Measured
+     - State
+   * - static drop, both levels together
+     - 2.5% (15.8 mV)
+     - at most 1.81% on ``VDD``, 1.65% on ``VSS``
+     - met
+   * - static drop, top's share
+     - 1.5% (9.5 mV)
+     - 1.12% on ``VDD``, 0.97% on ``VSS``
+     - met
+   * - static drop, partition's share
+     - 1.0% (6.3 mV)
+     - 0.69% on ``VDD``, 0.68% on ``VSS``
+     - met
+   * - current per rail, workload, SS
+     -
+     - 508 mA
+     -
+   * - peak current per rail
+     -
+     - to be measured
+     -
+   * - current per rail in BIST
+     -
+     - to be measured
+     -
+
+The two shares add, because a partition's current passes through the top's grid first. No run has
+measured both levels in one analysis, so the total is the sum of each level's worst point, which
+can only overstate it. The top's worst points are the two context register files in the spine.
+Where a partition's current enters the top's grid, at the partition's centre, the top's drop is
+0.65% on ``VDD`` and 0.83% on ``VSS``. The grid over the partitions is shaped for that entry, with
+the M9 straps pitched at 10.952 um so that a ``VDD`` and a ``VSS`` strap stand 1.3 um either side
+of every partition's centre (the Zonda-HIX specification, section Floorplan).
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Clock
+     - Rate
+     - Pin
+     - Reaches
+   * - ``clk``
+     - 1.11 GHz (0.900 ns), 100 MHz in shift
+     - south edge, M5, near the middle
+     - every flop and macro of both levels
+   * - ``hclk``
+     - 400 MHz (2.500 ns), 100 MHz in shift
+     - south edge, M7, next to ``clk``
+     - the AHB side only, near the south edge
+
+The two clocks are asynchronous to each other in func and bist. Every crossing inside goes
+through a synchronizer or a held word, so the chip needs no relation between them. In shift both
+must carry the same 100 MHz tester clock, in phase.
+
+The block's clock tree starts at its ``clk`` pin. On average the top's own registers see the edge
+409 ps after the pin, and the worst flop or macro of either level 478.6 ps after it, with 59.4 ps
+of skew across both levels. Inside a partition the tree adds 270 ps on average from the
+partition's own clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Insertion delay from the block's pin, func mode
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean over the top's own registers
+     - 409 ps
+     - to be measured
+     - to be measured
+   * - ``clk``, worst flop or macro of both levels
+     - 478.6 ps
+     - to be measured
+     - to be measured
+   * - ``clk``, skew across both levels
+     - 59.4 ps
+     - to be measured
+     - to be measured
+   * - ``hclk``, mean over the AHB side's registers
+     - to be measured
+     - to be measured
+     - to be measured
+
+The port budgets below count from the mean clock arrival at the block's registers, not from the
+clock pin. A neighbour that sends to or takes from the block must therefore see its own clock at
+the same time as our registers do. In practice the chip's tree must reach the block's ``clk`` pin
+about 409 ps before it reaches the neighbours' flops, at SS. For example, if the key stream's
+sender is clocked 409 ps after the point where the chip's tree branches to our pin, a key beat
+leaving it gets the 405 ps that the budget gives the outside, less the skew between the two trees.
+The Liberty models of the hand-off carry the same insertion in their arcs (the clock tree path of
+each clock pin, at each corner), so the chip's timing shows any mismatch directly.
+
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 44 43
 
    * - Reset
      - Assertion and release
      - Minimum length
    * - ``rst_n``
      - asserted asynchronously, released through the block's synchronizer on ``clk``
-     - 16 ``clk`` cycles (14.4 ns)
+     - 16 ``clk`` cycles (14.4 ns), with ``clk`` running
    * - ``hresetn``
-     - as AHB-Lite, released on an ``hclk`` edge
-     - 2 ``hclk`` cycles (5 ns)
+     - synchronous to ``hclk``, released on an ``hclk`` edge as AHB-Lite does
+     - 2 ``hclk`` cycles (5 ns), with ``hclk`` running
 
-The resets are independent and may overlap in any way. A core reset alone empties the index and
-drops every operation in flight without a result, so the front-end must expect to resend. It does
-not reset the flash back-end. The back-end must drive ``fl_idle`` high only when it owes no
-response beat, and it may keep answering through and after a core reset, since the block drops
-and counts stale beats. ``bist_mode`` may change only while ``rst_n`` is low.
+The two resets are independent. They may be asserted and released in any order and may overlap in
+any way, and the block needs no order of release between them. After ``rst_n`` rises, the AHB
+side answers core registers with ERROR for about 3 ``clk`` and 3 ``hclk`` cycles, and
+``key_ready`` stays low while the partitions clear their tables (about 270 cycles) and until
+``fl_idle`` has been seen high. A core reset alone drops every operation in flight without a
+result, so the front-end must expect to send again. It does not reset the flash back-end, which
+may keep answering through it. ``bist_mode`` may change only while ``rst_n`` is low.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 64
+
+   * - Mode
+     - ``bist_mode``
+     - ``scan_en``
+     - Clocks and what runs
+   * - func
+     - 0
+     - 0
+     - ``clk`` at 1.11 GHz and ``hclk`` at 400 MHz, the engine runs
+   * - bist
+     - 1
+     - 0
+     - ``clk`` at speed, the five BIST controllers test all 38 macros
+   * - shift
+     - 0
+     - 1
+     - ``clk`` and ``hclk`` both at 100 MHz, in phase, the 72 chains shift
+
+The mode pins are ``bist_mode``, ``scan_en``, ``scan_in[71:0]``, ``scan_out[71:0]``,
+``bist_done`` and ``bist_fail``, all on the south edge. ``bist_mode`` is static, and the block's
+constraints hold it and ``scan_en`` by case analysis in the capture modes.
+
+**Shift.** Chains 0 to 7 belong to the top and are 2,583 to 2,584 flops long. Chains 8 to 71 run
+through the partitions, 16 each (``u_bank{k}`` has chains 8+16k to 23+16k), and are 185 to 186
+flops long. Chain 0 starts with the ``hclk`` flops and continues into ``clk`` flops through one
+lockup latch. The scan description of the hand-off gives each chain's ends, length, inversions
+and the latch's place, and the scan cell list gives every flop in shift order.
+
+**BIST.** Hold ``rst_n`` low with ``bist_mode`` high, then release ``rst_n``. ``bist_done`` rises
+2,568 ``clk`` cycles later (the bench's BIST run), and ``bist_fail`` rises with it if any macro
+failed. The BIST status registers then give the failing macro. The BIST description of the hand-off
+lists, for each of the 38 macros, the register and bit that holds its result. Leaving BIST takes a
+core reset, which clears the results.
 
 
 Port budgets
 ============
 
-The budgets are the external input and output delays. Minimum delays are 0. Every port is driven
-by a ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF in the block's constraints.
+Each budget is the delay outside the block, as an input or output delay against the mean clock
+arrival. Minimum delays are 0. The block keeps the rest of the period for itself, so a key pin,
+for example, has 495 ps from the port to its first register. Every port is driven by a
+``BUFx4_ASAP7_75t_R`` and loaded with 5 fF in the constraints. The partition's rows are the
+budgets that the top was built against, inside the block, and are given here for flat timing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 14 40
+   :widths: 11 37 10 12 12 18
 
-   * - Interface
+   * - Level
      - Ports
+     - Direction
      - Budget
      - Clock
-   * - key stream
+     - Modes
+   * - top
      - ``key_*``
+     - in
      - 405 ps
      - ``clk``
-   * - flash back-end
-     - ``fl_*``
-     - 495 ps
-     - ``clk``, far neighbour
-   * - results
+     - func, bist
+   * - top
+     - ``key_ready``
+     - out
+     - 405 ps
+     - ``clk``
+     - func, bist
+   * - top
      - ``res_*``
+     - out
      - 360 ps
      - ``clk``
-   * - AHB-Lite
-     - ``ahb_*``
+     - func, bist
+   * - top
+     - ``res_ready``
+     - in
+     - 360 ps
+     - ``clk``
+     - func, bist
+   * - top
+     - ``fl_req_ready``, ``fl_rsp_*`` but ``fl_rsp_ready``, ``fl_idle``
+     - in
+     - 495 ps
+     - ``clk``
+     - func, bist
+   * - top
+     - ``fl_req_valid``, ``fl_req_id``, ``fl_req_faddr``, ``fl_rsp_ready``
+     - out
+     - 495 ps
+     - ``clk``
+     - func, bist
+   * - top
+     - ``ahb_*`` inputs, ``hresetn``
+     - in
      - 1.25 ns
      - ``hclk``
-   * - scan, BIST
-     - ``scan_*``, ``bist_*``
-     - 50% of the period
-     - tester clock in shift mode (``bist_mode`` is static)
+     - func, bist
+   * - top
+     - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 1.25 ns
+     - ``hclk``
+     - func, bist
+   * - top
+     - ``bist_done``, ``bist_fail``
+     - out
+     - 450 ps
+     - ``clk``
+     - func, bist
+   * - top
+     - ``scan_in[71:1]``
+     - in
+     - 450 ps
+     - ``clk``
+     - func, bist
+   * - top
+     - ``scan_in[0]``
+     - in
+     - 1.25 ns
+     - ``hclk``
+     - func, bist
+   * - top
+     - ``scan_out[71:0]``
+     - out
+     - 450 ps
+     - ``clk``
+     - func, bist
+   * - top
+     - ``rst_n``
+     - in
+     - at most 900 ps to the synchronizer, no hold check
+     - none
+     - all
+   * - top
+     - every input but ``rst_n`` and ``bist_mode``, every output
+     - both
+     - 5 ns
+     - ``clk``, or ``hclk`` for the AHB port and ``hresetn``
+     - shift
+   * - partition
+     - ``req_*`` but ``req_credit``, ``rst_n``
+     - in
+     - 495 ps
+     - ``clk``
+     - func, bist
+   * - partition
+     - ``rsp_*``, ``req_credit``
+     - out
+     - 495 ps
+     - ``clk``
+     - func, bist
+   * - partition
+     - ``scan_in[15:0]``
+     - in
+     - 600 ps
+     - ``clk``
+     - func, bist
+   * - partition
+     - ``scan_out[15:0]``
+     - out
+     - 700 ps
+     - ``clk``
+     - func, bist
+   * - partition
+     - ``bist_done``, ``bist_fail[7:0]``
+     - out
+     - 450 ps
+     - ``clk``
+     - func, bist
+   * - partition
+     - every input but ``bist_mode``, every output
+     - both
+     - 5 ns
+     - ``clk``
+     - shift
 
-The block keeps the rest of each cycle for itself, for example 495 ps from a key pin to its first
-register.
+``bist_mode`` and ``scan_en`` have no budget in func and bist, where case analysis holds them. In
+shift ``scan_en`` has half the period like every other input.
 
 
-Pin sides
-=========
+Hand-off
+========
+
+``make handoff`` writes the files below into ``build/handoff``, one folder for each level, and a
+manifest that lists every file with its size, checksum, the commit it was built from and the step
+that wrote it, and gives each level's sign-off verdict. It builds no layout. It takes the routed
+layouts and sign-off's parasitics as they stand, and stops if one is missing or if a layout,
+netlist, constraint or RTL file has changed since sign-off judged it. How each file is made and
+checked is in the Layout flow notes, section Hand-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 10 38
+   :widths: 26 40 34
 
-   * - Edge
-     - Ports
-     - Pins
-     - Layers and place
-   * - west
-     - key stream, results
-     - 252
-     - M4 and M6, within about 40 um of the west channel at the die's centre line
-   * - east
-     - flash back-end
-     - 190
-     - M4 and M6, within about 40 um of the east channel at the die's centre line
-   * - south
-     - AHB, scan, BIST, ``clk``, ``hclk``, ``rst_n``, ``hresetn``
-     - 238
-     - M5 and M7, across the spine at the middle of the edge
-
-The block routes signals up to M7 and carries power on M8 and M9, with its supply sources on a
-regular M9 bump array. The exact pin order of each edge is in the pin order view.
-
-
-Hand-off views
-==============
-
-The hand-off views and their paths are not final yet. Today the Makefile builds only the views of
-the bank that the top's own layout uses, with ``make views-bank``: its LEF abstract and its
-Liberty timing models at the slow, fast and typical corners, each written in a session of its
-own. They are written under ``build/hix_bank/views`` from the bank's layout database. Nothing of
-``hix_top`` is a view yet, since the top has only been placed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 44 42
-
-   * - View
+   * - File (``<level>`` is ``hix_top`` or ``hix_bank``)
      - Contents
+     - Built from
+   * - ``<level>.gds``
+     - the level streamed with the platform's layer map. The top holds the partition's GDS and has
+       one top cell. The SRAMs are empty cells, because the kit has abstracts only
+     - the GDS that sign-off's DRC and LVS read, checked and copied unchanged
+   * - ``hix_top.lef``
+     - abstract with every pin's layer and shape, obstructions over the die on M1 to M7, the M8
+       straps as obstructions, supply pins on M9
+     - the routed top database
+   * - ``hix_bank.lef``
+     - the partition's abstract, obstructions on M1 to M6, supply pins on M6
+     - the routed bank database, as the top was built with it
+   * - ``hix_top_slow.lib``, ``_typical``, ``_fast``
+     - timing model of the block at SS, TT and FF, func mode
+     - the routed top with sign-off's parasitics of the corner and the partition's model of the
+       same corner, one corner a session, constraints without their driving cells
+   * - ``hix_bank_slow.lib``, ``_typical``, ``_fast``
+     - timing model of the partition
+     - the routed bank with the flow's own extraction, as the top was built with it
+   * - ``<level>.v``
+     - routed netlist. ``hix_top.v`` instantiates ``hix_bank`` four times and needs ``hix_bank.v``
+     - the routed database of each level
+   * - ``<level>_SS.spef``, ``_TT``, ``_FF``
+     - parasitics of each corner
+     - sign-off's extraction of each level
+   * - ``<level>_func.sdc``, ``_bist``, ``_shift``
+     - the level's constraints of each mode, with the port budgets tied to a named register near
+       the mean clock arrival
+     - the committed constraints, read on the routed database with sign-off's SS and FF parasitics
+   * - ``<level>_pins.txt``
+     - every signal pin's edge, offset, layer, size and interface, then every supply strap
+     - the routed DEF
+   * - ``<level>_scan.txt``, ``<level>_scan_cells.txt``
+     - shift protocol, and each chain's ends, length, inversions and lockup latch, then every
+       chain's cells in shift order
+     - the routed netlists of both levels
+   * - ``hix_top_bist.txt``
+     - BIST procedure, cycle count, and the register and bit of each macro's result
+     - the RTL and the bench's BIST run in sign-off
+
+A few things about these files are worth knowing before you use them.
+
+- The timing models cover func mode only. Use the SDC of each mode on the netlist and SPEF for
+  bist and shift.
+- The SRAMs have a typical timing view only, which the constraints derate by 10% either way. Every
+  figure that involves an SRAM read or write, at any corner, is therefore an estimate.
+- The models leave out path exceptions that end on a pin or a clock, such as the bounds on the
+  clock crossings. Those lie inside the block, so the models can only be stricter than the
+  constraints.
+- The kit has one set of extraction rules, so the three SPEF files of a level hold the same
+  parasitics. The corners differ only in their libraries.
+- The models and the SDC set no source latency. The chip adds its own up to the clock pins.
+- The GDS carries the top's soft placement blockages on layer 31/0, which the platform's
+  streaming adds outside its layer map. It has no meaning in the kit and can be dropped.
+- The library cells that both levels use appear in the top's GDS with every shape twice, because
+  the flow's merge reads them from the platform and again from the partition's GDS. The geometry
+  is the same.
+- The M9 straps reach 9 nm past the south and north die edges in the GDS. The LEF holds them to
+  the outline.
+- The netlists, SPEF, SDC and timing models name the cells of the ASAP7 libraries, RVT and LVT,
+  and the two SRAM abstracts ``fakeram_256x128`` and ``fakeregfile_64x64``.
+
+
+What is signed off and what is open
+===================================
+
+``hix_bank`` passed its whole sign-off run in every mode (SIGNOFF PASS, run record Sign-off 1).
+``hix_top`` passed every check of its whole run on route 2 but the static drop and the workload
+goal. Route 3 mended the drop with a new grid, and its drop was judged alone, but route 3 has not
+been through a whole sign-off run yet.
+
+Since then the RTL has changed after the freeze to raise the sustained lookups (the Zonda-HIX
+specification, section Throughput). Neither level has been laid out or signed off from that RTL.
+The hand-off checks that sign-off judged the RTL of the checkout, so ``make handoff`` stops in
+this checkout until both levels have been laid out and signed off again. The figures on this page
+then need the new runs too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Measured
      - State
-   * - LEF
-     - abstract of ``hix_bank``, pins, blockages and supply pins
-     - built, ``build/hix_bank/views/hix_bank.lef``
-   * - Liberty
-     - timing model of ``hix_bank`` at the slow, fast and typical corners, func mode
-     - built, ``build/hix_bank/views/hix_bank_slow.lib`` and its ``_fast`` and ``_typical`` twins
-   * - LEF
-     - abstract of ``hix_top``
-     - to come, with the routed top
-   * - Liberty
-     - timing model of ``hix_top`` at each corner (SS for setup, FF for hold), func mode, with
-       SRAM arcs from the typical-only model, derated
-     - to come, with the routed top
-   * - GDS
-     - ``hix_top`` with its four partitions merged, the SRAM macros as empty cells because the kit
-       has abstracts only
-     - to come, with the routed top
-   * - netlist
-     - Verilog of the routed design, hierarchical, scan chains stitched
-     - to come, with the routed top
-   * - SPEF
-     - extracted parasitics of the top and of the partition, per corner, for flat timing across
-       both levels
-     - to come, with the routed top
-   * - SDC
-     - one per mode (func, bist, shift), clocks ``clk`` and ``hclk`` in every mode
-     - the constraints of each level exist, the hand-off copies are to come
-   * - pin order
-     - the pins of each edge in order, with layer and position
-     - to come
+   * - top static drop
+     - 1.12% on ``VDD`` and 0.97% on ``VSS`` against 1.5% (top route 3)
+     - met, in a sign-off run of the drop alone
+   * - sustained lookups
+     - 926 per 1,000 cycles against 950 in sign-off, on the RTL before the change. 988 to 992 in
+       the bench on the new RTL
+     - open until a layout of the new RTL is signed off
+   * - setup and hold, every mode and corner
+     - setup +34.5 ps, hold +8.3 ps at the top, +34.2 ps and +11.1 ps in the partition. Top route 3
+       read +26.7 ps and +9.1 ps in the flow
+     - met on route 2 in sign-off
+   * - DRC, LVS, gate-level simulation
+     - pass on both levels
+     - met on route 2, DRC on a sample of windows (266 of the top's 1,326)
+   * - flat timing of both levels, clock insertion and skew
+     - worst setup +34.5 ps, hold +7.3 ps, insertion 478.6 ps, skew 59.4 ps
+     - met on route 2, in the project's own checks
+   * - scan shift of all 72 chains
+     - every chain shifts its pattern in simulation of the routed netlists, also with either clock
+       tree 292 ps late
+     - met in the project's own check. Hold along the chains rests on shift-mode timing
+   * - BIST of all 38 macros
+     - 2,568 cycles against 30,000
+     - met
 
-The layout runs table gives the history behind the measured figures.
-
-
-Estimates
-=========
-
-These figures are estimates and should be treated as such by the chip team.
-
-- Every timing figure that involves an SRAM read or write, because the macros have a typical view
-  only, derated by 10% for the slow corner.
-- The static IR drop, which rests on assumed macro power (4 mW per 256x128 macro and 3 mW per
-  register file).
-- The insertion delay of about 550 ps until it is measured on the flat layout. The top has no
-  clock tree yet.
-
-The die (501.12 x 250.56 um) and partition (184.52 x 119.88 um) sizes are no longer estimates.
-They were set from the first synthesis, which gave about 13,600 placed cells per partition and
-about 100,000 at the top (the Zonda-HIX specification, section Cell counts).
-
-The GDS holds no layout inside the macros, so its DRC and LVS are those of a block with
-black-box memories.
+Sign-off does not check whether the levels' budgets match each other, and the macros' DRC and LVS
+cover only their abstracts, since the kit has no layout inside them.

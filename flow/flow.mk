@@ -203,31 +203,109 @@ early-top:
 	  --out $(BUILD)/signoff/early-hix_top -j $(THREADS)
 
 # hand-off
-# Each level hands over its GDS, netlist, parasitics of each corner from sign-off, constraints of each
-# mode with the clock references resolved, and pin order; the bank adds its LEF and Liberty views.
+# The hand-off packs what layout and sign-off have built and builds none of it, so a missing or stale
+# input stops it with the input's name. Each step records the files that it wrote, and the manifest
+# lists them all with their sizes, checksums and steps.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff-work
 HANDOFF_MODES := func bist shift
+HANDOFF_PYTHON ?= $(PYTHON_EXE)
+SIGNOFF_OUT := $(BUILD)/signoff
+# Sign-off's report names its inputs from the root of the checkout that ran it.
+HANDOFF_SIGNOFF_ROOT := $(ROOT)
+HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+HANDOFF_KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+comma := ,
+handoff_path = $(patsubst $(ROOT)/%,%,$(1))
 
-define handoff
-handoff-$(1): $(BUILD)/$(1)/final/$(1).odb
-	rm -rf $(HANDOFF)/$(1)
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/final/$(1).v $(HANDOFF)/$(1)/
-	for corner in SS TT FF; do \
-	  test -s $(BUILD)/signoff/$(1)/parasitics/$$$$corner.spef || { echo "handoff-$(1): no $$$$corner parasitics from sign-off"; exit 1; }; \
-	  cp $(BUILD)/signoff/$(1)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef; \
-	done
-	for mode in $(HANDOFF_MODES); do \
-	  $$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_sdc.tcl HIX_MODE=$$$$mode \
-	    HIX_SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$$$mode.sdc RUN_LOG_NAME_STEM=write_sdc_$$$$mode || exit 1; \
-	done
-	python3 scripts/pin_order.py $(BUILD)/$(1)/final/$(1).def $(HANDOFF)/$(1)/$(1)_pins.txt
-	$(if $(filter hix_bank,$(1)),cp $(BANK_VIEWS)/hix_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/hix_bank_$(corner).lib) $(HANDOFF)/hix_bank/)
+# A session of the router on a level's flow settings, with its logs kept out of the level's folder
+handoff_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR) LOG_DIR=$(HANDOFF_WORK)/$(1)/logs \
+  RESULTS_DIR=$(HANDOFF_WORK)/$(1)/results REPORTS_DIR=$(HANDOFF_WORK)/$(1)/reports \
+  OBJECTS_DIR=$(HANDOFF_WORK)/$(1)/objects run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(2) \
+  HIX_ODB=$(BUILD)/$(1)/final/$(1).odb
+
+# record LEVEL FILES STEP SOURCE
+handoff_record = @for file in $(2); do printf '%s\t%s\t%s\n' $(1)/$$file "$(3)" "$(4)"; done \
+  >> $(HANDOFF_WORK)/$(1)/steps.txt
+
+# inputs of a level: its routed layout, and sign-off's parasitics of every corner
+# Sign-off's report holds a checksum of each file that it read, so the layout, netlists, constraints
+# and RTL must be the ones that it judged.
+define handoff_inputs
+@for file in $(addprefix $(BUILD)/$(1)/final/$(1).,odb def v gds) \
+  $(foreach corner,SS TT FF,$(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef) $(2); do \
+  test -s $$file || { echo "handoff-$(1): $$file is missing; lay the level out and run sign-off on it first"; exit 1; }; \
+done
+@test -n "$(HANDOFF_PYTHON)" || { echo "handoff-$(1): PYTHON_EXE, a Python with the klayout module, is not set"; exit 1; }
+rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
+python3 scripts/handoff_signoff.py --level $(1) --report $(SIGNOFF_OUT)/$(1)/report.json --root $(HANDOFF_SIGNOFF_ROOT) \
+  --held build --held constraints --held rtl --note $(HANDOFF_WORK)/$(1)/signoff.txt
 endef
-$(eval $(call handoff,hix_bank))
-$(eval $(call handoff,hix_top))
 
-handoff-hix_bank: $(BANK_VIEWS)/source.txt
+# GDS, netlist, parasitics, constraints of each mode, pin order and scan chains of a level
+define handoff_common
+$(HANDOFF_PYTHON) scripts/handoff_gds.py --gds $(BUILD)/$(1)/final/$(1).gds --top $(1) --tech $(HANDOFF_KLAYOUT_TECH) \
+  --allow-empty 'fake.*' --out $(HANDOFF)/$(1)/$(1).gds $(2)
+$(call handoff_record,$(1),$(1).gds,gds,build/$(1)/final/$(1).gds as the flow streamed it and sign-off read it$(comma) checked)
+cp $(BUILD)/$(1)/final/$(1).v $(HANDOFF)/$(1)/
+$(call handoff_record,$(1),$(1).v,netlist,build/$(1)/final/$(1).v$(comma) the routed netlist)
+for corner in SS TT FF; do cp $(SIGNOFF_OUT)/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; done
+$(call handoff_record,$(1),$(1)_SS.spef $(1)_TT.spef $(1)_FF.spef,spef,$(call handoff_path,$(SIGNOFF_OUT))/$(1)/parasitics of that corner)
+for mode in $(HANDOFF_MODES); do \
+  $(call handoff_session,$(1),write_sdc.tcl) HIX_MODE=$$mode HIX_SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc \
+    HIX_SPEFS="slow $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef fast $(SIGNOFF_OUT)/$(1)/parasitics/FF.spef" \
+    RUN_LOG_NAME_STEM=sdc_$$mode > /dev/null || { tail -20 $(HANDOFF_WORK)/$(1)/logs/sdc_$$mode.log; exit 1; }; \
+done
+$(call handoff_record,$(1),$(addprefix $(1)_,$(addsuffix .sdc,$(HANDOFF_MODES))),sdc,constraints/$(1).sdc of that mode on the routed database and sign-off's SS and FF parasitics)
+python3 scripts/pin_order.py $(BUILD)/$(1)/final/$(1).def $(HANDOFF)/$(1)/$(1)_pins.txt --supply-layer $(3)
+$(call handoff_record,$(1),$(1)_pins.txt,pins,build/$(1)/final/$(1).def)
+python3 scripts/scan_description.py --netlist $(BUILD)/$(1)/final/$(1).v --top $(1) --chains $(4) $(5) \
+  --summary $(HANDOFF)/$(1)/$(1)_scan.txt --cells $(HANDOFF)/$(1)/$(1)_scan_cells.txt
+$(call handoff_record,$(1),$(1)_scan.txt $(1)_scan_cells.txt,scan,the routed netlists)
+endef
 
 .PHONY: handoff handoff-hix_bank handoff-hix_top
+
+# The bank's LEF and Liberty views are those that the top was laid out and signed off with.
+handoff-hix_bank:
+	$(call handoff_inputs,hix_bank,$(BANK_VIEWS)/source.txt $(BANK_VIEWS)/hix_bank.lef \
+	  $(foreach corner,slow typical fast,$(BANK_VIEWS)/hix_bank_$(corner).lib))
+	@test $(BANK_VIEWS)/source.txt -nt $(BUILD)/hix_bank/final/hix_bank.odb && grep -qx 6_final $(BANK_VIEWS)/source.txt || { \
+	  echo "handoff-hix_bank: the bank's views are not from its routed database; make views-bank"; exit 1; }
+	$(call handoff_common,hix_bank,,M6,16,)
+	cp $(BANK_VIEWS)/hix_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/hix_bank_$(corner).lib) $(HANDOFF)/hix_bank/
+	$(call handoff_record,hix_bank,hix_bank.lef hix_bank_slow.lib hix_bank_typical.lib hix_bank_fast.lib,views,build/hix_bank/views from the routed bank and the flow's extraction)
+
+# The top's timing models are written one corner a session with the bank's view of that corner. The
+# top's flow has no typical corner, so its library list comes in on the command line.
+# The platform streams the top's soft placement blockages onto 31/0, a layer outside its map, so the
+# GDS check lets that layer pass.
+HANDOFF_TOP_TYPICAL := '$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(BANK_VIEWS)/hix_bank_typical.lib'
+
+handoff-hix_top:
+	$(call handoff_inputs,hix_top,$(BUILD)/hix_bank/final/hix_bank.gds $(BUILD)/hix_bank/final/hix_bank.v \
+	  $(foreach corner,slow typical fast,$(BANK_VIEWS)/hix_bank_$(corner).lib) "$(SIGNOFF_OUT)/hix_top/bench/run.test=bist.log")
+	$(call handoff_common,hix_top,--block hix_bank=$(BUILD)/hix_bank/final/hix_bank.gds --extra-layer 31/0,M9,72,--block hix_bank:$(BUILD)/hix_bank/final/hix_bank.v:16)
+	@test "$$(grep -c '^ *hix_bank u_bank[0-3] ' $(HANDOFF)/hix_top/hix_top.v)" = 4 && ! grep -q '^module hix_bank\b' $(HANDOFF)/hix_top/hix_top.v || { \
+	  echo "handoff-hix_top: the top's netlist does not instantiate hix_bank as u_bank0 to u_bank3 alone"; exit 1; }
+	for pair in SS:slow TT:typical FF:fast; do \
+	  corner=$${pair%:*}; name=$${pair#*:}; \
+	  $(call handoff_session,hix_top,views_top.tcl) CORNERS=$$name HIX_MODE=func \
+	    HIX_SPEF=$(SIGNOFF_OUT)/hix_top/parasitics/$$corner.spef HIX_MODEL_SDC=$(HANDOFF_WORK)/hix_top/model_$$name.sdc \
+	    HIX_LIBERTY=$(HANDOFF)/hix_top/hix_top_$$name.lib TYPICAL_LIB_FILES=$(HANDOFF_TOP_TYPICAL) \
+	    $$(test $$name = slow && echo HIX_LEF=$(HANDOFF_WORK)/hix_top/abstract.lef HIX_STRAPS=$(HANDOFF_WORK)/hix_top/straps.txt) \
+	    HIX_STRAP_LAYERS="M8 M9" RUN_LOG_NAME_STEM=views_$$name > /dev/null || { tail -20 $(HANDOFF_WORK)/hix_top/logs/views_$$name.log; exit 1; }; \
+	done
+	$(call handoff_record,hix_top,hix_top_slow.lib hix_top_typical.lib hix_top_fast.lib,liberty,build/hix_top/final/hix_top.odb in func mode with sign-off's parasitics and the bank's view of that corner)
+	python3 scripts/handoff_lef.py --lef $(HANDOFF_WORK)/hix_top/abstract.lef --tech-lef $(HANDOFF_TECH_LEF) --signal-top M7 \
+	  --supply-layer M9 --straps $(HANDOFF_WORK)/hix_top/straps.txt --out $(HANDOFF)/hix_top/hix_top.lef
+	$(call handoff_record,hix_top,hix_top.lef,lef,the router's abstract of build/hix_top/final/hix_top.odb with the supply straps)
+	python3 scripts/bist_table.py --bench-log "$(SIGNOFF_OUT)/hix_top/bench/run.test=bist.log" --out $(HANDOFF)/hix_top/hix_top_bist.txt
+	$(call handoff_record,hix_top,hix_top_bist.txt,bist,the RTL and sign-off's bench run bist)
+
 handoff: handoff-hix_bank handoff-hix_top
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --out $(HANDOFF)/manifest.txt \
+	  $(foreach level,hix_bank hix_top,--steps $(HANDOFF_WORK)/$(level)/steps.txt --note $(HANDOFF_WORK)/$(level)/signoff.txt)
