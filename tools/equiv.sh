@@ -48,6 +48,41 @@ if [ "$top" = hix_top ]; then
   done
 fi
 
+# write_job JOB MODULE CLOCKS GOLDEN REVISED BOXES EXTRA_JOB_LINES
+write_job() {
+  local job=$1 module=$2 clocks=$3 golden=$4 revised=$5 boxes=$6 extra=$7
+  cat > "$job/job.yaml" <<YAML
+input_paths:
+  - ['$golden', '$boxes']
+  - ['$revised', '$boxes']
+verilog_design1_top: '$module'
+verilog_design2_top: '$module'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: $clocks
+report_json: report.json
+log_file: eqcheck.log
+threads: $threads
+budget_wall_s: 1800
+$extra
+YAML
+}
+
+# run_job JOB NAME: only exit 0 is a proof
+run_job() {
+  local job=$1 name=$2
+  local status=0
+  (cd "$job" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
+  grep "Verdict" "$job/run.log" | tail -1 | cut -c1-300
+  if [ $status -ne 0 ]; then
+    echo "EQUIVALENCE FAIL: $name (exit $status)"
+    return 1
+  fi
+  echo "EQUIVALENCE PASS: $name"
+}
+
 # prove MODULE CLOCKS EXTRA_JOB_LINES BOX...
 # The job runs in its own folder with its inputs one folder below, as the checker asks.
 prove() {
@@ -88,33 +123,10 @@ prove() {
 reset: {rst: 1}
 reset_cycles: 2"
   fi
-  cat > "$job/job.yaml" <<YAML
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: '$module'
-verilog_design2_top: '$module'
-liberty_files: [${lib_list%, }]
-mode: replace
-golden_x: free
-coarse_cells: true
-clock: $clocks
-$constants
+  write_job "$job" "$module" "$clocks" in/ref.v in/net.v in/ref.v.boxes "$constants
 $hints
-report_json: report.json
-log_file: eqcheck.log
-threads: $threads
-budget_wall_s: 1800
-$extra
-YAML
-  local status=0
-  (cd "$job" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
-  grep "Verdict" "$job/run.log" | tail -1 | cut -c1-300
-  if [ $status -ne 0 ]; then
-    echo "EQUIVALENCE FAIL: $module (exit $status)"
-    return 1
-  fi
-  echo "EQUIVALENCE PASS: $module"
+$extra"
+  run_job "$job" "$module"
 }
 
 # prove_netlists TOP CLOCKS EXTRA_JOB_LINES BOX_FILE
@@ -127,32 +139,9 @@ prove_netlists() {
   python3 "$root/scripts/strip_ports.py" "$GOLDEN_NETLIST" "$job/in/golden.v" "$module" scan_out
   python3 "$root/scripts/strip_ports.py" "$netlist" "$job/in/net.v" "$module" scan_out
   cp "$boxes" "$job/in/boxes.v"
-  cat > "$job/job.yaml" <<YAML
-input_paths:
-  - ['in/golden.v', 'in/boxes.v']
-  - ['in/net.v', 'in/boxes.v']
-verilog_design1_top: '$module'
-verilog_design2_top: '$module'
-liberty_files: [${lib_list%, }]
-mode: replace
-golden_x: free
-coarse_cells: true
-clock: $clocks
-constants: {scan_en: 0}
-report_json: report.json
-log_file: eqcheck.log
-threads: $threads
-budget_wall_s: 1800
-$extra
-YAML
-  local status=0
-  (cd "$job" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
-  grep "Verdict" "$job/run.log" | tail -1 | cut -c1-300
-  if [ $status -ne 0 ]; then
-    echo "EQUIVALENCE FAIL: $module against $(basename "$GOLDEN_NETLIST") (exit $status)"
-    return 1
-  fi
-  echo "EQUIVALENCE PASS: $module against $(basename "$GOLDEN_NETLIST")"
+  write_job "$job" "$module" "$clocks" in/golden.v in/net.v in/boxes.v "constants: {scan_en: 0}
+$extra"
+  run_job "$job" "$module against $(basename "$GOLDEN_NETLIST")"
 }
 
 if [ -n "${GOLDEN_NETLIST:-}" ]; then

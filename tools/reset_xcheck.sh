@@ -1,24 +1,21 @@
 #!/usr/bin/env bash
 # Four-state reset check of hix_top in Poppy: no control output unknown after the resets
-# usage: tools/reset_xcheck.sh [--negative]   (--negative adds a run with rst_n held high, which must fail)
+# usage: tools/reset_xcheck.sh [--negative]   (--negative adds a run with rst_n held high, which must fail;
+#        SIM_THREADS=N sets the threads, 4 by default)
 set -u
 cd "$(dirname "$0")/.."
 
 OUT=${SIM_OUT:-build/sim}/xcheck
 mkdir -p "$OUT"
 FILES=$OUT/files.f
-{
-  grep -v '^\s*#' rtl/hix_top.f | grep -v '^\s*$'
-  echo tb/macros/ICGx1_ASAP7_75t_R.v
-  echo tb/macros/fakeram_256x128.v
-  echo tb/macros/fakeregfile_64x64.v
-  grep -v '^\s*#' tb/hix_tb.f | grep -v '^\s*$'
-} > "$FILES"
+tools/sim_bench.sh --file-list "$FILES"
+THREADS=${SIM_THREADS:-4}
 
+# The build cache stays, because on RTL it was faster (Tools, section Simulator notes).
 run() {
   local name=$1
   shift
-  timeout 1800 poppy sim -f "$FILES" --top hix_tb --seed 1 --cache "$OUT/cache" --threads 4 \
+  timeout 1800 poppy sim -f "$FILES" --top hix_tb --seed 1 --cache "$OUT/cache" --threads "$THREADS" \
     +test=xcheck "$@" +period_ns=0.9 > "$OUT/$name.log" 2>&1
   local code=$?
   if [ "$code" = 0 ] && [ "$(tail -n 1 "$OUT/$name.log")" = "BENCH PASS" ] &&
