@@ -1613,10 +1613,10 @@ Known misses
 These are the places where the design, as built, falls short of this specification or has not
 been checked.
 
-- The top has not been laid out or signed off since the throughput change of section Throughput.
-  Its layout, timing, power and sign-off figures in this document come from the RTL before it, and
-  the timing of the changed paths rests on the synthesized netlist alone.
-- UNCORRECTABLE responses are tested at one place only: a double-bit error planted in one word of
-  bank 1 in the testbench's ``kick`` run (get, put, delete and a kick chain into that bucket). Other
-  banks, the check bits, and a chain that meets the error after its first move are not tested.
+- Double-bit errors are planted in every bank, in each word of a bucket's word group, and
+  single-bit errors in every bank and in stored keys, but a single-bit error is not planted at
+  every data column of a stored key. So mutants that break the correction of one column of one
+  slot's decoder can survive the short runs (two of the bank's did in the last sign-off run).
+- The scan shift check offsets the two clock trees by a fixed 292 ps measured on one routing,
+  and it simulates without cell delays, so hold along one tree is left to shift-mode timing.
 - The top has 2.5 times its estimated cells (section Cell counts).
