@@ -51,6 +51,7 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HIX_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(HIX_SCRIPTS)/port_buffers.tcl
 export POST_RESIZE_TCL = $(HIX_SCRIPTS)/place_repair.tcl
 
 # clock tree
