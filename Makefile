@@ -54,7 +54,8 @@ $(BUILD)/hix_bank:
 
 # sign-off of both levels: the layout to GDS, the sign-off command on the bank and then the top,
 # and the own checks. Every step runs, and the target fails if any of them did. SIGNOFF_FLAGS
-# passes --record or --release to both runs.
+# passes --record or --release to both runs. The command takes only one of them in a run, and a
+# release run compares its figures with the record, so --record comes first.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) final-bank views-bank final-top

@@ -34,6 +34,7 @@ Run                                     Level     Stage      WNS (ps)  TNS (ps) 
 `top_r2_port_registers.rst`_            hix_top   placement  +17.2     0          +0.5                         92,531   14,695.3 um2  56.0%
 `top_r2_port_registers.rst`_            hix_top   routed     +28.7     0          +7.9      0 (4)       0      115,920  16,731.7 um2  61.5%
 `top_r3_partition_supply.rst`_          hix_top   routed     +26.7     0          +9.1      0 (6)       0      114,656  16,641.9 um2  61.3%
+`top_r4_throughput.rst`_                hix_top   routed     +10.8     0          +7.5      0 (22)      0      117,943  17,469.3 um2  63.5%
 ======================================  ========  =========  ========  =========  ========  ==========  =====  =======  ============  =====
 
 The first two bank rows are the 204.66 x 108 um floorplan, the others the 184.52 x 119.88 um one.
@@ -58,13 +59,14 @@ and constraints, and the top from top clock tree 2 on is timed by the routed ban
 .. _bank_r2_hold_eco.rst: bank_r2_hold_eco.rst
 .. _top_r2_port_registers.rst: top_r2_port_registers.rst
 .. _top_r3_partition_supply.rst: top_r3_partition_supply.rst
+.. _top_r4_throughput.rst: top_r4_throughput.rst
 
 Both levels are routed to GDS: ``make final-bank`` and ``make final-top``, with ``grt-*`` to judge a
 global route first, and ``make signoff`` builds both from a clean checkout and runs the sign-off
-command and the own checks on them. Route 2 of the bank and route 3 of the top meet setup and hold
+command and the own checks on them. Route 2 of the bank and route 4 of the top meet setup and hold
 in every mode and corner, with no router DRC marker. Pictures are in ``img/``: the placed levels of
 route 1 (``hix_bank_place.png``, ``hix_top_place.png``), the routed bank of route 2 and top of
-route 3 with M3 and M4 (``hix_bank_final.png``, ``hix_top_final.png``), small copies of those
+route 4 with M3 and M4 (``hix_bank_final.png``, ``hix_top_final.png``), small copies of those
 (``hix_bank_small.png``, ``hix_top_small.png``), and the top's static drop maps of routes 2 and 3
 (``hix_top_drop_r2.png``, ``hix_top_drop_r3.png``).
 
@@ -81,3 +83,6 @@ RTL freeze
 The RTL is frozen as of the commit that added skid buffers to the flash request and result ports
 (top route 2). From then on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit message.
+
+The top's RTL changed twice after the freeze: for the workload goal that sign-off 2 left open, and
+for design review finding T1 (top route 4). Both reasons are in the commit messages.
