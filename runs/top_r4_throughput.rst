@@ -52,7 +52,10 @@ flow's reports, but sign-off's ``electrical`` check failed on it:
 ``key_valid`` now drives one gate of the free count, and the port buffering before placement left
 it out, so it met logic directly. The placement step now buffers every signal input that has no
 buffer of its own and holds the nets between the ports and their buffers
-(``flow/scripts/port_buffers.tcl``). On this route it added the one buffer and held 642 nets.
+(``flow/scripts/port_buffers.tcl``). A first version only held the buffers that were there, and a
+layout with it (commit 1980ede, stopped after routing) still had ``key_valid`` driving an AND2x4,
+because the port buffering had never given that port a buffer. On this route the script added the
+one buffer and held 642 nets.
 
 =====================================  ==================  ==================
 Figure (flow reports, SS and FF)       route 3             route 4
