@@ -9,10 +9,11 @@ partitions included, is routed and signed off as one block, so the chip only has
 block's boundary. This page tells you what that boundary asks for. What the ports and registers do
 is in the Zonda-HIX interface, and how the engine works is in the Zonda-HIX specification.
 
-Figures below come from the run records Sign-off 1 (both levels, on bank route 2 and top route 2)
-and Top route 3 (the top's supply grid), at SS (0.63 V, 100 C) unless the row says otherwise.
-Where no run has measured a figure, the page says "to be measured". The RTL has changed since
-these layouts, as the last section explains.
+Figures below come from the run record Sign-off 2, a whole sign-off run of both levels in every
+mode on bank route 2 and top route 4, and from the project's own checks on the same layouts. They
+are at SS (0.63 V, 100 C) unless the row says otherwise. The top's part of that run had not ended
+when this page was written, and its figures that were not yet read say "not read yet". Where no
+run measures a figure, the page says "to be measured".
 
 
 Outline and pins
@@ -66,10 +67,10 @@ chip must feed these straps from its own bumps or mesh. Our drop analysis holds 
 the rail along its full length, so the chip's own drop up to the straps is not part of the figures
 below and comes on top of them.
 
-On the sustained workload the block draws 320.3 mW at SS, which is 508 mA through each rail at
-0.63 V. The top's own cells and macros take 78.7 mW of that and each partition 60.4 mW. The
-macros' share rests on an assumed 4 mW for every 256x128 SRAM and 3 mW for every register file,
-which sign-off adds to what their models give.
+Each partition draws 60.6 mW on the sustained workload at SS. The block's whole power on top route
+4, and so its current per rail, comes from the top's run of Sign-off 2, which had not ended when
+this page was written. The macros' power rests on an assumed 4 mW for every 256x128 SRAM and 3 mW
+for every register file, which sign-off adds to what their models give.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +94,7 @@ which sign-off adds to what their models give.
      - met
    * - current per rail, workload, SS
      -
-     - 508 mA
+     - not read yet
      -
    * - peak current per rail
      -
@@ -104,13 +105,19 @@ which sign-off adds to what their models give.
      - to be measured
      -
 
+Sign-off's power and drop analyses are static and take their activity from the workload run only,
+and the own checks measure no current, so the peak current and the current in BIST are still to
+be measured.
+
 The two shares add, because a partition's current passes through the top's grid first. No run has
 measured both levels in one analysis, so the total is the sum of each level's worst point, which
-can only overstate it. The top's worst points are the two context register files in the spine.
-Where a partition's current enters the top's grid, at the partition's centre, the top's drop is
-0.65% on ``VDD`` and 0.83% on ``VSS``. The grid over the partitions is shaped for that entry, with
-the M9 straps pitched at 10.952 um so that a ``VDD`` and a ``VSS`` strap stand 1.3 um either side
-of every partition's centre (the Zonda-HIX specification, section Floorplan).
+can only overstate it. The top's figures come from its run with the release bars on top route 4,
+whose drop check had passed while the run itself was still going. The top's worst points are the
+two context register files in the spine. Where a partition's current enters the top's grid, at the
+partition's centre, the top's drop is 0.65% on ``VDD`` and 0.84% on ``VSS``. The grid over the
+partitions is shaped for that entry, with the M9 straps pitched at 10.952 um so that a ``VDD`` and
+a ``VSS`` strap stand 1.3 um either side of every partition's centre (the Zonda-HIX
+specification, section Floorplan).
 
 
 Clocks
@@ -137,10 +144,10 @@ The two clocks are asynchronous to each other in func and bist. Every crossing i
 through a synchronizer or a held word, so the chip needs no relation between them. In shift both
 must carry the same 100 MHz tester clock, in phase.
 
-The block's clock tree starts at its ``clk`` pin. On average the top's own registers see the edge
-409 ps after the pin, and the worst flop or macro of either level 478.6 ps after it, with 59.4 ps
-of skew across both levels. Inside a partition the tree adds 270 ps on average from the
-partition's own clock pin.
+The block's clock tree starts at its ``clk`` pin. Inside a partition the tree adds 270 ps on
+average from the partition's own clock pin (193 ps at TT, 150 ps at FF). The top's figures below
+come from the top's run of Sign-off 2 and from the own checks after it, and neither had ended when
+this page was written, so the table still waits for them.
 
 .. list-table::
    :header-rows: 1
@@ -151,27 +158,31 @@ partition's own clock pin.
      - TT
      - FF
    * - ``clk``, mean over the top's own registers
-     - 409 ps
-     - to be measured
-     - to be measured
+     - not read yet
+     - not read yet
+     - not read yet
    * - ``clk``, worst flop or macro of both levels
-     - 478.6 ps
+     - not read yet
      - to be measured
-     - to be measured
+     - not read yet
    * - ``clk``, skew across both levels
-     - 59.4 ps
+     - not read yet
      - to be measured
-     - to be measured
+     - not read yet
    * - ``hclk``, mean over the AHB side's registers
-     - to be measured
-     - to be measured
-     - to be measured
+     - not read yet
+     - not read yet
+     - not read yet
+
+The means come from sign-off's timing of the top, at every corner. The worst insertion and the
+skew come from the own checks, which time both levels flat at SS and FF only, so these two are
+still to be measured at TT.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from the
 clock pin. A neighbour that sends to or takes from the block must therefore see its own clock at
 the same time as our registers do. In practice the chip's tree must reach the block's ``clk`` pin
-about 409 ps before it reaches the neighbours' flops, at SS. For example, if the key stream's
-sender is clocked 409 ps after the point where the chip's tree branches to our pin, a key beat
+earlier than the neighbours' flops by our mean arrival at SS. For example, if the key stream's
+sender is clocked that long after the point where the chip's tree branches to our pin, a key beat
 leaving it gets the 405 ps that the budget gives the outside, less the skew between the two trees.
 The Liberty models of the hand-off carry the same insertion in their arcs (the clock tree path of
 each clock pin, at each corner), so the chip's timing shows any mismatch directly.
@@ -231,7 +242,7 @@ The mode pins are ``bist_mode``, ``scan_en``, ``scan_in[71:0]``, ``scan_out[71:0
 ``bist_done`` and ``bist_fail``, all on the south edge. ``bist_mode`` is static, and the block's
 constraints hold it and ``scan_en`` by case analysis in the capture modes.
 
-**Shift.** Chains 0 to 7 belong to the top and are 2,583 to 2,584 flops long. Chains 8 to 71 run
+**Shift.** Chains 0 to 7 belong to the top and are 2,779 to 2,780 flops long. Chains 8 to 71 run
 through the partitions, 16 each (``u_bank{k}`` has chains 8+16k to 23+16k), and are 185 to 186
 flops long. Chain 0 starts with the ``hclk`` flops and continues into ``clk`` flops through one
 lockup latch. The scan description of the hand-off gives each chain's ends, length, inversions
@@ -470,16 +481,12 @@ A few things about these files are worth knowing before you use them.
 What is signed off and what is open
 ===================================
 
-``hix_bank`` passed its whole sign-off run in every mode (SIGNOFF PASS, run record Sign-off 1).
-``hix_top`` passed every check of its whole run on route 2 but the static drop and the workload
-goal. Route 3 mended the drop with a new grid, and its drop was judged alone, but route 3 has not
-been through a whole sign-off run yet.
-
-Since then the RTL has changed after the freeze to raise the sustained lookups (the Zonda-HIX
-specification, section Throughput). Neither level has been laid out or signed off from that RTL.
-The hand-off checks that sign-off judged the RTL of the checkout, so ``make handoff`` stops in
-this checkout until both levels have been laid out and signed off again. The figures on this page
-then need the new runs too.
+``hix_bank`` passed its whole sign-off run on bank route 2 in every mode (SIGNOFF PASS, run record
+Sign-off 2), and passed again with the release bars. The whole run of ``hix_top`` on top route 4
+had not ended when this page was written, so the top has no verdict here yet, and the own checks,
+which read both levels' sign-off netlists and parasitics after it, had not run either. Until
+then the top's rows below give the flow's own reports of top route 4 and the checks that the top's
+run with the release bars, on the same layout, had passed while it was still going.
 
 .. list-table::
    :header-rows: 1
@@ -488,29 +495,37 @@ then need the new runs too.
    * - Item
      - Measured
      - State
-   * - top static drop
-     - 1.12% on ``VDD`` and 0.97% on ``VSS`` against 1.5% (top route 3)
-     - met, in a sign-off run of the drop alone
-   * - sustained lookups
-     - 926 per 1,000 cycles against 950 in sign-off, on the RTL before the change. 988 to 992 in
-       the bench on the new RTL
-     - open until a layout of the new RTL is signed off
-   * - setup and hold, every mode and corner
-     - setup +34.5 ps, hold +8.3 ps at the top, +34.2 ps and +11.1 ps in the partition. Top route 3
-       read +26.7 ps and +9.1 ps in the flow
-     - met on route 2 in sign-off
+   * - partition, whole run
+     - setup +34.2 ps (SS), hold +11.1 ps (FF), static drop 0.69% on ``VDD`` and 0.68% on
+       ``VSS`` against 1.0%, 990 lookups per 1,000 cycles in the bench
+     - PASS in Sign-off 2, also with the release bars
+   * - top, whole run
+     - setup +10.8 ps and hold +7.5 ps in the flow's reports of top route 4, no router DRC marker
+     - the run had not ended
+   * - top, run with the release bars
+     - slack (63 items), LVS, electrical, crossings, equivalence, bench, coverage, power, gate-level
+       simulation, macros and routing passed, and the static drop read 1.12% on ``VDD`` and 0.97%
+       on ``VSS`` against 1.5%
+     - DRC, mutants, goals, clocks, SDC, exceptions and the hierarchy checks had not reported, so
+       no verdict
    * - DRC, LVS, gate-level simulation
-     - pass on both levels
-     - met on route 2, DRC on a sample of windows (266 of the top's 1,326)
-   * - flat timing of both levels, clock insertion and skew
-     - worst setup +34.5 ps, hold +7.3 ps, insertion 478.6 ps, skew 59.4 ps
-     - met on route 2, in the project's own checks
-   * - scan shift of all 72 chains
+     - pass on the partition, DRC on a sample of windows (46 of its 228). LVS and gate-level
+       simulation pass on the top in its run with the release bars
+     - met on the partition, the top's DRC had not reported
+   * - flat timing of both levels, clock insertion and skew, SRAM slack
+     - not measured on these layouts yet. An earlier run of the own checks on them could not run
+       these, because sign-off's netlists and parasitics of both levels were not there yet
+     - waits for the own checks after the top's run
+   * - scan chains and scan shift of all 72 chains
      - every chain shifts its pattern in simulation of the routed netlists, also with either clock
-       tree 292 ps late
-     - met in the project's own check. Hold along the chains rests on shift-mode timing
+       tree 292 ps late (top chains of 2,779 to 2,780 flops, partition chains of 185 to 186)
+     - met in the earlier run of the own checks on these layouts. Hold along the chains rests on
+       shift-mode timing
+   * - reset
+     - no control output unknown after reset, and the run with ``rst_n`` held high fails as it must
+     - met in the same earlier run
    * - BIST of all 38 macros
-     - 2,568 cycles against 30,000
+     - 2,568 cycles against 30,000 in the partition's run
      - met
 
 Sign-off does not check whether the levels' budgets match each other, and the macros' DRC and LVS

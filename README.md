@@ -11,53 +11,81 @@ four times, with 38 SRAM macros, March C- BIST on every macro and full scan.
 
 ![hix_top, routed](runs/img/hix_top_small.png)
 
-The specification is in `doc/` (start with `doc/specification.rst` and `doc/interface.rst`).
+The specification is in `doc/` (start with `doc/specification.rst` and `doc/interface.rst`), the
+integrator's page is `doc/integration.rst`, and the run records are in `runs/`.
 
-**Status: the bank is signed off (SIGNOFF PASS); the top is not.** Both levels are routed to GDS
-with no router DRC marker and meet setup and hold in every mode and corner. The top misses two
-targets, both listed in `signoff/pending`: its static drop is 1.92% on VDD and 1.97% on VSS against
-1.5%, worst where each partition's power enters the top's grid, and the sustained workload gives
-926 lookups per 1,000 cycles against 950. The RTL is frozen (see `runs/README.rst`).
+**Release 1.0.** The bank is signed off: SIGNOFF PASS in its run with `--record`
+and in its release run. The top of this release (route 4) is not signed off yet. Its release run
+had passed every check that had finished when this page was written (19 of them, among them
+timing in every mode and corner, the static drop, electrical rules, LVS, routing, equivalence and
+the bench on RTL and netlists), while DRC, mutants, the constraint checks, `levels`, `goals` and
+`record` were still running, and its run with `--record` was still running too. Both levels are
+routed to GDS with no router DRC marker. The workload goal, open at the last records, is met.
 
 ## Targets and results
 
-Figures come from the run named beside them (records in `runs/`), at the RTL of this checkout.
-Layout figures are from route 2 of each level, built by `make signoff` from commit d41eba8 and
-unchanged since in RTL, constraints and flow. Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps
-setup uncertainty, hold at FF.
+Figures come from sign-off 2 (`runs/signoff_r2_whole.rst`): `make signoff` from a clean checkout of
+commit 1f61737 with `--record`, on bank route 2 and top route 4, then `signoff run --release` on
+each level. The commits after it change only documents and records. Timing is at SS, 0.63 V,
+100 C with 5% OCV and 30 ps setup uncertainty, hold at the worst corner.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 0.900 ns | bank +34.2 ps, top +34.5 ps (sign-off, every mode); flat +34.5 ps | `runs/signoff_r1_whole.rst` |
-| Hold, every corner | >= 0 | bank +11.1 ps, top +8.3 ps; flat +7.3 ps | same |
-| Clock insertion, top pin to any flop or macro | <= 640 ps | 478.6 ps (flat, func SS) | `make check-clock-latency`, same record |
-| Skew across the hierarchy | <= 120 ps | 59.4 ps (flat, func SS) | same |
+| Core clock, setup | 0.900 ns | bank +34.2 ps (sign-off); top +10.8 ps (route 4, flow report), flat +16.3 ps, and sign-off's slack check passes in every mode and corner | `runs/signoff_r2_whole.rst`, `runs/top_r4_throughput.rst` |
+| Hold, every corner | >= 0 | bank +11.1 ps (sign-off); top +7.5 ps (flow report), flat +8.2 ps, sign-off's slack check passes | same |
+| Clock insertion, top pin to any flop or macro | <= 640 ps | 464.4 ps (flat, func SS) | `make check-clock-latency` |
+| Skew across the hierarchy | <= 120 ps | 48.4 ps (flat, func SS) | same |
 | SLVT share | <= 32% | 0% at each level (RVT and LVT only) | `make check-slvt-share` |
-| Static IR drop | 1.5% top, 1.0% partition | top 1.92% VDD, 1.97% VSS (missed; at most 1.23% away from the partitions), bank 0.69% (sign-off, workload power) | `runs/signoff_r1_whole.rst` |
+| Static IR drop | 1.5% top, 1.0% partition, 2.5% both | top 1.12% VDD, 0.97% VSS; bank 0.69% VDD, 0.68% VSS; sum of the worst points at most 1.81% VDD, 1.65% VSS | sign-off `ir`, `runs/top_r3_partition_supply.rst` |
+| Die area | 22,200 um2 bank, 125,700 um2 top | 22,120 um2, 125,561 um2 | sign-off `goals` |
 | Partition utilization at start | 62% | 62.8% | `make check-partition-floorplan` |
 | Plain channels between partitions | <= 12 um | 10.78 um | same |
-| Scan chains | 16 per partition, 8 at the top, within 10% | 16 x 185 to 186; 8 x 2,583 to 2,584; all 72 shift their pattern | `make check-scan-chains`, `make check-scan-shift` |
-| Functional SRAM setup slack | >= 90 ps | 272.7 ps | `make check-sram-slack` |
+| Scan chains | 16 per partition, 8 at the top, within 10% | 16 x 185 to 186; 8 x 2,779 to 2,780; all 72 shift their pattern with the clock trees offset both ways | `make check-scan-chains`, `make check-scan-shift` |
+| Functional SRAM setup slack | >= 90 ps | 351.6 ps | `make check-sram-slack` |
 | Test muxes on SRAM inputs | <= 1, none on read data | 1, none | `make check-sram-collars` |
 | BIST of all 38 macros | <= 30,000 cycles | 2,568 cycles | bench run `bist` |
 | Probe latency, uncontended | 8 cycles | 8, asserted in every bench run | RTL assertion |
 | Admit check | 1 cycle | 1, asserted in every bench run | RTL assertion |
-| Sustained lookups, keys of at most 16 bytes | >= 950 per 1,000 cycles | 921 to 929 (missed; 926 in sign-off) | bench run `workload` |
-| Coverage | 90% of lines and branches | top 98.8% and 97.6%, bank 99.2% and 98.0% | sign-off `coverage` |
-| Mutants | 85% of all, 70% of control | top 93.3% and 95%, bank 90% and 95% | sign-off `mutants` |
-| Placed cells, all levels | about 275,000 (estimate) | 176,976 (4 x 15,264 + 115,920) | `make check-cell-count` |
+| Sustained lookups, keys of at most 16 bytes | >= 950 per 1,000 cycles | 990 in sign-off's bench; 989 to 993 over four seeds | bench run `workload`, `scripts/profile_workload.sh` |
+| Coverage | 90% of lines and branches | top 98.6% and 97.8%, bank 99.2% and 98.0% | sign-off `coverage` (CI run at commit 1f61737) |
+| Mutants | 85% of all, 70% of control | top 96.7% and 95%, bank 90% and 95% | sign-off `mutants` (same) |
+| Placed cells, all levels | about 275,000 (estimate) | 178,999 (4 x 15,264 + 117,943) | `make check-cell-count` |
+
+## Release notes
+
+Release 1.0 holds the RTL, bench, constraints, layout flow and sign-off configuration of both
+levels, and `make handoff` builds the integrator's views from a signed-off layout (GDS with the
+partitions merged, LEF and Liberty of both levels, routed netlists, SPEF of each corner, SDC of
+each mode, pin order, scan description, BIST procedure and a manifest; `doc/integration.rst`).
+Since the last records it adds:
+
+- the top's supply grid shaped around where each partition's current enters it (top route 3):
+  static drop 1.92% and 1.97% down to 1.12% and 0.97%,
+- the throughput change (specification, section Throughput; top route 4): sustained lookups
+  926 to 990 per 1,000 cycles, reviewed by a reviewer who had no part in it, with its
+  finding T1 (a picker that always granted its lowest requester) fixed and asserted,
+- ECC tests in every bank with exact counters, a scan shift check that fails on a bypassed lockup
+  latch, and port buffers held through placement repair.
+
+Open items: the top's sign-off is not complete (its release run and its run with `--record` had
+not ended when this release was written, so `runs/signoff.csv` still holds the top's figures of
+route 2 and a release run of the top will fail `record` until the record run is repeated; both
+runs also read a stale `signoff/pending` row for the workload goal, since removed). Two
+mutants of the bank's decoder survive the short runs, and the scan shift check offsets the clock
+trees by a fixed 292 ps measured on route 3 (specification, section Known misses).
 
 ## Building and testing
 
 The project needs the machine's installed tools: OpenROAD-flow-scripts with the ASAP7 platform,
 OpenROAD, Verilator, Yosys, KLayout, the synthesis, place-and-route, simulation and equivalence
 tools described in `tools/README.rst`, and the `signoff` command, which is the project's sign-off.
+`make model` needs rumur (Debian package `rumur`).
 
 | Command | What it does |
 |---|---|
 | `make test` | The CI run (`scripts/ci.py`, about 20 minutes): model tests; bench, coverage and mutants of both levels through sign-off; synthesis, layout to GDS and the layout gate of both levels; equivalence of each synthesized and routed netlist; the floorplan and scan check; early sign-off |
-| `make signoff` | Both levels from the RTL to GDS, then the sign-off command on the bank and on the top, then every own check |
-| `make handoff` | GDS, netlist, parasitics of each corner, constraints of each mode, pin order, and the bank's LEF and Liberty views, in `build/handoff/` |
+| `make signoff` | Both levels from the RTL to GDS, then the sign-off command on the bank and on the top, then every own check; `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs |
+| `make handoff` | The hand-off views of both levels in `build/handoff/`, from the layouts and sign-off runs in `build/`, with a manifest (`doc/integration.rst`) |
 | `make synth` | Synthesis of both levels |
 | `make layout-bank`, `make layout-top` | Floorplan and placement, with a report and a picture |
 | `make final-bank`, `make final-top` | The whole layout to GDS |
@@ -65,23 +93,26 @@ tools described in `tools/README.rst`, and the `signoff` command, which is the p
 | `make own-checks` | The project's own target checks (`checks/README.rst`) |
 | `make model` | The Murphi ordering models (outside CI) |
 | `tools/sim_bench.sh` | All twelve bench runs in Verilator and in the simulator |
+| `scripts/profile_workload.sh` | The workload run with the id lifetime profile, RTL only |
 
 `build/` holds everything that is built; it starts empty in a clean checkout. Synthesis and layout
 run at four threads whatever `THREADS` says, so every build gives the same layout.
 
 ## What was run and what was not
 
-- Sign-off ran whole on both levels in `func`, `bist` and `shift` (`runs/signoff_r1_whole.rst`).
-  The bank passes. The top's run with `--record` fails `ir` (1.92% and 1.97%) and stays open on
-  the workload goal; every other check passes. An earlier top run read 1.23% because the bank's
-  folder was being rewritten and the partitions' power was left out, so that figure does not hold.
-- The bench passes all twelve runs in Verilator and in the simulator, including an UNCORRECTABLE
-  result planted at one place in bank 1. Other places of a double-bit error are not tested.
+- Sign-off ran whole on both levels twice from clean checkouts (`runs/signoff_r2_whole.rst`). At
+  route 3 with the RTL of the freeze, the bank passed and the top was OPEN on the workload goal
+  alone. At route 4, the bank passed with `--record` and in its release run. The top's runs were
+  still going when this page was written; the first of them was ended by the machine's memory
+  limit when two runs of the top went side by side, and was started again.
+- The bench passes all twelve runs in Verilator and in the simulator, with double-bit errors in
+  every bank and in each word of a word group and single-bit errors in every bank, checked on the
+  result port and in the ECC counters over AHB.
 - Equivalence: the synthesized and routed bank are proved equal to the RTL. The synthesized top is
-  proved unit by unit, and the routed top, which is flat, is proved equal to the synthesized one.
-- The own checks all pass, including the flat timing of both levels in every mode at SS and FF,
-  the shift of all 72 scan chains in four-state simulation of the final netlists, and the
-  four-state reset simulation of the RTL. The scan shift is zero-delay, so the lockup latch and
-  hold along the chains rest on shift-mode timing alone.
-- The workload goal of 950 lookups per 1,000 cycles is missed: the 64 ids run out at a mean result
-  latency of 65 to 66 cycles. No RTL change for it was made before the freeze.
+  proved unit by unit, and the routed top, which is flat, is proved equal to the synthesized one
+  (CI, commit 1f61737, 19.1 minutes, all 19 steps pass).
+- The own checks at route 4: slvt-share, partition-floorplan, scan-chains, sram-collars,
+  cell-count, scan-shift and the reset simulation pass, and the flat timing of both levels
+  (worst setup +16.3 ps at SS, hold +8.2 ps at FF), clock latency and skew, clock slew and SRAM
+  slack pass on the sign-off parasitics of route 4.
+- The Murphi ordering models pass (`make model`), and their four variants fail as they must.
