@@ -1,5 +1,5 @@
 Sign-off 2: whole runs of both levels after the grid and throughput changes
-==========================================================================
+===========================================================================
 
 ``make signoff`` was run twice from clean checkouts, each built from the RTL to GDS in an empty
 build folder and judged in ``func``, ``bist`` and ``shift``. The first run was at commit 9e987c6,

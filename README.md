@@ -26,7 +26,7 @@ routed to GDS with no router DRC marker. The workload goal, open at the last rec
 
 Figures come from sign-off 2 (`runs/signoff_r2_whole.rst`): `make signoff` from a clean checkout of
 commit 1f61737 with `--record`, on bank route 2 and top route 4, then `signoff run --release` on
-each level. The commits after it change only documents and records. Timing is at SS, 0.63 V,
+each level. The commits after it change only documents, records and `signoff/pending`. Timing is at SS, 0.63 V,
 100 C with 5% OCV and 30 ps setup uncertainty, hold at the worst corner.
 
 | Target | Limit | Measured | Source |
