@@ -67,6 +67,9 @@ Since the last records it adds:
 - ECC tests in every bank with exact counters, a scan shift check that fails on a bypassed lockup
   latch, and port buffers held through placement repair.
 
+The bank's hand-off files from this release are listed in `runs/handoff_r1_bank.rst`; the top's
+hand-off waits for its completed sign-off run.
+
 Open items: the top's sign-off is not complete (its release run and its run with `--record` had
 not ended when this release was written, so `runs/signoff.csv` still holds the top's figures of
 route 2 and a release run of the top will fail `record` until the record run is repeated; both
