@@ -19,22 +19,22 @@ hix_bank,synth_cells,11380
 hix_bank,timed_endpoints,24105
 hix_bank,wire_length_um,243180
 hix_top,bench_bist_cycles,2568
-hix_top,bench_cycles,10562
+hix_top,bench_cycles,9991
 hix_top,bench_hit_fraction_pct,88
-hix_top,bench_lookups_per_kcycle,926
-hix_top,bench_result_latency_max,348
-hix_top,bench_result_latency_mean,66
+hix_top,bench_lookups_per_kcycle,990
+hix_top,bench_result_latency_max,199
+hix_top,bench_result_latency_mean,62
 hix_top,bench_result_latency_min,38
-hix_top,cell_area_um2,16731.7
+hix_top,cell_area_um2,17469.3
 hix_top,core_area_um2,125561
 hix_top,die_area_um2,125561
 hix_top,excepted_endpoints,317
 hix_top,exceptions,12
-hix_top,hold_slack_ns,0.008296
+hix_top,hold_slack_ns,0.008218
 hix_top,max_delays_ns,0.9
 hix_top,period_ns,0.9
-hix_top,power_mw,320.276
-hix_top,setup_slack_ns,0.034534
-hix_top,synth_cells,87352
-hix_top,timed_endpoints,149263
-hix_top,wire_length_um,842481
+hix_top,power_mw,322.747
+hix_top,setup_slack_ns,0.016261
+hix_top,synth_cells,89269
+hix_top,timed_endpoints,160202
+hix_top,wire_length_um,844095
