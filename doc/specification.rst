@@ -1613,10 +1613,18 @@ Known misses
 These are the places where the design, as built, falls short of this specification or has not
 been checked.
 
-- Double-bit errors are planted in every bank, in each word of a bucket's word group, and
-  single-bit errors in every bank and in stored keys, but a single-bit error is not planted at
-  every data column of a stored key. So mutants that break the correction of one column of one
-  slot's decoder can survive the short runs (two of the bank's did in the last sign-off run).
+- Three mutants of the kinds that sign-off draws cannot be seen at the ports or at the macro
+  pins, so they stay survivors of the mutant runs. A bank's ``c4_valid`` left out of the reset
+  differs only in the first cycle of a reset, and every reset lasts at least two (section
+  Resets). A lane picker that moves its start while its lane is stalled changes only the order of
+  picks within the lane, which is free. An entry's parked flag held on a bank response changes
+  nothing, because an entry waits either for a bank response or for a local event, as its
+  operation decides, and never for both.
+- Single-bit errors at every code bit and double-bit errors at every syndrome of weight 2 and 4
+  are planted in every slot decoder, but on the read path only. Write-back of a corrected word is
+  tested only with the stored errors of the ``ahb`` run. The bench pairs data bits with their
+  columns in the order of the bank RTL, so another order would meet fewer of the weight-4
+  syndromes, and nothing would show it.
 - The scan shift check offsets the two clock trees by a fixed 292 ps measured on one routing,
   and it simulates without cell delays, so hold along one tree is left to shift-mode timing.
 - The top has 2.5 times its estimated cells (section Cell counts).
