@@ -10,7 +10,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 BENCH_RUNS = [
     "+test=workload",
     "+test=cases",
-    "+test=long_keys",
+    "+test=long_keys,ecc",
     "+test=collisions",
     "+test=kick +sram_fault=u_bank1.u_mem4:40:3:5:4,u_bank0.u_mem2:100:3:121:126,"
     "u_bank2.u_mem7:222:3:40:58,u_bank3.u_mem1:3:3:116:64",
@@ -21,8 +21,6 @@ BENCH_RUNS = [
     "u_bank1.u_mem0:60:4:9:116,u_bank1.u_mem1:60:4:21:79,u_bank1.u_mem2:60:4:52:115,u_bank1.u_mem3:60:4:16:64,"
     "u_bank3.u_mem4:150:4:51:67,u_bank3.u_mem5:150:4:52:100,u_bank3.u_mem6:150:4:12:116,"
     "u_bank3.u_mem7:150:4:26:110",
-    "+test=ecc_columns",
-    "+test=ecc_pairs",
     "+test=reset_core",
     "+test=reset_ahb",
     "+test=reset_both",
