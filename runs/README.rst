@@ -77,6 +77,16 @@ partitions' centres (1.97% against 1.5%) and the workload goal of 950 lookups pe
 
 .. _signoff_r1_whole.rst: signoff_r1_whole.rst
 
+`signoff_r2_whole.rst`_ records the whole runs after the grid and throughput changes, where the
+bank passed and the top's runs did not end. `signoff_r3_release.rst`_ records the record run that
+passed at both levels and the release runs of release 1.0. `handoff_r1_bank.rst`_ and
+`handoff_r2_release.rst`_ list the hand-off files with their sizes.
+
+.. _signoff_r2_whole.rst: signoff_r2_whole.rst
+.. _signoff_r3_release.rst: signoff_r3_release.rst
+.. _handoff_r1_bank.rst: handoff_r1_bank.rst
+.. _handoff_r2_release.rst: handoff_r2_release.rst
+
 RTL freeze
 ----------
 
