@@ -9,11 +9,10 @@ partitions included, is routed and signed off as one block, so the chip only has
 block's boundary. This page tells you what that boundary asks for. What the ports and registers do
 is in the Zonda-HIX interface, and how the engine works is in the Zonda-HIX specification.
 
-Figures below come from the run record Sign-off 2, a whole sign-off run of both levels in every
-mode on bank route 2 and top route 4, and from the project's own checks on the same layouts. They
-are at SS (0.63 V, 100 C) unless the row says otherwise. The top's part of that run had not ended
-when this page was written, and its figures that were not yet read say "not read yet". Where no
-run measures a figure, the page says "to be measured".
+Figures below come from the run record Sign-off 3, whole sign-off runs of both levels in every
+mode on bank route 2 and top route 4 from a clean checkout, and from the project's own checks on
+the same layouts. They are at SS (0.63 V, 100 C) unless the row says otherwise. Where no run
+measures a figure, the page says "to be measured".
 
 
 Outline and pins
@@ -67,10 +66,10 @@ chip must feed these straps from its own bumps or mesh. Our drop analysis holds 
 the rail along its full length, so the chip's own drop up to the straps is not part of the figures
 below and comes on top of them.
 
-Each partition draws 60.6 mW on the sustained workload at SS. The block's whole power on top route
-4, and so its current per rail, comes from the top's run of Sign-off 2, which had not ended when
-this page was written. The macros' power rests on an assumed 4 mW for every 256x128 SRAM and 3 mW
-for every register file, which sign-off adds to what their models give.
+The block draws 322.7 mW on the sustained workload at SS, of which each partition takes 60.6 mW,
+so each rail carries about 512 mA at 0.63 V. The macros' power rests on an assumed 4 mW for every
+256x128 SRAM and 3 mW for every register file, which sign-off adds to what their models give, and
+the activity comes from a simulation without cell delays, so glitch power is left out.
 
 .. list-table::
    :header-rows: 1
@@ -94,8 +93,8 @@ for every register file, which sign-off adds to what their models give.
      - met
    * - current per rail, workload, SS
      -
-     - not read yet
-     -
+     - 512 mA (322.7 mW)
+     - estimate
    * - peak current per rail
      -
      - to be measured
@@ -111,8 +110,7 @@ be measured.
 
 The two shares add, because a partition's current passes through the top's grid first. No run has
 measured both levels in one analysis, so the total is the sum of each level's worst point, which
-can only overstate it. The top's figures come from its run with the release bars on top route 4,
-whose drop check had passed while the run itself was still going. The top's worst points are the
+can only overstate it. The top's worst points are the
 two context register files in the spine. Where a partition's current enters the top's grid, at the
 partition's centre, the top's drop is 0.65% on ``VDD`` and 0.84% on ``VSS``. The grid over the
 partitions is shaped for that entry, with the M9 straps pitched at 10.952 um so that a ``VDD`` and
@@ -145,9 +143,7 @@ through a synchronizer or a held word, so the chip needs no relation between the
 must carry the same 100 MHz tester clock, in phase.
 
 The block's clock tree starts at its ``clk`` pin. Inside a partition the tree adds 270 ps on
-average from the partition's own clock pin (193 ps at TT, 150 ps at FF). The top's figures below
-come from the top's run of Sign-off 2 and from the own checks after it, and neither had ended when
-this page was written, so the table still waits for them.
+average from the partition's own clock pin (193 ps at TT, 150 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -158,30 +154,30 @@ this page was written, so the table still waits for them.
      - TT
      - FF
    * - ``clk``, mean over the top's own registers
-     - not read yet
-     - not read yet
-     - not read yet
+     - 402 ps
+     - 285 ps
+     - 219 ps
    * - ``clk``, worst flop or macro of both levels
-     - not read yet
+     - 464 ps
      - to be measured
-     - not read yet
+     - 267 ps
    * - ``clk``, skew across both levels
-     - not read yet
+     - 48 ps
      - to be measured
-     - not read yet
+     - at most 48 ps
    * - ``hclk``, mean over the AHB side's registers
-     - not read yet
-     - not read yet
-     - not read yet
+     - 136 ps
+     - 94 ps
+     - 71 ps
 
 The means come from sign-off's timing of the top, at every corner. The worst insertion and the
 skew come from the own checks, which time both levels flat at SS and FF only, so these two are
-still to be measured at TT.
+still to be measured at TT. The checks report the worst skew over both corners, which is at SS.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from the
 clock pin. A neighbour that sends to or takes from the block must therefore see its own clock at
 the same time as our registers do. In practice the chip's tree must reach the block's ``clk`` pin
-earlier than the neighbours' flops by our mean arrival at SS. For example, if the key stream's
+earlier than the neighbours' flops by our mean arrival at SS (402 ps). For example, if the key stream's
 sender is clocked that long after the point where the chip's tree branches to our pin, a key beat
 leaving it gets the 405 ps that the budget gives the outside, less the skew between the two trees.
 The Liberty models of the hand-off carry the same insertion in their arcs (the clock tree path of
@@ -481,52 +477,50 @@ A few things about these files are worth knowing before you use them.
 What is signed off and what is open
 ===================================
 
-``hix_bank`` passed its whole sign-off run on bank route 2 in every mode (SIGNOFF PASS, run record
-Sign-off 2), and passed again with the release bars. The whole run of ``hix_top`` on top route 4
-had not ended when this page was written, so the top has no verdict here yet, and the own checks,
-which read both levels' sign-off netlists and parasitics after it, had not run either. Until
-then the top's rows below give the flow's own reports of top route 4 and the checks that the top's
-run with the release bars, on the same layout, had passed while it was still going.
+Both levels passed their whole sign-off runs in every mode and corner (SIGNOFF PASS, run record
+Sign-off 3), from a clean checkout, and the own checks passed on the same layouts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 30 48 22
 
    * - Item
      - Measured
      - State
    * - partition, whole run
      - setup +34.2 ps (SS), hold +11.1 ps (FF), static drop 0.69% on ``VDD`` and 0.68% on
-       ``VSS`` against 1.0%, 990 lookups per 1,000 cycles in the bench
-     - PASS in Sign-off 2, also with the release bars
-   * - top, whole run
-     - setup +10.8 ps and hold +7.5 ps in the flow's reports of top route 4, no router DRC marker
-     - the run had not ended
-   * - top, run with the release bars
-     - slack (63 items), LVS, electrical, crossings, equivalence, bench, coverage, power, gate-level
-       simulation, macros and routing passed, and the static drop read 1.12% on ``VDD`` and 0.97%
-       on ``VSS`` against 1.5%
-     - DRC, mutants, goals, clocks, SDC, exceptions and the hierarchy checks had not reported, so
-       no verdict
+       ``VSS`` against 1.0%, 60.6 mW
+     - PASS
+   * - block, whole run
+     - setup +16.3 ps (SS), hold +8.2 ps (FF), static drop 1.12% on ``VDD`` and 0.97% on ``VSS``
+       against 1.5%, 322.7 mW, 990 lookups per 1,000 cycles in the bench
+     - PASS
+   * - flat timing of both levels
+     - setup +16.3 ps, hold +8.2 ps, clock insertion at most 464 ps, skew 48 ps, SRAM setup slack
+       351.6 ps
+     - met
    * - DRC, LVS, gate-level simulation
-     - pass on the partition, DRC on a sample of windows (46 of its 228). LVS and gate-level
-       simulation pass on the top in its run with the release bars
-     - met on the partition, the top's DRC had not reported
-   * - flat timing of both levels, clock insertion and skew, SRAM slack
-     - not measured on these layouts yet. An earlier run of the own checks on them could not run
-       these, because sign-off's netlists and parasitics of both levels were not there yet
-     - waits for the own checks after the top's run
+     - no DRC marker in the windows that sign-off's deck ran on (266 of the block's 1,326, 46 of
+       the partition's 228), LVS by
+       tracing metal and vias to the cell pins (the kit has no LVS deck), every bench run on the
+       synthesized and routed netlists of both levels
+     - met, DRC on a sample
    * - scan chains and scan shift of all 72 chains
      - every chain shifts its pattern in simulation of the routed netlists, also with either clock
        tree 292 ps late (top chains of 2,779 to 2,780 flops, partition chains of 185 to 186)
-     - met in the earlier run of the own checks on these layouts. Hold along the chains rests on
-       shift-mode timing
+     - met. The simulation has no cell delays, so hold along the chains rests on shift-mode timing
    * - reset
      - no control output unknown after reset, and the run with ``rst_n`` held high fails as it must
-     - met in the same earlier run
-   * - BIST of all 38 macros
-     - 2,568 cycles against 30,000 in the partition's run
      - met
+   * - BIST of all 38 macros
+     - 2,568 cycles against 30,000, and the bench sees the whole March C- sequence at the pins of
+       each 256x128 SRAM (not at the two register files)
+     - met
+   * - peak current, current in BIST, insertion at TT
+     - not measured
+     - open
 
 Sign-off does not check whether the levels' budgets match each other, and the macros' DRC and LVS
-cover only their abstracts, since the kit has no layout inside them.
+cover only their abstracts, since the kit has no layout inside them. The timing, power and drop
+figures that involve an SRAM rest on its typical view and on an assumed power, so they are
+estimates.
