@@ -21,9 +21,9 @@ BANK_VIEWS := $(BUILD)/hix_bank/views
 all: synth
 
 # design descriptions for sign-off
-designs: designs/hix_top.json designs/hix_bank.json
+designs: designs/hix_top.json designs/hix_bank.json designs/hix_top_eco1.json
 
-designs/hix_top.json designs/hix_bank.json: rtl/hix_top.f rtl/hix_bank.f tb/hix_tb.f scripts/design_json.py
+designs/hix_top.json designs/hix_bank.json designs/hix_top_eco1.json: rtl/hix_top.f rtl/hix_bank.f tb/hix_tb.f scripts/design_json.py
 	python3 scripts/design_json.py
 
 # synthesis
@@ -51,6 +51,7 @@ $(BUILD)/hix_bank:
 -include model/model.mk
 -include checks/checks.mk
 -include flow/gate.mk
+-include eco/eco.mk
 
 # sign-off of both levels: the layout to GDS, the sign-off command on the bank and then the top,
 # and the own checks. Every step runs, and the target fails if any of them did. SIGNOFF_FLAGS

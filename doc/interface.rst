@@ -452,8 +452,8 @@ register.
      - Bits
    * - 0x000
      - ID
-     - 0x48495801
-     - constant, answered by the AHB side, also during a core reset
+     - 0x48495802
+     - constant, answered by the AHB side, also during a core reset (0x48495801 in release 1.0)
    * - 0x004
      - STATUS
      - 0
@@ -474,11 +474,11 @@ register.
    * - 0x014
      - ECC_CORRECTED
      - 0
-     - bank responses that carried a corrected single-bit error, saturating
+     - bank responses that carried a corrected single-bit error, saturating, cleared by a read
    * - 0x018
      - ECC_UNCORRECTABLE
      - 0
-     - bank responses with an uncorrectable word, saturating
+     - bank responses with an uncorrectable word, saturating, cleared by a read
    * - 0x01C
      - STASH
      - 0
@@ -490,7 +490,7 @@ register.
    * - 0x024
      - FLASH_DROPPED
      - 0
-     - flash response beats dropped, saturating
+     - flash response beats dropped, saturating, cleared by a read
    * - other
      -
      - 0
@@ -499,6 +499,52 @@ register.
 Unused bits read 0. Every register except ID is a core register. It is reset by ``rst_n`` and
 kept through an AHB reset. The ECC counters count bank responses, so a faulty word is counted once
 for every access to it.
+
+Event counters
+--------------
+
+ECC_CORRECTED, ECC_UNCORRECTABLE and FLASH_DROPPED clear when they are read, so each read returns
+the events since the previous one. A read returns the count as the core samples it, and the count
+then restarts from the events of that same ``clk`` cycle. No event is lost or counted twice: over
+a run from one core reset, the values read plus the final count equal the events counted, as long
+as no counter saturates. A counter stops at 0xFFFFFFFF. A read of a saturated counter returns
+0xFFFFFFFF and clears it like any other read, and the events beyond saturation are lost. Only a
+read clears a counter. A write to a counter is ignored and leaves it as it was, and so does a read
+of an unaligned address next to one, since it is unmapped. ``ahb_hsize`` is not decoded, so a
+byte or halfword read clears the whole counter. Release 1.0 had saturating counters that only a
+core reset cleared.
+
+The core samples a register once for each access, in the ``clk`` cycle in which the synchronized
+request is first seen, roughly 2 ``clk`` cycles after the request leaves the AHB side. The table
+gives the outcome wherever a read can meet something else on the same counter.
+
+.. list-table:: Counter reads
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - events in the cycle in which the core samples the counter
+     - not in the value read; they are the first events of the next count
+   * - read of a saturated counter
+     - returns 0xFFFFFFFF, and the count restarts from that cycle's events
+   * - ``hresetn`` cuts the read short after the core has sampled the counter
+     - the value is lost: it was cleared but is never returned, and the next read returns only the
+       events after the sampling cycle
+   * - ``hresetn`` cuts the read short before the core has sampled the counter
+     - the request may or may not reach the core, so the counter is either left as it was or
+       sampled and lost as in the case above
+   * - ``rst_n`` falls during the read, before the core has sampled the counter
+     - ERROR; the core reset clears the counter, and no value is returned
+   * - ``rst_n`` falls after the core has sampled the counter
+     - OKAY with the sampled value if the acknowledge was already on its way, otherwise ERROR and
+       the value is lost; the core reset clears the counter either way
+   * - first read after ``rst_n`` rises
+     - ERROR until the release has reached the AHB side (see below), then the events since the
+       release, 0 if there were none
+   * - first read after ``hresetn`` rises
+     - the events since the last read that the core sampled, after any extra wait states for a
+       handshake that the reset cut short
 
 A core-register access passes through a four-phase request and acknowledge handshake with two-flop
 synchronizers each way. For a read, the core samples the register when it sees the request and

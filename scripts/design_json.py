@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes designs/hix_top.json and designs/hix_bank.json from the file lists rtl/*.f and tb/hix_tb.f."""
+"""Writes designs/hix_top.json, hix_bank.json and hix_top_eco1.json from the file lists rtl/*.f and tb/hix_tb.f."""
 import json
 import pathlib
 import sys
@@ -26,6 +26,9 @@ BENCH_RUNS = [
     "+test=reset_both",
     "+test=reset_cdc",
 ]
+
+# the runs of release 1.1
+ECO_BENCH_RUNS = BENCH_RUNS
 
 
 def file_list(name):
@@ -86,7 +89,14 @@ def main():
         "flow": {"config": "flow/hix_bank/config.mk", "sdc": ["constraints/hix_bank.sdc"]},
         **common,
     }
-    for name, design in (("hix_top", top), ("hix_bank", bank)):
+    # Release 1.1 is the top with its ECO: the RTL and bench with the ECO's patches, in the copy that
+    # make writes under build/.
+    eco_root = "build/hix_top_eco1/src/"
+    eco = json.loads(json.dumps(top))
+    eco["files"] = [eco_root + path for path in top_rtl]
+    eco["bench"]["files"] = [eco_root + path for path in models + bench]
+    eco["bench"]["plusargs"] = ECO_BENCH_RUNS
+    for name, design in (("hix_top", top), ("hix_bank", bank), ("hix_top_eco1", eco)):
         path = ROOT / "designs" / f"{name}.json"
         path.write_text(json.dumps(design, indent=2) + "\n")
     return 0

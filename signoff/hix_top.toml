@@ -1,82 +1,8 @@
-# Zonda-HIX top level: sign-off configuration
-include = "signoff/hix_top.limits.toml"
+# Zonda-HIX top level, release 1.0: sign-off configuration
+include = ["signoff/hix_top.limits.toml", "signoff/hix_top.common.toml"]
 design = "designs/hix_top.json"
 
 [files]
 synth = "build/hix_top/synth/hix_top.v"
 def = "build/hix_top/final/hix_top.def"
 gds = "build/hix_top/final/hix_top.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hix_top.sdc"]
-vars = { HIX_MODE = "func" }
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/hix_top.sdc"]
-vars = { HIX_MODE = "bist" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hix_top.sdc"]
-vars = { HIX_MODE = "shift" }
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/macros/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "hix_bank"
-lef = "build/hix_bank/views/hix_bank.lef"
-gds = "build/hix_bank/final/hix_bank.gds"
-lib = { slow = "build/hix_bank/views/hix_bank_slow.lib", typical = "build/hix_bank/views/hix_bank_typical.lib", fast = "build/hix_bank/views/hix_bank_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added by the layout flow after the floorplan"
-
-# clock domain crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-reason = "the core reset is asserted asynchronously and released through the reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb.u_slave.request", "u_ahb.u_cdc.acknowledge"]
-reason = "four-phase request and acknowledge between hclk and clk, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst"]
-reason = "the core's registered reset enters hclk through a two-flop synchronizer, so core registers answer ERROR while it is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.u_slave.request_index"]
-to = ["u_ahb.u_cdc.read_word"]
-reason = "the register index is held while the request is high, and the read word loads on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.u_cdc.read_word"]
-to = ["u_ahb.u_slave.ahb_hrdata"]
-reason = "the read word is held while the acknowledge is high, and hrdata loads on the synchronized acknowledge"
-
-# structure
-[[allow]]
-what = "latch"
-names = ["scan_lockup"]
-reason = "lockup latch that joins the hclk flops of scan chain 0 to its clk flops, added by the layout flow"
-
-[[allow]]
-what = "unread_input"
-names = ["ahb_hsize*", "ahb_htrans[0]", "ahb_hwdata*"]
-reason = "writes are accepted and ignored, and the size and the transfer type's low bit are not decoded"
