@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Proves a synthesized or laid-out netlist equal to the RTL with eqcheck.
 # tools/equiv.sh TOP FILE_LIST NETLIST STAGES_DIR OUT_DIR [THREADS]
-# With GOLDEN_NETLIST set, the netlist is proved against that netlist instead of the RTL.
+# With GOLDEN_NETLIST set, the netlist is proved against that netlist instead of the RTL. RTL_ROOT is
+# the folder that the file list's paths start from (the project's root by default).
 # The top is proved one kept unit at a time, then its own logic with the units as black boxes, because
 # the whole top at once ends without an answer.
 set -euo pipefail
@@ -33,7 +34,8 @@ lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
 lib_list=$(printf "'../libs/%s', " "${libs[@]##*/}")
 
-files=$(grep -v '^\s*#' "$file_list" | grep -v '^\s*$' | sed "s#^#$root/#")
+rtl_root=$(realpath "${RTL_ROOT:-$root}")
+files=$(grep -v '^\s*#' "$file_list" | grep -v '^\s*$' | sed "s#^#$rtl_root/#")
 
 # The synthesis stages of the top name the partition without defining it, so the copy of them gets
 # its port declaration, taken from a reference with the partition as a black box.

@@ -1,19 +1,23 @@
 #!/usr/bin/env bash
 # Build the top-level testbench and make its runs in Verilator and in Poppy
 # usage: tools/sim_bench.sh [--verilator | --poppy] [TEST ...]   (SEED=N repeats a random start, SIM_OUT=DIR moves
-#        the build, SIM_THREADS=N sets the threads, 4 by default)
+#        the build, SIM_THREADS=N sets the threads, 4 by default, SIM_SRC=DIR and SIM_DESIGN=FILE take an
+#        ECO's patched copy of rtl/ and tb/ and its design file)
 #        tools/sim_bench.sh --file-list FILE   writes the file list of design, macro models and bench
 set -u
 cd "$(dirname "$0")/.."
 
+# SIM_SRC names another copy of rtl/ and tb/ (an ECO's patched copy), SIM_DESIGN its design file.
+SRC=${SIM_SRC:-.}
+DESIGN=${SIM_DESIGN:-designs/hix_top.json}
 file_list() {
   {
-    grep -v '^\s*#' rtl/hix_top.f | grep -v '^\s*$'
+    grep -v '^\s*#' "$SRC/rtl/hix_top.f" | grep -v '^\s*$'
     echo tb/macros/ICGx1_ASAP7_75t_R.v
     echo tb/macros/fakeram_256x128.v
     echo tb/macros/fakeregfile_64x64.v
-    grep -v '^\s*#' tb/hix_tb.f | grep -v '^\s*$'
-  } > "$1"
+    grep -v '^\s*#' "$SRC/tb/hix_tb.f" | grep -v '^\s*$'
+  } | sed "s#^#$SRC/#" > "$1"
 }
 
 if [ "${1:-}" = "--file-list" ]; then
@@ -38,11 +42,11 @@ while read -r line; do
   name=${name#+test=}
   RUNS[$name]=$line
   ORDER="$ORDER $name"
-done < <(python3 -c 'import json; print("\n".join(json.load(open("designs/hix_top.json"))["bench"]["plusargs"]))')
+done < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$DESIGN")
 TESTS="${*:-$ORDER}"
 for test in $TESTS; do
   if [ -z "${RUNS[$test]:-}" ]; then
-    echo "no run $test in designs/hix_top.json (runs:$ORDER)"
+    echo "no run $test in $DESIGN (runs:$ORDER)"
     exit 1
   fi
 done
