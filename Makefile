@@ -53,12 +53,32 @@ $(BUILD)/hix_bank:
 -include flow/gate.mk
 -include eco/eco.mk
 
-# sign-off of both levels: the layout to GDS, the sign-off command on the bank and then the top,
-# and the own checks. Every step runs, and the target fails if any of them did. SIGNOFF_FLAGS
-# passes --record or --release to both runs. The command takes only one of them in a run, and a
-# release run compares its figures with the record, so --record comes first.
+# sign-off of release 1.1: the layout of both levels, the ECO on the routed top, the sign-off command
+# on the bank and then on the ECO top, and the own checks and equivalence of the ECO top. Every step
+# runs, and the target fails if any of them did. SIGNOFF_FLAGS passes --record or --release to both
+# runs. The command takes only one of them in a run, and a release run compares its figures with the
+# record, so --record comes first.
 SIGNOFF_FLAGS ?=
+ECO_CHECK_VARS = CHECK_TOP_DEF=$(ECO_BUILD)/final/hix_top.def CHECK_TOP_FINAL_NETLIST=$(ECO_BUILD)/final/hix_top.v \
+  CHECK_TOP_NETLIST=$(BUILD)/signoff/hix_top_$(ECO)/layout/final.v \
+  CHECK_TOP_SPEF='$(BUILD)/signoff/hix_top_$(ECO)/parasitics/{corner}.spef' CHECKS_OUT=$(BUILD)/checks/$(ECO) \
+  CHECK_SIM_SRC=$(ECO_SRC) CHECK_SIM_DESIGN=designs/hix_top_$(ECO).json
+
+.PHONY: signoff signoff-1.0 own-checks-eco
 signoff:
+	$(MAKE) final-bank views-bank final-top eco-top
+	status=0; \
+	signoff run signoff/hix_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/hix_top_$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) equiv-eco || status=1; \
+	exit $$status
+
+own-checks-eco:
+	$(MAKE) own-checks $(ECO_CHECK_VARS)
+
+# release 1.0, whose routed top the ECO starts from
+signoff-1.0:
 	$(MAKE) final-bank views-bank final-top
 	status=0; \
 	signoff run signoff/hix_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

@@ -111,5 +111,7 @@ check-scan-shift:
 	  $(addprefix --liberty ,$(CHECK_CELL_LIBS)) $(addprefix --macro-model ,$(CHECK_MACRO_MODELS))
 
 # four-state reset simulation of the RTL, with a run that holds rst_n high and must fail
+CHECK_SIM_SRC ?= .
+CHECK_SIM_DESIGN ?= designs/hix_top.json
 check-reset-xcheck:
-	SIM_OUT=$(CHECKS_OUT) tools/reset_xcheck.sh --negative
+	SIM_OUT=$(CHECKS_OUT) SIM_SRC=$(CHECK_SIM_SRC) SIM_DESIGN=$(CHECK_SIM_DESIGN) tools/reset_xcheck.sh --negative

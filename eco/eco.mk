@@ -23,3 +23,81 @@ $(ECO_SRC)/sources.sha256: $(ECO_BUILD)/sources.sha256
 	cd $(ECO_SRC) && for patch in $(addprefix $(ROOT)/,$(ECO_PATCHES)); do \
 	  test -s $$patch || continue; patch -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	cp $< $@
+
+# synthesis of the patched RTL
+ECO_NETLIST := $(ECO_BUILD)/synth/hix_top.v
+
+.PHONY: eco-synth eco-cones eco-top
+eco-synth: $(ECO_NETLIST)
+
+# The patched RTL's content decides, so a change to the bench patch alone leaves the netlist.
+$(ECO_BUILD)/rtl.sha256: $(ECO_SRC)/sources.sha256 FORCE
+	cd $(ECO_SRC) && sha256sum rtl/* > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(ECO_NETLIST): $(ECO_BUILD)/rtl.sha256 constraints/hix_top.sdc $(SYNTH_SCRIPT) $(BANK_VIEWS)/hix_bank_slow.lib
+	cd $(ECO_SRC) && $(SYNTH) $(ROOT)/$(SYNTH_SCRIPT) hix_top rtl/hix_top.f $(ROOT)/constraints/hix_top.sdc \
+	  $(ECO_BUILD)/synth $(BUILD_THREADS) $(BANK_VIEWS)/hix_bank_slow.lib > $(ECO_BUILD)/synth.log 2>&1 || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
+	grep -E "^(cells|registers|area|worst slack)" $(ECO_BUILD)/synth.log
+
+# the changed registers' cones
+ECO_CONES := $(ECO_BUILD)/cones.tcl
+ECO_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  fakeram_256x128.lef fakeregfile_64x64.lef) --lef $(BANK_VIEWS)/hix_bank.lef
+eco-cones: $(ECO_CONES)
+
+$(ECO_CONES): $(ECO_NETLIST) $(BUILD)/hix_top/synth/hix_top.v $(ECO_DIR)/registers.txt eco/eco_cones.py
+	python3 eco/eco_cones.py --old $(BUILD)/hix_top/synth/hix_top.v --new $(ECO_NETLIST) $(ECO_LEFS) \
+	  --candidates $(ECO_DIR)/registers.txt --prefix $(ECO) --tcl $@.new --report $(ECO_BUILD)/cones.txt \
+	  --endpoints $(ECO_BUILD)/endpoints.txt
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# the ECO on the routed top of 1.0, then the flow's final report and GDS on its result
+ECO_RESULTS := $(ECO_BUILD)/results/asap7/hix_top/base
+ECO_START := $(BUILD)/hix_top/final/hix_top.odb
+eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/hix_top/config.mk WORK_HOME=$(ECO_BUILD) FLOW_HOME=$(FLOW_HOME) \
+  NUM_CORES=$(BUILD_THREADS) OPENROAD_EXE=$(PNR) DONT_USE_CELLS="$(ORFS_DONT_USE)"
+
+eco-top: $(ECO_BUILD)/final/hix_top.odb
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) $(ECO_CONES) $(ECO_DIR)/eco.tcl
+	mkdir -p $(@D)
+	$(call eco_orfs) run RUN_SCRIPT=$(ROOT)/$(ECO_DIR)/eco.tcl HIX_ECO_NAME=$(ECO) HIX_ECO_START=$(ECO_START) \
+	  HIX_ECO_SDC=$(call results,hix_top)/6_final.sdc HIX_ECO_CONES=$(ECO_CONES) RUN_LOG_NAME_STEM=eco
+
+$(ECO_BUILD)/final/hix_top.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(call eco_orfs) do-6_report do-gds
+	mkdir -p $(@D)
+	for kind in def gds v sdc; do cp $(ECO_RESULTS)/6_final.$$kind $(@D)/hix_top.$$kind; done
+	cp $(ECO_RESULTS)/6_final.odb $@
+
+# equivalence
+# The patched RTL against its synthesis, unit by unit; the ECO's routed netlist against that
+# synthesis; and the ECO's routed netlist against the start's, with the changed registers' inputs
+# cut alike in both, for all that the ECO was to leave as it was.
+.PHONY: equiv-eco equiv-eco-synth equiv-eco-final equiv-eco-unchanged
+equiv-eco: equiv-eco-synth equiv-eco-final equiv-eco-unchanged
+
+equiv-eco-synth: $(ECO_NETLIST)
+	RTL_ROOT=$(ECO_SRC) tools/equiv.sh hix_top $(ECO_SRC)/rtl/hix_top.f $< $(ECO_BUILD)/synth/stages \
+	  $(BUILD)/equiv/hix_top_$(ECO)-synth $(THREADS)
+
+equiv-eco-final:
+	RTL_ROOT=$(ECO_SRC) GOLDEN_NETLIST=$(ECO_NETLIST) tools/equiv.sh hix_top $(ECO_SRC)/rtl/hix_top.f \
+	  $(ECO_BUILD)/final/hix_top.v $(ECO_BUILD)/synth/stages $(BUILD)/equiv/hix_top_$(ECO)-final $(THREADS)
+
+equiv-eco-unchanged:
+	mkdir -p $(ECO_BUILD)/cut
+	python3 eco/cut_endpoints.py $(BUILD)/hix_top/final/hix_top.v $(ECO_BUILD)/cut/start.v --endpoints $(ECO_BUILD)/endpoints.txt
+	python3 eco/cut_endpoints.py $(ECO_BUILD)/final/hix_top.v $(ECO_BUILD)/cut/eco.v --endpoints $(ECO_BUILD)/endpoints.txt
+	GOLDEN_NETLIST=$(ECO_BUILD)/cut/start.v tools/equiv.sh hix_top rtl/hix_top.f $(ECO_BUILD)/cut/eco.v \
+	  $(BUILD)/hix_top/synth/stages $(BUILD)/equiv/hix_top_$(ECO)-unchanged $(THREADS)
+
+# Sign-off's exceptions to the frozen placement, from the ECO's record; the file is committed, so
+# that a run that changes other cells fails.
+.PHONY: eco-except
+eco-except:
+	python3 eco/frozen_except.py --removed $(ECO_BUILD)/reports/asap7/hix_top/base/eco_removed.txt \
+	  --resized $(ECO_BUILD)/reports/asap7/hix_top/base/eco_resized.txt --generator "make eco-except" \
+	  --out signoff/hix_top_$(ECO).frozen.toml

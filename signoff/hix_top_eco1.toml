@@ -1,5 +1,5 @@
 # Zonda-HIX top level, release 1.1: release 1.0 with the counter ECO
-include = ["signoff/hix_top.limits.toml", "signoff/hix_top.common.toml"]
+include = ["signoff/hix_top.limits.toml", "signoff/hix_top.common.toml", "signoff/hix_top_eco1.frozen.toml"]
 design = "designs/hix_top_eco1.json"
 
 [files]
@@ -8,13 +8,40 @@ def = "build/hix_top_eco1/final/hix_top.def"
 gds = "build/hix_top_eco1/final/hix_top.gds"
 
 [frozen]
-start = "build/hix_top/final/hix_top.odb"
+start = "build/hix_top/final/hix_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # The counters clear on read, so the register index, held under the request, now also selects
-# their next state in the cycle that takes the read word.
+# their next state and opens their clock gates in the cycle that takes the read word.
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.u_slave.request_index"]
-to = ["u_ahb.u_regs.u_corrected.count", "u_ahb.u_regs.u_uncorrectable.count", "u_ahb.u_regs.u_dropped.count"]
-reason = "the register index is held while the request is high, and a counter clears on the synchronized request that loads the read word"
+to = ["u_ahb.u_regs.u_corrected.count", "u_ahb.u_regs.u_uncorrectable.count", "u_ahb.u_regs.u_dropped.count",
+      "u_ahb.u_regs.u_corrected.u_count_gate.u_icg.ENA", "u_ahb.u_regs.u_uncorrectable.u_count_gate.u_icg.ENA",
+      "u_ahb.u_regs.u_dropped.u_count_gate.u_icg.ENA"]
+reason = "the register index is held while the request is high, and a counter clears, with its clock gate open, on the synchronized request that loads the read word"
+
+# ECO bounds, from the synthesized cones of the 105 changed registers and clock gates (make eco-cones):
+# 424 new cone cells, 408 cells in the start's synthesized cones, and 135 boundary nets (118 register
+# outputs and 17 ports) that the new cones read.
+# Added: the new cones and up to one repair buffer for every 20 of their cells.
+[[goal]]
+figure = "cells_added"
+max = 445
+# Removed: at most the start's cones, with a tenth more for the buffers that layout put into them.
+[[goal]]
+figure = "cells_removed"
+max = 449
+# Resized and moved: only the drivers of the boundary nets may be resized, and a resized cell alone
+# may move.
+[[goal]]
+figure = "cells_resized"
+max = 135
+[[goal]]
+figure = "cells_moved"
+max = 135
+# Rerouted: the nets of the new cones and of their boundaries (424 + 135), and as many again for
+# neighbours that the router moves.
+[[goal]]
+figure = "nets_rerouted"
+max = 1118
