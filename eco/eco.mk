@@ -61,7 +61,14 @@ eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
 
 eco-top: $(ECO_BUILD)/final/hix_top.odb
 
+# The ECO is made for release 1.0's routed layout, so the rebuilt one must equal it, by the checksums
+# of the release's routed netlists and DEF.
+.PHONY: eco-start
+eco-start:
+	sha256sum --check --strict $(ECO_DIR)/start.sha256
+
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_START) $(ECO_CONES) $(ECO_DIR)/eco.tcl
+	$(MAKE) eco-start
 	mkdir -p $(@D)
 	$(call eco_orfs) run RUN_SCRIPT=$(ROOT)/$(ECO_DIR)/eco.tcl HIX_ECO_NAME=$(ECO) HIX_ECO_START=$(ECO_START) \
 	  HIX_ECO_SDC=$(call results,hix_top)/6_final.sdc HIX_ECO_CONES=$(ECO_CONES) RUN_LOG_NAME_STEM=eco
@@ -101,3 +108,12 @@ eco-except:
 	python3 eco/frozen_except.py --removed $(ECO_BUILD)/reports/asap7/hix_top/base/eco_removed.txt \
 	  --resized $(ECO_BUILD)/reports/asap7/hix_top/base/eco_resized.txt --generator "make eco-except" \
 	  --out signoff/hix_top_$(ECO).frozen.toml
+
+# pictures of the ECO top: the whole die and the changed area, with added cells in the first
+# highlight colour and resized ones in the second
+ECO_REPORTS := $(ECO_BUILD)/reports/asap7/hix_top/base
+runs/img/hix_top_$(ECO).png: $(ECO_BUILD)/final/hix_top.def eco/eco_picture.tcl
+	HIX_DEF=$< HIX_IMAGE=$(ROOT)/$@ HIX_ZOOM_IMAGE=$(ROOT)/runs/img/hix_top_$(ECO)_area.png HIX_VIEWS=$(BANK_VIEWS) \
+	  HIX_ADDED=$(ECO_REPORTS)/eco_added.txt HIX_RESIZED=$(ECO_REPORTS)/eco_resized.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit eco/eco_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }

@@ -218,64 +218,77 @@ HANDOFF_KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 comma := ,
 handoff_path = $(patsubst $(ROOT)/%,%,$(1))
 
+# The top comes from the routed ECO of release 1.1 and its own sign-off. HANDOFF_TOP=hix_top packs
+# release 1.0 instead. Either way the design and its files are named hix_top, and the bank is the
+# one of release 1.0. The ECO's patched RTL lies beside its layout.
+HANDOFF_TOP ?= hix_top_eco1
+HANDOFF_TOP_FINAL = $(BUILD)/$(HANDOFF_TOP)/final
+HANDOFF_TOP_SIGNOFF = $(SIGNOFF_OUT)/$(HANDOFF_TOP)
+HANDOFF_TOP_RTL ?= $(if $(filter hix_top,$(HANDOFF_TOP)),rtl,$(BUILD)/$(HANDOFF_TOP)/src/rtl)
+
 # A session of the router on a level's flow settings, with its logs kept out of the level's folder
-handoff_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# session LEVEL SCRIPT DATABASE FOLDER
+router_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) \
-  NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR) LOG_DIR=$(HANDOFF_WORK)/$(1)/logs \
-  RESULTS_DIR=$(HANDOFF_WORK)/$(1)/results REPORTS_DIR=$(HANDOFF_WORK)/$(1)/reports \
-  OBJECTS_DIR=$(HANDOFF_WORK)/$(1)/objects run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(2) \
-  HIX_ODB=$(BUILD)/$(1)/final/$(1).odb
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR) LOG_DIR=$(4)/logs \
+  RESULTS_DIR=$(4)/results REPORTS_DIR=$(4)/reports \
+  OBJECTS_DIR=$(4)/objects run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(2) HIX_ODB=$(3)
+handoff_session = $(call router_session,$(1),$(2),$(3),$(HANDOFF_WORK)/$(1))
 
 # record LEVEL FILES STEP SOURCE
 handoff_record = @for file in $(2); do printf '%s\t%s\t%s\n' $(1)/$$file "$(3)" "$(4)"; done \
   >> $(HANDOFF_WORK)/$(1)/steps.txt
 
 # inputs of a level: its routed layout, and sign-off's parasitics of every corner
+# inputs LEVEL FINAL SIGNOFF FILES
 # Sign-off's report holds a checksum of each file that it read, so the layout, netlists, constraints
 # and RTL must be the ones that it judged.
 define handoff_inputs
-@for file in $(addprefix $(BUILD)/$(1)/final/$(1).,odb def v gds) \
-  $(foreach corner,SS TT FF,$(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef) $(2); do \
+@for file in $(addprefix $(2)/$(1).,odb def v gds) \
+  $(foreach corner,SS TT FF,$(3)/parasitics/$(corner).spef) $(4); do \
   test -s $$file || { echo "handoff-$(1): $$file is missing; lay the level out and run sign-off on it first"; exit 1; }; \
 done
 @test -n "$(HANDOFF_PYTHON)" || { echo "handoff-$(1): PYTHON_EXE, a Python with the klayout module, is not set"; exit 1; }
 rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
 mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1)
-python3 scripts/handoff_signoff.py --level $(1) --report $(SIGNOFF_OUT)/$(1)/report.json --root $(HANDOFF_SIGNOFF_ROOT) \
+python3 scripts/handoff_signoff.py --level $(1) --report $(3)/report.json --root $(HANDOFF_SIGNOFF_ROOT) \
   --held build --held constraints --held rtl --note $(HANDOFF_WORK)/$(1)/signoff.txt
+echo "$(1): layout from $(call handoff_path,$(2)), sign-off from $(call handoff_path,$(3))" \
+  >> $(HANDOFF_WORK)/$(1)/signoff.txt
 endef
 
 # GDS, netlist, parasitics, constraints of each mode, pin order and scan chains of a level
+# common LEVEL FINAL SIGNOFF GDS_OPTIONS SUPPLY_LAYER CHAINS SCAN_OPTIONS
 define handoff_common
-$(HANDOFF_PYTHON) scripts/handoff_gds.py --gds $(BUILD)/$(1)/final/$(1).gds --top $(1) --tech $(HANDOFF_KLAYOUT_TECH) \
-  --allow-empty 'fake.*' --out $(HANDOFF)/$(1)/$(1).gds $(2)
-$(call handoff_record,$(1),$(1).gds,gds,build/$(1)/final/$(1).gds as the flow streamed it and sign-off read it$(comma) checked)
-cp $(BUILD)/$(1)/final/$(1).v $(HANDOFF)/$(1)/
-$(call handoff_record,$(1),$(1).v,netlist,build/$(1)/final/$(1).v$(comma) the routed netlist)
-for corner in SS TT FF; do cp $(SIGNOFF_OUT)/$(1)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; done
-$(call handoff_record,$(1),$(1)_SS.spef $(1)_TT.spef $(1)_FF.spef,spef,$(call handoff_path,$(SIGNOFF_OUT))/$(1)/parasitics of that corner)
+$(HANDOFF_PYTHON) scripts/handoff_gds.py --gds $(2)/$(1).gds --top $(1) --tech $(HANDOFF_KLAYOUT_TECH) \
+  --allow-empty 'fake.*' --out $(HANDOFF)/$(1)/$(1).gds $(4)
+$(call handoff_record,$(1),$(1).gds,gds,$(call handoff_path,$(2))/$(1).gds as the flow streamed it and sign-off read it$(comma) checked)
+cp $(2)/$(1).v $(HANDOFF)/$(1)/
+$(call handoff_record,$(1),$(1).v,netlist,$(call handoff_path,$(2))/$(1).v$(comma) the routed netlist)
+for corner in SS TT FF; do cp $(3)/parasitics/$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; done
+$(call handoff_record,$(1),$(1)_SS.spef $(1)_TT.spef $(1)_FF.spef,spef,$(call handoff_path,$(3))/parasitics of that corner)
 for mode in $(HANDOFF_MODES); do \
-  $(call handoff_session,$(1),write_sdc.tcl) HIX_MODE=$$mode HIX_SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc \
-    HIX_SPEFS="slow $(SIGNOFF_OUT)/$(1)/parasitics/SS.spef fast $(SIGNOFF_OUT)/$(1)/parasitics/FF.spef" \
+  $(call handoff_session,$(1),write_sdc.tcl,$(2)/$(1).odb) HIX_MODE=$$mode HIX_SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc \
+    HIX_SPEFS="slow $(3)/parasitics/SS.spef fast $(3)/parasitics/FF.spef" \
     RUN_LOG_NAME_STEM=sdc_$$mode > /dev/null || { tail -20 $(HANDOFF_WORK)/$(1)/logs/sdc_$$mode.log; exit 1; }; \
 done
 $(call handoff_record,$(1),$(addprefix $(1)_,$(addsuffix .sdc,$(HANDOFF_MODES))),sdc,constraints/$(1).sdc of that mode on the routed database and sign-off's SS and FF parasitics)
-python3 scripts/pin_order.py $(BUILD)/$(1)/final/$(1).def $(HANDOFF)/$(1)/$(1)_pins.txt --supply-layer $(3)
-$(call handoff_record,$(1),$(1)_pins.txt,pins,build/$(1)/final/$(1).def)
-python3 scripts/scan_description.py --netlist $(BUILD)/$(1)/final/$(1).v --top $(1) --chains $(4) $(5) \
+python3 scripts/pin_order.py $(2)/$(1).def $(HANDOFF)/$(1)/$(1)_pins.txt --supply-layer $(5)
+$(call handoff_record,$(1),$(1)_pins.txt,pins,$(call handoff_path,$(2))/$(1).def)
+python3 scripts/scan_description.py --netlist $(2)/$(1).v --top $(1) --chains $(6) $(7) \
   --summary $(HANDOFF)/$(1)/$(1)_scan.txt --cells $(HANDOFF)/$(1)/$(1)_scan_cells.txt
 $(call handoff_record,$(1),$(1)_scan.txt $(1)_scan_cells.txt,scan,the routed netlists)
 endef
 
-.PHONY: handoff handoff-hix_bank handoff-hix_top
+.PHONY: handoff handoff-hix_bank handoff-hix_top handoff-readback
 
 # The bank's LEF and Liberty views are those that the top was laid out and signed off with.
 handoff-hix_bank:
-	$(call handoff_inputs,hix_bank,$(BANK_VIEWS)/source.txt $(BANK_VIEWS)/hix_bank.lef \
-	  $(foreach corner,slow typical fast,$(BANK_VIEWS)/hix_bank_$(corner).lib))
+	$(call handoff_inputs,hix_bank,$(BUILD)/hix_bank/final,$(SIGNOFF_OUT)/hix_bank,$(BANK_VIEWS)/source.txt \
+	  $(BANK_VIEWS)/hix_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/hix_bank_$(corner).lib))
 	@test $(BANK_VIEWS)/source.txt -nt $(BUILD)/hix_bank/final/hix_bank.odb && grep -qx 6_final $(BANK_VIEWS)/source.txt || { \
 	  echo "handoff-hix_bank: the bank's views are not from its routed database; make views-bank"; exit 1; }
-	$(call handoff_common,hix_bank,,M6,16,)
+	$(call handoff_common,hix_bank,$(BUILD)/hix_bank/final,$(SIGNOFF_OUT)/hix_bank,,M6,16,)
 	cp $(BANK_VIEWS)/hix_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/hix_bank_$(corner).lib) $(HANDOFF)/hix_bank/
 	$(call handoff_record,hix_bank,hix_bank.lef hix_bank_slow.lib hix_bank_typical.lib hix_bank_fast.lib,views,build/hix_bank/views from the routed bank and the flow's extraction)
 
@@ -284,28 +297,78 @@ handoff-hix_bank:
 # The platform streams the top's soft placement blockages onto 31/0, a layer outside its map, so the
 # GDS check lets that layer pass.
 HANDOFF_TOP_TYPICAL := '$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(BANK_VIEWS)/hix_bank_typical.lib'
+HANDOFF_TOP_SPEFS = slow $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef fast $(HANDOFF_TOP_SIGNOFF)/parasitics/FF.spef
 
 handoff-hix_top:
-	$(call handoff_inputs,hix_top,$(BUILD)/hix_bank/final/hix_bank.gds $(BUILD)/hix_bank/final/hix_bank.v \
-	  $(foreach corner,slow typical fast,$(BANK_VIEWS)/hix_bank_$(corner).lib) "$(SIGNOFF_OUT)/hix_top/bench/run.test=bist.log")
-	$(call handoff_common,hix_top,--block hix_bank=$(BUILD)/hix_bank/final/hix_bank.gds --extra-layer 31/0,M9,72,--block hix_bank:$(BUILD)/hix_bank/final/hix_bank.v:16)
+	@test -s $(HANDOFF_TOP_RTL)/hix_top.sv || { \
+	  echo "handoff-hix_top: no RTL in $(HANDOFF_TOP_RTL); make eco-src, or name the RTL with HANDOFF_TOP_RTL"; exit 1; }
+	$(call handoff_inputs,hix_top,$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP_SIGNOFF),$(BUILD)/hix_bank/final/hix_bank.gds \
+	  $(BUILD)/hix_bank/final/hix_bank.v $(foreach corner,slow typical fast,$(BANK_VIEWS)/hix_bank_$(corner).lib) \
+	  "$(HANDOFF_TOP_SIGNOFF)/bench/run.test=bist.log")
+	$(call handoff_common,hix_top,$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP_SIGNOFF),--block hix_bank=$(BUILD)/hix_bank/final/hix_bank.gds --extra-layer 31/0,M9,72,--block hix_bank:$(BUILD)/hix_bank/final/hix_bank.v:16)
 	@test "$$(grep -c '^ *hix_bank u_bank[0-3] ' $(HANDOFF)/hix_top/hix_top.v)" = 4 && ! grep -q '^module hix_bank\b' $(HANDOFF)/hix_top/hix_top.v || { \
 	  echo "handoff-hix_top: the top's netlist does not instantiate hix_bank as u_bank0 to u_bank3 alone"; exit 1; }
 	for pair in SS:slow TT:typical FF:fast; do \
 	  corner=$${pair%:*}; name=$${pair#*:}; \
-	  $(call handoff_session,hix_top,views_top.tcl) CORNERS=$$name HIX_MODE=func \
-	    HIX_SPEF=$(SIGNOFF_OUT)/hix_top/parasitics/$$corner.spef HIX_MODEL_SDC=$(HANDOFF_WORK)/hix_top/model_$$name.sdc \
+	  $(call handoff_session,hix_top,views_top.tcl,$(HANDOFF_TOP_FINAL)/hix_top.odb) CORNERS=$$name HIX_MODE=func \
+	    HIX_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef HIX_MODEL_SDC=$(HANDOFF_WORK)/hix_top/model_$$name.sdc \
 	    HIX_LIBERTY=$(HANDOFF)/hix_top/hix_top_$$name.lib TYPICAL_LIB_FILES=$(HANDOFF_TOP_TYPICAL) \
 	    $$(test $$name = slow && echo HIX_LEF=$(HANDOFF_WORK)/hix_top/abstract.lef HIX_STRAPS=$(HANDOFF_WORK)/hix_top/straps.txt) \
 	    HIX_STRAP_LAYERS="M8 M9" RUN_LOG_NAME_STEM=views_$$name > /dev/null || { tail -20 $(HANDOFF_WORK)/hix_top/logs/views_$$name.log; exit 1; }; \
 	done
-	$(call handoff_record,hix_top,hix_top_slow.lib hix_top_typical.lib hix_top_fast.lib,liberty,build/hix_top/final/hix_top.odb in func mode with sign-off's parasitics and the bank's view of that corner)
+	$(call handoff_record,hix_top,hix_top_slow.lib hix_top_typical.lib hix_top_fast.lib,liberty,$(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb in func mode with sign-off's parasitics and the bank's view of that corner)
 	python3 scripts/handoff_lef.py --lef $(HANDOFF_WORK)/hix_top/abstract.lef --tech-lef $(HANDOFF_TECH_LEF) --signal-top M7 \
 	  --supply-layer M9 --straps $(HANDOFF_WORK)/hix_top/straps.txt --out $(HANDOFF)/hix_top/hix_top.lef
-	$(call handoff_record,hix_top,hix_top.lef,lef,the router's abstract of build/hix_top/final/hix_top.odb with the supply straps)
-	python3 scripts/bist_table.py --bench-log "$(SIGNOFF_OUT)/hix_top/bench/run.test=bist.log" --out $(HANDOFF)/hix_top/hix_top_bist.txt
-	$(call handoff_record,hix_top,hix_top_bist.txt,bist,the RTL and sign-off's bench run bist)
+	$(call handoff_record,hix_top,hix_top.lef,lef,the router's abstract of $(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb with the supply straps)
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_session,hix_top,budgets.tcl,$(HANDOFF_TOP_FINAL)/hix_top.odb) HIX_MODE=$$mode \
+	    HIX_SPEFS="$(HANDOFF_TOP_SPEFS)" HIX_BUDGET_OUT=$(HANDOFF_WORK)/hix_top/budgets_$$mode.txt \
+	    RUN_LOG_NAME_STEM=budgets_$$mode > /dev/null || { tail -20 $(HANDOFF_WORK)/hix_top/logs/budgets_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/handoff_budgets.py --level hix_top --source $(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb \
+	  $(foreach mode,$(HANDOFF_MODES),--notes $(HANDOFF_WORK)/hix_top/budgets_$(mode).txt) --out $(HANDOFF)/hix_top/hix_top_budgets.txt
+	$(call handoff_record,hix_top,hix_top_budgets.txt,budgets,constraints/hix_top.sdc of each mode as the router read it on $(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb with sign-off's SS and FF parasitics)
+	python3 scripts/bist_table.py --rtl $(HANDOFF_TOP_RTL) --bench-log "$(HANDOFF_TOP_SIGNOFF)/bench/run.test=bist.log" \
+	  --out $(HANDOFF)/hix_top/hix_top_bist.txt
+	$(call handoff_record,hix_top,hix_top_bist.txt,bist,$(call handoff_path,$(HANDOFF_TOP_RTL)) and sign-off's bench run bist)
 
 handoff: handoff-hix_bank handoff-hix_top
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --out $(HANDOFF)/manifest.txt \
 	  $(foreach level,hix_bank hix_top,--steps $(HANDOFF_WORK)/$(level)/steps.txt --note $(HANDOFF_WORK)/$(level)/signoff.txt)
+
+# read-back of the top's hand-off
+# The chip level reads the hand-off's LEF and each corner's Liberty model, with the budgets as its
+# port delays, and the same ports are timed flat on the routed top with sign-off's parasitics. Each
+# session runs whatever the others did, and the check then fails on a step that did not finish as
+# well as on any miss that flow/handoff_misses.txt does not list.
+READBACK := $(BUILD)/handoff-readback
+READBACK_TOLERANCE := 10
+READBACK_CORNERS := slow fast
+READBACK_FILES := $(addprefix $(HANDOFF)/hix_top/hix_top,.lef .v _pins.txt _budgets.txt \
+  $(foreach corner,$(READBACK_CORNERS),_$(corner).lib))
+
+handoff-readback:
+	@for file in $(READBACK_FILES) $(HANDOFF_TOP_FINAL)/hix_top.odb $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef \
+	  $(HANDOFF_TOP_SIGNOFF)/parasitics/FF.spef; do \
+	  test -s $$file || { echo "handoff-readback: $$file is missing; make handoff first"; exit 1; }; \
+	done
+	rm -rf $(READBACK)
+	mkdir -p $(READBACK)
+	python3 scripts/handoff_readback.py prepare --netlist $(HANDOFF)/hix_top/hix_top.v \
+	  --budgets $(HANDOFF)/hix_top/hix_top_budgets.txt --corners $(READBACK_CORNERS) --out $(READBACK)
+	failed=""; \
+	for corner in $(READBACK_CORNERS); do \
+	  $(call router_session,hix_top,readback.tcl,,$(READBACK)) HIX_SIDE=chip HIX_CORNER=$$corner \
+	    HIX_READBACK_WORK=$(READBACK) HIX_LEF=$(HANDOFF)/hix_top/hix_top.lef \
+	    HIX_LIBERTY=$(HANDOFF)/hix_top/hix_top_$$corner.lib RUN_LOG_NAME_STEM=chip_$$corner > /dev/null \
+	    || { tail -5 $(READBACK)/logs/chip_$$corner.log; failed="$$failed --failed chip_$$corner"; }; \
+	done; \
+	$(call router_session,hix_top,readback.tcl,$(HANDOFF_TOP_FINAL)/hix_top.odb,$(READBACK)) HIX_SIDE=flat HIX_MODE=func \
+	  HIX_SPEFS="$(HANDOFF_TOP_SPEFS)" HIX_READBACK_WORK=$(READBACK) RUN_LOG_NAME_STEM=flat > /dev/null \
+	  || { tail -5 $(READBACK)/logs/flat.log; failed="$$failed --failed flat"; }; \
+	python3 scripts/handoff_readback.py check --netlist $(call handoff_path,$(HANDOFF))/hix_top/hix_top.v \
+	  --budgets $(call handoff_path,$(HANDOFF))/hix_top/hix_top_budgets.txt --corners $(READBACK_CORNERS) --work $(READBACK) \
+	  --lef $(call handoff_path,$(HANDOFF))/hix_top/hix_top.lef --lef-pins $(READBACK)/lef_pins.txt \
+	  --pin-order $(call handoff_path,$(HANDOFF))/hix_top/hix_top_pins.txt --flat $(READBACK)/slacks_flat.txt \
+	  --flat-source "$(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb with $(call handoff_path,$(HANDOFF_TOP_SIGNOFF))/parasitics/SS.spef and FF.spef, constraints/hix_top.sdc in func mode" \
+	  --tolerance $(READBACK_TOLERANCE) --known flow/handoff_misses.txt $$failed --report $(READBACK)/report.txt

@@ -303,7 +303,13 @@ file copy -force $::env(HIX_ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(HIX_ECO_SDC) $::env(RESULTS_DIR)/6_final.sdc
 
 # record of the change: one name a line
-foreach {kind names} [list added [lmap inst $new_insts {$inst getName}] removed $removed resized $resized \
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    lappend added [$inst getName]
+  }
+}
+foreach {kind names} [list added $added removed $removed resized $resized \
     rerouted [lmap net $touched {$net getName}]] {
   set record [open $::env(REPORTS_DIR)/eco_$kind.txt w]
   puts -nonewline $record [join [lsort $names] "\n"]
