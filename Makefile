@@ -62,7 +62,7 @@ SIGNOFF_FLAGS ?=
 ECO_CHECK_VARS = CHECK_TOP_DEF=$(ECO_BUILD)/final/hix_top.def CHECK_TOP_FINAL_NETLIST=$(ECO_BUILD)/final/hix_top.v \
   CHECK_TOP_NETLIST=$(BUILD)/signoff/hix_top_$(ECO)/layout/final.v \
   CHECK_TOP_SPEF='$(BUILD)/signoff/hix_top_$(ECO)/parasitics/{corner}.spef' CHECKS_OUT=$(BUILD)/checks/$(ECO) \
-  CHECK_SIM_SRC=$(ECO_SRC) CHECK_SIM_DESIGN=designs/hix_top_$(ECO).json
+  CHECK_SIM_SRC=$(ECO_SRC) CHECK_SIM_DESIGN=designs/hix_top_$(ECO).json CHECK_TOP_SDC=constraints/hix_top_$(ECO).sdc
 
 .PHONY: signoff signoff-1.0 own-checks-eco
 signoff:

@@ -46,11 +46,13 @@ FLAT_INPUTS := $(CHECK_BANK_NETLIST) $(CHECK_TOP_NETLIST) \
 
 flat-sessions: $(FLAT)/sessions.done
 
-$(FLAT)/sessions.done: $(wildcard $(FLAT_INPUTS)) checks/flat_timing.tcl checks/flat_timing.py constraints/hix_top.sdc
+CHECK_TOP_SDC ?= constraints/hix_top.sdc
+
+$(FLAT)/sessions.done: $(wildcard $(FLAT_INPUTS)) checks/flat_timing.tcl checks/flat_timing.py $(CHECK_TOP_SDC)
 	python3 checks/flat_timing.py --out $(FLAT) run --jobs $(THREADS) \
 	  --bank-netlist $(CHECK_BANK_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
 	  --bank-spef '$(CHECK_BANK_SPEF)' --top-spef '$(CHECK_TOP_SPEF)' \
-	  --sdc constraints/hix_top.sdc --nldm $(CHECK_NLDM) --macro-liberty $(CHECK_MACRO_LIBS)
+	  --sdc $(CHECK_TOP_SDC) --nldm $(CHECK_NLDM) --macro-liberty $(CHECK_MACRO_LIBS)
 	touch $@
 
 # A session that could not run leaves its reason in its facts, which the check then prints as a FAIL.

@@ -109,7 +109,7 @@
   "flow": {
     "config": "flow/hix_top/config.mk",
     "sdc": [
-      "constraints/hix_top.sdc"
+      "constraints/hix_top_eco1.sdc"
     ]
   },
   "inc": [],

@@ -225,6 +225,8 @@ HANDOFF_TOP ?= hix_top_eco1
 HANDOFF_TOP_FINAL = $(BUILD)/$(HANDOFF_TOP)/final
 HANDOFF_TOP_SIGNOFF = $(SIGNOFF_OUT)/$(HANDOFF_TOP)
 HANDOFF_TOP_RTL ?= $(if $(filter hix_top,$(HANDOFF_TOP)),rtl,$(BUILD)/$(HANDOFF_TOP)/src/rtl)
+# The ECO top is signed off with the constraints of its own name, 1.0's and one exception in shift.
+HANDOFF_TOP_SDC ?= constraints/$(HANDOFF_TOP).sdc
 
 # A session of the router on a level's flow settings, with its logs kept out of the level's folder
 # session LEVEL SCRIPT DATABASE FOLDER
@@ -233,7 +235,8 @@ router_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Ma
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR) LOG_DIR=$(4)/logs \
   RESULTS_DIR=$(4)/results REPORTS_DIR=$(4)/reports \
   OBJECTS_DIR=$(4)/objects run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(2) HIX_ODB=$(3)
-handoff_session = $(call router_session,$(1),$(2),$(3),$(HANDOFF_WORK)/$(1))
+handoff_session = $(call router_session,$(1),$(2),$(3),$(HANDOFF_WORK)/$(1)) \
+  $(if $(filter hix_top,$(1)),HIX_SDC=$(ROOT)/$(HANDOFF_TOP_SDC))
 
 # record LEVEL FILES STEP SOURCE
 handoff_record = @for file in $(2); do printf '%s\t%s\t%s\n' $(1)/$$file "$(3)" "$(4)"; done \
@@ -272,7 +275,7 @@ for mode in $(HANDOFF_MODES); do \
     HIX_SPEFS="slow $(3)/parasitics/SS.spef fast $(3)/parasitics/FF.spef" \
     RUN_LOG_NAME_STEM=sdc_$$mode > /dev/null || { tail -20 $(HANDOFF_WORK)/$(1)/logs/sdc_$$mode.log; exit 1; }; \
 done
-$(call handoff_record,$(1),$(addprefix $(1)_,$(addsuffix .sdc,$(HANDOFF_MODES))),sdc,constraints/$(1).sdc of that mode on the routed database and sign-off's SS and FF parasitics)
+$(call handoff_record,$(1),$(addprefix $(1)_,$(addsuffix .sdc,$(HANDOFF_MODES))),sdc,$(if $(filter hix_top,$(1)),$(HANDOFF_TOP_SDC),constraints/$(1).sdc) of that mode on the routed database and sign-off's SS and FF parasitics)
 python3 scripts/pin_order.py $(2)/$(1).def $(HANDOFF)/$(1)/$(1)_pins.txt --supply-layer $(5)
 $(call handoff_record,$(1),$(1)_pins.txt,pins,$(call handoff_path,$(2))/$(1).def)
 python3 scripts/scan_description.py --netlist $(2)/$(1).v --top $(1) --chains $(6) $(7) \
@@ -327,7 +330,7 @@ handoff-hix_top:
 	done
 	python3 scripts/handoff_budgets.py --level hix_top --source $(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb \
 	  $(foreach mode,$(HANDOFF_MODES),--notes $(HANDOFF_WORK)/hix_top/budgets_$(mode).txt) --out $(HANDOFF)/hix_top/hix_top_budgets.txt
-	$(call handoff_record,hix_top,hix_top_budgets.txt,budgets,constraints/hix_top.sdc of each mode as the router read it on $(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb with sign-off's SS and FF parasitics)
+	$(call handoff_record,hix_top,hix_top_budgets.txt,budgets,$(HANDOFF_TOP_SDC) of each mode as the router read it on $(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb with sign-off's SS and FF parasitics)
 	python3 scripts/bist_table.py --rtl $(HANDOFF_TOP_RTL) --bench-log "$(HANDOFF_TOP_SIGNOFF)/bench/run.test=bist.log" \
 	  --out $(HANDOFF)/hix_top/hix_top_bist.txt
 	$(call handoff_record,hix_top,hix_top_bist.txt,bist,$(call handoff_path,$(HANDOFF_TOP_RTL)) and sign-off's bench run bist)
@@ -358,17 +361,17 @@ handoff-readback:
 	  --budgets $(HANDOFF)/hix_top/hix_top_budgets.txt --corners $(READBACK_CORNERS) --out $(READBACK)
 	failed=""; \
 	for corner in $(READBACK_CORNERS); do \
-	  $(call router_session,hix_top,readback.tcl,,$(READBACK)) HIX_SIDE=chip HIX_CORNER=$$corner \
+	  $(call router_session,hix_top,readback.tcl,,$(READBACK)) HIX_SDC=$(ROOT)/$(HANDOFF_TOP_SDC) HIX_SIDE=chip HIX_CORNER=$$corner \
 	    HIX_READBACK_WORK=$(READBACK) HIX_LEF=$(HANDOFF)/hix_top/hix_top.lef \
 	    HIX_LIBERTY=$(HANDOFF)/hix_top/hix_top_$$corner.lib RUN_LOG_NAME_STEM=chip_$$corner > /dev/null \
 	    || { tail -5 $(READBACK)/logs/chip_$$corner.log; failed="$$failed --failed chip_$$corner"; }; \
 	done; \
-	$(call router_session,hix_top,readback.tcl,$(HANDOFF_TOP_FINAL)/hix_top.odb,$(READBACK)) HIX_SIDE=flat HIX_MODE=func \
+	$(call router_session,hix_top,readback.tcl,$(HANDOFF_TOP_FINAL)/hix_top.odb,$(READBACK)) HIX_SDC=$(ROOT)/$(HANDOFF_TOP_SDC) HIX_SIDE=flat HIX_MODE=func \
 	  HIX_SPEFS="$(HANDOFF_TOP_SPEFS)" HIX_READBACK_WORK=$(READBACK) RUN_LOG_NAME_STEM=flat > /dev/null \
 	  || { tail -5 $(READBACK)/logs/flat.log; failed="$$failed --failed flat"; }; \
 	python3 scripts/handoff_readback.py check --netlist $(call handoff_path,$(HANDOFF))/hix_top/hix_top.v \
 	  --budgets $(call handoff_path,$(HANDOFF))/hix_top/hix_top_budgets.txt --corners $(READBACK_CORNERS) --work $(READBACK) \
 	  --lef $(call handoff_path,$(HANDOFF))/hix_top/hix_top.lef --lef-pins $(READBACK)/lef_pins.txt \
 	  --pin-order $(call handoff_path,$(HANDOFF))/hix_top/hix_top_pins.txt --flat $(READBACK)/slacks_flat.txt \
-	  --flat-source "$(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb with $(call handoff_path,$(HANDOFF_TOP_SIGNOFF))/parasitics/SS.spef and FF.spef, constraints/hix_top.sdc in func mode" \
+	  --flat-source "$(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb with $(call handoff_path,$(HANDOFF_TOP_SIGNOFF))/parasitics/SS.spef and FF.spef, $(HANDOFF_TOP_SDC) in func mode" \
 	  --tolerance $(READBACK_TOLERANCE) --known flow/handoff_misses.txt $$failed --report $(READBACK)/report.txt

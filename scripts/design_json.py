@@ -96,6 +96,7 @@ def main():
     eco["files"] = [eco_root + path for path in top_rtl]
     eco["bench"]["files"] = [eco_root + path for path in models + bench]
     eco["bench"]["plusargs"] = ECO_BENCH_RUNS
+    eco["flow"]["sdc"] = ["constraints/hix_top_eco1.sdc"]
     for name, design in (("hix_top", top), ("hix_bank", bank), ("hix_top_eco1", eco)):
         path = ROOT / "designs" / f"{name}.json"
         path.write_text(json.dumps(design, indent=2) + "\n")

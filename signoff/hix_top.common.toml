@@ -1,19 +1,4 @@
-# Zonda-HIX top level: modes, macros and exceptions shared by release 1.0 and its ECO
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hix_top.sdc"]
-vars = { HIX_MODE = "func" }
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/hix_top.sdc"]
-vars = { HIX_MODE = "bist" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hix_top.sdc"]
-vars = { HIX_MODE = "shift" }
+# Zonda-HIX top level: macros and exceptions shared by release 1.0 and its ECO
 
 [[macro]]
 name = "fakeram_256x128"

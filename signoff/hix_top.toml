@@ -6,3 +6,18 @@ design = "designs/hix_top.json"
 synth = "build/hix_top/synth/hix_top.v"
 def = "build/hix_top/final/hix_top.def"
 gds = "build/hix_top/final/hix_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hix_top.sdc"]
+vars = { HIX_MODE = "func" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/hix_top.sdc"]
+vars = { HIX_MODE = "bist" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hix_top.sdc"]
+vars = { HIX_MODE = "shift" }

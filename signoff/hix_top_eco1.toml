@@ -7,6 +7,22 @@ synth = "build/hix_top_eco1/synth/hix_top.v"
 def = "build/hix_top_eco1/final/hix_top.def"
 gds = "build/hix_top_eco1/final/hix_top.gds"
 
+# The constraints of 1.0 with one exception for the ECO
+[[mode]]
+name = "func"
+sdc = ["constraints/hix_top_eco1.sdc"]
+vars = { HIX_MODE = "func" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/hix_top_eco1.sdc"]
+vars = { HIX_MODE = "bist" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hix_top_eco1.sdc"]
+vars = { HIX_MODE = "shift" }
+
 [frozen]
 start = "build/hix_top/final/hix_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
