@@ -109,11 +109,12 @@ eco-except:
 	  --resized $(ECO_BUILD)/reports/asap7/hix_top/base/eco_resized.txt --generator "make eco-except" \
 	  --out signoff/hix_top_$(ECO).frozen.toml
 
-# pictures of the ECO top: the whole die and the changed area, with added cells in the first
-# highlight colour and resized ones in the second
+# pictures of the ECO top, the whole die and the changed area: added cells in red, resized ones in
+# blue, and the removed ones as black outlines where they stood
 ECO_REPORTS := $(ECO_BUILD)/reports/asap7/hix_top/base
-runs/img/hix_top_$(ECO).png: $(ECO_BUILD)/final/hix_top.def eco/eco_picture.tcl
-	HIX_DEF=$< HIX_IMAGE=$(ROOT)/$@ HIX_ZOOM_IMAGE=$(ROOT)/runs/img/hix_top_$(ECO)_area.png HIX_VIEWS=$(BANK_VIEWS) \
-	  HIX_ADDED=$(ECO_REPORTS)/eco_added.txt HIX_RESIZED=$(ECO_REPORTS)/eco_resized.txt PLATFORM_DIR=$(PLATFORM_DIR) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit eco/eco_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+runs/img/hix_top_$(ECO).png: $(ECO_BUILD)/final/hix_top.def eco/eco_picture.py
+	python3 eco/eco_picture.py --start-def $(BUILD)/hix_top/final/hix_top.def --def $< \
+	  $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	  fakeram_256x128.lef fakeregfile_64x64.lef) --lef $(BANK_VIEWS)/hix_bank.lef \
+	  --added $(ECO_REPORTS)/eco_added.txt --resized $(ECO_REPORTS)/eco_resized.txt --removed $(ECO_REPORTS)/eco_removed.txt \
+	  --die-image $@ --area-image runs/img/hix_top_$(ECO)_area.png
