@@ -38,12 +38,12 @@ to = ["u_ahb.u_regs.u_corrected.count", "u_ahb.u_regs.u_uncorrectable.count", "u
 reason = "the register index is held while the request is high, and a counter clears, with its clock gate open, on the synchronized request that loads the read word"
 
 # ECO bounds, from the synthesized cones of the 105 changed registers and clock gates (make eco-cones):
-# 424 new cone cells, 408 cells in the start's synthesized cones, and 135 boundary nets (118 register
+# 433 new cone cells, 408 cells in the start's synthesized cones, and 135 boundary nets (118 register
 # outputs and 17 ports) that the new cones read.
 # Added: the new cones and up to one repair buffer for every 20 of their cells.
 [[goal]]
 figure = "cells_added"
-max = 445
+max = 455
 # Removed: at most the start's cones, with a tenth more for the buffers that layout put into them.
 [[goal]]
 figure = "cells_removed"
@@ -56,8 +56,8 @@ max = 135
 [[goal]]
 figure = "cells_moved"
 max = 135
-# Rerouted: the nets of the new cones and of their boundaries (424 + 135), and as many again for
+# Rerouted: the nets of the new cones and of their boundaries (433 + 135), and as many again for
 # neighbours that the router moves.
 [[goal]]
 figure = "nets_rerouted"
-max = 1118
+max = 1136

@@ -206,87 +206,113 @@ foreach inst [$block getInsts] {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # repair
-# Only the new cells and nets, and the registers and nets at their boundaries, may change. The
-# start's nets keep their extracted parasitics, and the new ones are estimated.
-set start_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![string match ${prefix}_* [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend start_nets $net
-  }
-}
-# Repair legalizes as it goes, so the start cells are locked through it too, all but the drivers
-# of the boundary nets, which it may resize.
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
-    $inst setDoNotTouch 1
-    $inst setPlacementStatus LOCKED
-  }
-}
-foreach name $boundary_net_names {
-  set net [$block findNet $name]
-  $net setDoNotTouch 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setDoNotTouch 0
-      [$iterm getInst] setPlacementStatus PLACED
+# Only the new cells and nets, and the registers and nets at their boundaries, may change. Repair
+# legalizes as it goes, so the start cells are locked through it too, all but the drivers of the
+# boundary nets, which it may resize.
+proc hold_start {} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![string match ${::prefix}_* [$net getName]]} {
+      $net setDoNotTouch 1
     }
   }
-}
-global_route -start_incremental
-repair_design
-# The new cone of the counters is deeper than the old one, and its wires are only estimated here:
-# the first route read 17.6 ps worse than repair had left it, so setup gets a margin.
-repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-moved_cells "repair"
-foreach net $start_nets {
-  if {![catch {$net getName}]} { $net setDoNotTouch 0 }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
-    $inst setDoNotTouch 0
-    if {[[$inst getMaster] getName] eq [lindex [dict get $start_cells $name] 1]} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $::start_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
       $inst setPlacementStatus LOCKED
     }
   }
-}
-detailed_placement
-moved_cells "repair placed"
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
-    lassign [dict get $start_cells $name] status master
-    $inst setPlacementStatus $status
-    if {[[$inst getMaster] getName] ne $master} { lappend resized $name }
+  foreach name $::boundary_net_names {
+    set net [$block findNet $name]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 0
+        [$iterm getInst] setPlacementStatus PLACED
+      }
+    }
   }
 }
-utl::info FLW 958 "eco.tcl: [llength $resized] start cells resized"
 
-# reroute every net whose pins changed
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name] && $name ni $resized} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched $net }
+# Legalize what repair added or resized, with the other start cells locked, and give the start
+# cells their own status again.
+proc place_repairs {label} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
   }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_cells $name]} {
+      $inst setDoNotTouch 0
+      if {[[$inst getMaster] getName] eq [lindex [dict get $::start_cells $name] 1]} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+  }
+  detailed_placement
+  moved_cells $label
+  set ::resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_cells $name]} {
+      lassign [dict get $::start_cells $name] status master
+      $inst setPlacementStatus $status
+      if {[[$inst getMaster] getName] ne $master} { lappend ::resized $name }
+    }
+  }
+  utl::info FLW 958 "eco.tcl: $label: [llength $::resized] start cells resized"
 }
-foreach name [concat $boundary_net_names $old_net_names] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} { lappend touched $net }
-}
-set touched [lsort -unique $touched]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-utl::info FLW 959 "eco.tcl: [llength $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+# Route again every net whose pins changed: those of the new and resized cells, the boundaries and
+# what is left of the old cones' nets.
+proc route_changes {label} {
+  set block [ord::get_db_block]
+  set ::touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_cells $name] && $name ni $::resized} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend ::touched $net }
+    }
+  }
+  foreach name [concat $::boundary_net_names $::old_net_names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { lappend ::touched $net }
+  }
+  set ::touched [lsort -unique $::touched]
+  foreach net $::touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  utl::info FLW 959 "eco.tcl: $label: [llength $::touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$label.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/${label}_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# The new cone of the counters is deeper than the old one: synthesis, on ideal clocks, built the
+# all-ones prefix of the count as a chain, and the counter's gated clock arrives 70 ps before its
+# step registers' clock. The first repair sees the new wires only as estimates, so it aims 30 ps
+# past zero, and later rounds repair on the routed and extracted wires until setup is met.
+hold_start
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 30
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+moved_cells "repair"
+place_repairs repair
+route_changes eco_repair
+
+for {set round 1} {$round <= 3} {incr round} {
+  extract_and_time round$round
+  if {[sta::worst_slack -max] >= 2.0} break
+  hold_start
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 10
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  place_repairs round$round
+  route_changes eco_round$round
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # fill and supplies
