@@ -545,6 +545,10 @@ gives the outcome wherever a read can meet something else on the same counter.
    * - first read after ``hresetn`` rises
      - the events since the last read that the core sampled, after any extra wait states for a
        handshake that the reset cut short
+   * - a read offered while ``hresetn`` is low, also with a request of an earlier read still
+       reaching the core
+     - ignored; it clears nothing, and the earlier read's counter is the only one that the core
+       can still sample
 
 A core-register access passes through a four-phase request and acknowledge handshake with two-flop
 synchronizers each way. For a read, the core samples the register when it sees the request and

@@ -106,7 +106,7 @@ equiv-eco-unchanged:
 .PHONY: eco-except
 eco-except:
 	python3 eco/frozen_except.py --removed $(ECO_BUILD)/reports/asap7/hix_top/base/eco_removed.txt \
-	  --resized $(ECO_BUILD)/reports/asap7/hix_top/base/eco_resized.txt --generator "make eco-except" \
+	  --moved $(ECO_BUILD)/reports/asap7/hix_top/base/eco_moved.txt --generator "make eco-except" \
 	  --out signoff/hix_top_$(ECO).frozen.toml
 
 # pictures of the ECO top, the whole die and the changed area: added cells in red, resized ones in

@@ -319,7 +319,7 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-moved_cells "end"
+set moved [moved_cells "end"]
 
 extract_and_time end
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $::env(REPORTS_DIR)/eco_setup.rpt
@@ -335,7 +335,7 @@ foreach inst [$block getInsts] {
     lappend added [$inst getName]
   }
 }
-foreach {kind names} [list added $added removed $removed resized $resized \
+foreach {kind names} [list added $added removed $removed resized $resized moved $moved \
     rerouted [lmap net $touched {$net getName}]] {
   set record [open $::env(REPORTS_DIR)/eco_$kind.txt w]
   puts -nonewline $record [join [lsort $names] "\n"]
