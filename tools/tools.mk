@@ -16,3 +16,6 @@ EQUIV := eqcheck
 # hooks of the place-and-route tool, sourced by the flow's own scripts
 CTS_HOOK = $(ROOT)/tools/cts_skew.tcl
 REPAIR_HOOK = $(ROOT)/tools/repair_settings.tcl
+
+# unit benches in the simulator, one run a line of a runs file
+SIM_UNIT := tools/sim_unit.sh
