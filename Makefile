@@ -54,10 +54,10 @@ $(BUILD)/hix_bank:
 -include eco/eco.mk
 
 # sign-off of release 1.1: the layout of both levels, the ECO on the routed top, the sign-off command
-# on the bank and then on the ECO top, and the own checks and equivalence of the ECO top. Every step
-# runs, and the target fails if any of them did. SIGNOFF_FLAGS passes --record or --release to both
-# runs. The command takes only one of them in a run, and a release run compares its figures with the
-# record, so --record comes first.
+# on the bank and then on the ECO top, and the own checks, equivalence and unit benches of the ECO
+# top. Every step runs, and the target fails if any of them did. SIGNOFF_FLAGS passes --record or
+# --release to both runs. The command takes only one of them in a run, and a release run compares
+# its figures with the record, so --record comes first.
 SIGNOFF_FLAGS ?=
 ECO_CHECK_VARS = CHECK_TOP_DEF=$(ECO_BUILD)/final/hix_top.def CHECK_TOP_FINAL_NETLIST=$(ECO_BUILD)/final/hix_top.v \
   CHECK_TOP_NETLIST=$(BUILD)/signoff/hix_top_$(ECO)/layout/final.v \
@@ -72,6 +72,7 @@ signoff:
 	signoff run signoff/hix_top_$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) equiv-eco || status=1; \
+	$(MAKE) eco-unit || status=1; \
 	exit $$status
 
 own-checks-eco:

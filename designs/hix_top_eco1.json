@@ -89,7 +89,7 @@
     "plusargs": [
       "+test=workload",
       "+test=cases",
-      "+test=long_keys,ecc",
+      "+test=long_keys,ecc,counter_sums",
       "+test=collisions",
       "+test=kick +sram_fault=u_bank1.u_mem4:40:3:5:4,u_bank0.u_mem2:100:3:121:126,u_bank2.u_mem7:222:3:40:58,u_bank3.u_mem1:3:3:116:64",
       "+test=bist",
@@ -98,7 +98,7 @@
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_both",
-      "+test=reset_cdc"
+      "+test=reset_cdc,counter_sampling"
     ]
   },
   "macros": [

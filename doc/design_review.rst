@@ -141,3 +141,34 @@ changed RTL and reported only faults that could be shown with a failing case.
        falls from 380 to 214 cycles.
      - the assertion ``a_round_robin`` in every picker and every run, which failed the
        ``workload`` run on the old picker
+
+
+Counter ECO
+===========
+
+The change of release 1.1 (counters that clear on read, Zonda-HIX interface, section AHB
+registers) was given with its specification and RTL patch to a reviewer who had no part in it.
+The reviewer drove the AHB block alone over 25 ``hclk`` phases and three seeds in every case that
+the specification's table of counter reads names, and reported only faults shown with a failing
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 49 9 17 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A read of ECC_CORRECTED raises its request, ``hresetn`` is low at the next ``hclk`` edge, and
+       at that edge the bus offers a NONSEQ read of ECC_UNCORRECTABLE with ``ahb_hready`` high. The
+       slave loads the request index from any taken address phase, so the index moves to 0x018
+       under the request, and when the next ``clk`` edge comes 0.7 ns or more after the request the
+       core samples and clears ECC_UNCORRECTABLE, which no read took: 40 events lost in the
+       failing run. A master that drives IDLE during reset never does this.
+     - medium
+     - The index loads only outside ``hresetn``.
+     - the unit bench ``hix_tb_ahb_unit``, test ``redirect`` (nine offsets in every one of 25
+       phases; ``make eco-unit``), which fails in all 25 phases without the fix

@@ -118,3 +118,25 @@ runs/img/hix_top_$(ECO).png: $(ECO_BUILD)/final/hix_top.def eco/eco_picture.py
 	  fakeram_256x128.lef fakeregfile_64x64.lef) --lef $(BANK_VIEWS)/hix_bank.lef \
 	  --added $(ECO_REPORTS)/eco_added.txt --resized $(ECO_REPORTS)/eco_resized.txt --removed $(ECO_REPORTS)/eco_removed.txt \
 	  --die-image $@ --area-image runs/img/hix_top_$(ECO)_area.png
+
+# unit benches of the AHB block on the patched copy (bench.patch adds them): saturation from a
+# preset count, and every case of the counter reads over 25 hclk phases
+ECO_UNIT := $(ECO_BUILD)/unit
+ECO_UNIT_RTL := hix_pkg hix_sync_2ff hix_clock_gate hix_regs_counter hix_regs hix_ahb_cdc hix_ahb_slave hix_ahb
+ECO_UNIT_TESTS := random sampling saturation writes ahb_reset ahb_reset_bus ahb_reset_bus_late core_reset mixed \
+  redirect first_cycle
+
+.PHONY: eco-unit
+eco-unit: eco-src
+	rm -rf $(ECO_UNIT) && mkdir -p $(ECO_UNIT)
+	printf '%s\n' $(addprefix $(ECO_SRC)/rtl/,$(addsuffix .sv,$(ECO_UNIT_RTL))) tb/macros/ICGx1_ASAP7_75t_R.v \
+	  $(ECO_SRC)/tb/hix_tb_ahb_unit.sv > $(ECO_UNIT)/ahb_unit.f
+	printf '%s\n' $$(grep -v '^\s*#' $(ECO_SRC)/rtl/hix_top.f | sed 's#^#$(ECO_SRC)/#') tb/macros/ICGx1_ASAP7_75t_R.v \
+	  $(ECO_SRC)/tb/hix_tb_pkg.sv $(ECO_SRC)/tb/hix_tb_ahb.sv $(ECO_SRC)/tb/hix_tb_counters.sv > $(ECO_UNIT)/counters.f
+	echo "+unit" > $(ECO_UNIT)/counters.runs
+	for test in $(ECO_UNIT_TESTS); do for phase in $$(seq 0 100 2400); do echo "+test=$$test +phase=$$phase +seed=1"; done; done \
+	  > $(ECO_UNIT)/ahb_unit.runs
+	status=0; \
+	$(SIM_UNIT) $(ECO_UNIT)/counters.f hix_tb_counters $(ECO_UNIT)/counters $(THREADS) $(ECO_UNIT)/counters.runs || status=1; \
+	$(SIM_UNIT) $(ECO_UNIT)/ahb_unit.f hix_tb_ahb_unit $(ECO_UNIT)/ahb_unit $(THREADS) $(ECO_UNIT)/ahb_unit.runs || status=1; \
+	exit $$status

@@ -41,6 +41,7 @@ STEPS = [
     ("layout", "gate-top", ["route-top"], f"make gate-top THREADS={THREADS}"),
     ("layout", "equiv-top-layout", ["route-top"], f"make equiv-final-hix_top THREADS={THREADS}"),
     # release 1.1: the ECO on the routed top, its equivalence, and the function checks of its sources
+    ("eco", "eco-unit", [], f"make eco-unit THREADS={THREADS}"),
     ("eco", "eco-synth", ["synth-top"], f"make eco-cones THREADS={THREADS}"),
     ("eco", "equiv-eco-synth", ["eco-synth"], f"make equiv-eco-synth THREADS={THREADS}"),
     ("eco", "eco-top", ["route-top", "eco-synth"], f"make eco-top THREADS={THREADS}"),

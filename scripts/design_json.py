@@ -27,8 +27,14 @@ BENCH_RUNS = [
     "+test=reset_cdc",
 ]
 
-# the runs of release 1.1
-ECO_BENCH_RUNS = BENCH_RUNS
+# The runs of release 1.1: those of 1.0, with the counter tests chained after two of them, since
+# sign-off allows twelve runs.
+ECO_BENCH_RUNS = [
+    "+test=long_keys,ecc,counter_sums" if run == "+test=long_keys,ecc"
+    else "+test=reset_cdc,counter_sampling" if run == "+test=reset_cdc"
+    else run
+    for run in BENCH_RUNS
+]
 
 
 def file_list(name):
