@@ -13,8 +13,8 @@ eco-src: $(ECO_SRC)/sources.sha256
 
 $(ECO_BUILD)/sources.sha256: FORCE
 	mkdir -p $(@D)
-	sha256sum $(RTL) rtl/*.f $$(find tb -type f | sort) $(ECO_PATCHES) > $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	new=$$(mktemp $@.XXXXXX); sha256sum $(RTL) rtl/*.f $$(find tb -type f | sort) $(ECO_PATCHES) > $$new; \
+	  cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(ECO_SRC)/sources.sha256: $(ECO_BUILD)/sources.sha256
 	rm -rf $(ECO_SRC)
@@ -32,8 +32,7 @@ eco-synth: $(ECO_NETLIST)
 
 # The patched RTL's content decides, so a change to the bench patch alone leaves the netlist.
 $(ECO_BUILD)/rtl.sha256: $(ECO_SRC)/sources.sha256 FORCE
-	cd $(ECO_SRC) && sha256sum rtl/* > $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	new=$$(mktemp $@.XXXXXX); (cd $(ECO_SRC) && sha256sum rtl/*) > $$new; cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(ECO_NETLIST): $(ECO_BUILD)/rtl.sha256 constraints/hix_top.sdc $(SYNTH_SCRIPT) $(BANK_VIEWS)/hix_bank_slow.lib
 	cd $(ECO_SRC) && $(SYNTH) $(ROOT)/$(SYNTH_SCRIPT) hix_top rtl/hix_top.f $(ROOT)/constraints/hix_top.sdc \

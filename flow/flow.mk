@@ -20,12 +20,13 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 # RTL content
 # A level is synthesized again when the content of its sources changes, whatever their dates say.
-# The stamp keeps its date while the content stays.
+# The stamp keeps its date while the content stays. Each make writes its own temporary file, since
+# CI runs several at once in one tree.
 define rtl_stamp
 $(BUILD)/$(1)/rtl.sha256: FORCE
 	mkdir -p $$(@D)
-	sha256sum rtl/$(1).f $$$$(cat rtl/$(1).f) > $$@.new
-	cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+	new=$$$$(mktemp $$@.XXXXXX); sha256sum rtl/$(1).f $$$$(cat rtl/$(1).f) > $$$$new; \
+	  cmp -s $$$$new $$@ && rm $$$$new || mv $$$$new $$@
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/rtl.sha256
 endef

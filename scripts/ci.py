@@ -42,11 +42,11 @@ STEPS = [
     ("layout", "equiv-top-layout", ["route-top"], f"make equiv-final-hix_top THREADS={THREADS}"),
     # release 1.1: the ECO on the routed top, its equivalence, and the function checks of its sources
     ("eco", "eco-unit", [], f"make eco-unit THREADS={THREADS}"),
-    ("eco", "eco-synth", ["synth-top"], f"make eco-cones THREADS={THREADS}"),
+    ("eco", "eco-synth", ["synth-top", "eco-unit"], f"make eco-cones THREADS={THREADS}"),
     ("eco", "equiv-eco-synth", ["eco-synth"], f"make equiv-eco-synth THREADS={THREADS}"),
     ("eco", "eco-top", ["route-top", "eco-synth"], f"make eco-top THREADS={THREADS}"),
     ("eco", "equiv-eco-layout", ["eco-top"], f"make equiv-eco-final equiv-eco-unchanged THREADS={THREADS}"),
-    ("function", "signoff-eco-function", [],
+    ("function", "signoff-eco-function", ["eco-unit"],
      f"make eco-src && signoff run signoff/hix_top_eco1.toml --only lock,design,bench -j {SIGNOFF_JOBS} "
      "--out build/signoff/ci-hix_top_eco1"),
 ]
