@@ -131,8 +131,8 @@ from its own reset. Several 1.0 tests gained checks in place.
        buckets, so every get gives a known number of ECC events and none sends a flash request.
        Beats for idle ids arrive every 5 to 80 cycles. A random counter is read every few
        ``hclk`` cycles, and no sum may run ahead of the events. After each round the three sums
-       must equal the events exactly (about 80 reads, 500 corrected, 1,300 uncorrectable and
-       200 dropped events in all).
+       must equal the events exactly (about 80 reads, 500 corrected and 1,300 uncorrectable events
+       in all).
    * - ``reset_cdc,counter_sampling``
      - New test ``counter_sampling``. One beat for an idle id at each of 18 offsets around the
        start of a FLASH_DROPPED read, so that it passes through the sampling cycle. The first
@@ -141,13 +141,14 @@ from its own reset. Several 1.0 tests gained checks in place.
        one a cycle, with the read started 12 to 42 cycles into the burst. The sweep over the
        dropped beat is repeated once at the end.
 
-       ``reset_cdc``: ``rst_n`` now falls in each of 17 ``clk`` cycles from the call of a read
-       of FLASH_DROPPED holding 17, so that it meets the read before its address phase, before
-       the sampling cycle and after it. The read must end with ERROR or with 17, a read in the
-       first cycle after the release with ERROR or 0, and a read after a few new beats with
-       exactly those. Then ``hresetn`` alone, on an idle bus and in each ``hclk`` cycle of the
-       same read, with the counter read in the first cycle after it. That read must return 17
-       when no read was taken, 0 after a read that completed, and 17 or 0 otherwise.
+       ``reset_cdc``: ``rst_n`` now falls in each ``clk`` cycle from the call of a read of
+       FLASH_DROPPED holding 17 until after its acknowledge, so that it meets the read before
+       its address phase, before the sampling cycle and after it (about 8 reads end with ERROR
+       and 9 with 17). The read must end with ERROR or with 17, a read in the first cycle
+       after the release with ERROR or 0, and a read after a few new beats with exactly those.
+       Then ``hresetn`` alone, on an idle bus and in each ``hclk`` cycle of the same read, with
+       the counter read in the first cycle after it. That read must return 17 when no read was
+       taken, 0 after a read that completed, and 17 or 0 otherwise.
    * - ``ahb``
      - Before each ECC check, a write to each ECC counter and a read of an unaligned address
        beside it, which must leave the counts alone. The same for FLASH_DROPPED after three
@@ -180,42 +181,145 @@ sampling cycle and from it on, and their sum must equal the events driven. The s
 from 0xFFFFFFFF, and from starts that reach the top one unit before, exactly in, or one unit
 after the sampling cycle, must then return 0xFFFFFFFF (or the exact count) and after it exactly
 the events from the sampling cycle on. It also checks counts of 1 to 4 events a cycle, a
-counter that saturates with no read, and a read after the saturated read. It is built and run
-from the root of the patched copy after ``make eco-src``::
+counter that saturates with no read, and a read after the saturated read.
 
-  cd build/hix_top_eco1/src
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style --top-module hix_tb_counters \
-    -Mdir build/counters -o hix_tb_counters -f rtl/hix_top.f tb/macros/ICGx1_ASAP7_75t_R.v \
-    tb/hix_tb_pkg.sv tb/hix_tb_ahb.sv tb/hix_tb_counters.sv
-  build/counters/hix_tb_counters
+AHB block alone
+~~~~~~~~~~~~~~~
 
-Its last line is ``BENCH PASS`` or ``BENCH FAIL: N errors``. It passes on the patched RTL.
+``tb/hix_tb_ahb_unit.sv`` is the bench of the design review (Design review, section Counter ECO).
+It drives ``hix_ahb`` with its own AHB driver, starts ``hclk`` at a phase given by ``+phase``
+(picoseconds) and checks every OKAY read against the word that the core sampled and every counter
+against a model in every ``clk`` cycle. Its tests cover random traffic with both resets, the
+sampling cycle, saturation, writes and unaligned addresses, ``hresetn`` cutting a read at every
+edge (also with the bus offering a transfer during the reset), ``rst_n`` at every offset around a
+read, reads in the first cycle after each reset, and ``redirect``, the case of finding E1.
+
+``make eco-unit`` runs both unit benches in the simulator on the patched copy: the saturation
+bench once, and each of the eleven tests of the AHB-block bench at 25 ``hclk`` phases, 0 to
+2.4 ns, 276 runs in about ten seconds. It is part of ``make signoff`` and of CI. Every run
+passes; without the index fix of E1 the ``redirect`` test fails at all 25 phases.
 
 Bad designs
 ~~~~~~~~~~~
 
-Each new check was seen to fail on a hand-edited copy of the patched RTL, kept outside the
-project. The table gives the runs that failed and the first failure of the new checks. The
-unit bench was run on every copy as well.
+We made hand-edited copies of the patched RTL outside the project and ran the twelve runs and
+the unit bench on each of them. With no edit every run passes.
 
-BAD_DESIGN_TABLE
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 26 14
+
+   * - Copy
+     - Change
+     - Runs that fail
+     - Unit bench
+   * - ``no_clear``
+     - a read never clears a counter
+     - ``long_keys,ecc,counter_sums``, ``kick``, ``ahb``, ``reset_core``, ``reset_ahb``,
+       ``reset_cdc,counter_sampling``
+     - fails
+   * - ``no_clear_uncorrectable``
+     - a read never clears ECC_UNCORRECTABLE
+     - ``long_keys,ecc,counter_sums``, ``kick``, ``reset_cdc,counter_sampling``
+     - fails
+   * - ``clear_late``
+     - the clear acts one cycle after the sampling cycle
+     - ``long_keys,ecc,counter_sums``, ``reset_core``, ``reset_cdc,counter_sampling``
+     - fails
+   * - ``sample_dropped``
+     - a read restarts the count from 0, so the events of the sampling cycle are lost
+     - ``long_keys,ecc,counter_sums``, ``reset_core``, ``reset_cdc,counter_sampling``
+     - fails
+   * - ``sample_dropped_corrected``
+     - the same for ECC_CORRECTED alone
+     - ``long_keys,ecc,counter_sums``, ``reset_cdc,counter_sampling``
+     - fails
+   * - ``id_unchanged``
+     - ID reads 0x48495801
+     - ``ahb``, ``bist``, ``bist_fault``, ``reset_ahb``, ``reset_both``
+     - passes
+   * - ``write_clears``
+     - a write passes its register index, so it clears the counter
+     - ``ahb``
+     - passes
+   * - ``read_clears_all``
+     - a read of any core register clears FLASH_DROPPED
+     - ``long_keys,ecc,counter_sums``, ``ahb``, ``reset_core``, ``reset_ahb``
+     - passes
+   * - ``no_reset``
+     - ``rst_n`` does not clear the counters
+     - ``reset_both``, ``reset_cdc,counter_sampling``
+     - passes
+   * - ``unaligned_maps``
+     - an unaligned address reaches the register beside it
+     - ``ahb``
+     - passes
+   * - ``wraps``
+     - a counter wraps past 0xFFFFFFFF
+     - none
+     - fails
+   * - ``saturated_restart_zero``
+     - a read of a saturated counter restarts from 0
+     - none
+     - fails
+
+``clear_late`` and ``sample_dropped`` lose exactly the events of the sampling cycle, and they
+fail at the same places. To see which new check catches what, every test of interest was also
+run alone on each copy. These lines show one failure of each new check, shortened a little::
+
+  no_clear, counter_sums:      ECC_CORRECTED read 26 under traffic, 36 in all, more than the
+                               34 events so far
+  no_clear, ahb:               FLASH_DROPPED read with ahb_hsize 1: response 0 data 00000006,
+                               expected 3 in the low byte
+  no_clear, reset_ahb:         hresetn at cycle -1 of a read: FLASH_DROPPED read 51 after a read
+                               cut short, expected 17 or 0
+  no_clear, reset_cdc:         FLASH_DROPPED read right after hresetn at cycle -2: 18, expected 17
+  clear_late, counter_sampling: beat at offset 10: FLASH_DROPPED read 0, 10 in all since the
+                               core reset, expected 11
+  clear_late, counter_sums:    round 1, 40 reads so far: ECC_CORRECTED 238, ECC_UNCORRECTABLE 666
+                               and 669 UNCORRECTABLE results, expected 239, 669 and 669
+  sample_dropped_corrected,    read 20 cycles into a burst: ECC_CORRECTED read 14, 79 in all
+    counter_sampling:          since the core reset, expected 80
+  no_clear_uncorrectable,      read 14 cycles into a burst: ECC_UNCORRECTABLE read 32, 64 in all
+    counter_sampling:          since the core reset, expected 32
+  write_clears, ahb:           bucket 044, one probe: ECC_CORRECTED 0, ECC_UNCORRECTABLE 0 and 0
+                               UNCORRECTABLE results, expected 1, 0 and 0
+  no_reset, reset_both:        counter read at 014 in the first cycles after both resets:
+                               response 0 data 5ecd52a3
+  no_reset, reset_cdc:         after rst_n at cycle 0: FLASH_DROPPED read 20, 20 in all since
+                               the core reset, expected 3
+  unaligned_maps, ahb:         AHB read of 015: got 00000001, expected 00000000
+  wraps, unit bench:           40 cycles of events from 20 below the top: ECC_CORRECTED read
+                               0000008b, expected ffffffff
+  saturated_restart_zero,      ECC_CORRECTED delay 0 from ffffffff: reads ffffffff and 96,
+    unit bench:                expected ffffffff and 100
+
+Two checks were never seen to fail. In ``reset_cdc`` the read in the first cycle after ``rst_n``
+rises always ended with ERROR, since the release takes longer to reach the AHB side. Its branch
+for an OKAY read, which must return 0, is met only in ``reset_both``, where the counter reads
+come a few cycles later. No copy made a counter read under traffic end with ERROR.
 
 Weaknesses
 ~~~~~~~~~~
 
 The interface specification counts a request as outstanding from its transfer on the port, and
 says that any beat whose id has no request outstanding is dropped and counted. The engine
-instead takes a beat for an id whose match waits in a verify queue (or the flash request queue)
-as that request's response. In an early version of ``counter_sums`` a beat for id 48 was taken
-at edge 1423 and the request for id 48 left at edge 1424. The get then missed, and its search
-went on to further slots, so ECC_CORRECTED was one above the bench's count::
+instead takes a beat for an id whose match is still waiting for its flash request as that
+request's response. In an early version of ``counter_sums``, which read keys that hit, a beat
+for id 48 was taken at edge 1423 and the request for id 48 was sent at edge 1424. The get
+missed, though its key was stored::
 
+  1423 flash beat id 48 len 1 last 1
+  1424 flash request id 48 faddr 50dc251ad
+  1448 flash beat id 48 len 16 last 1
   BENCH FAIL 1315.125 ns: get tag 590e len 16 idx1 7ee idx2 39a fp 51af faddr 000000000: got
   MISS 000000000, expected HIT 50dc251ad
 
-The count of dropped beats stays right, because the real response is dropped in its place. A
-back-end that keeps to the protocol never sends such a beat, so this matters only for a faulty
-one, but either the specification or the engine should change.
+Two gets missed in that run. ECC_CORRECTED ended one above the bench's count, probably from a
+search that went on after the failed verify, and FLASH_DROPPED stayed right, since the late real
+response was dropped in place of the early beat. A back-end that keeps to the protocol never
+sends such a beat, so this matters only for a faulty one, but either the specification or the
+engine should change.
 
 The sum rule cannot be checked across a read that ``hresetn`` cuts short after the core sampled
 it, or one that ``rst_n`` ends with ERROR, since the value is lost by definition. The bench
@@ -227,4 +331,8 @@ Not tested
 - Saturation through the ports of ``hix_top``. The unit bench covers it at ``hix_ahb``.
 - Which of the two outcomes of a read cut by ``rst_n`` after sampling (OKAY, or ERROR with the
   value lost) a given cycle gives. Both end with the counter at 0, so the bench accepts either.
+- Whether a read that ``hresetn`` cut short had been sampled. The bench accepts the old value or
+  0 for every cut inside the data phase, so a design that kept the count of a read cut after the
+  sampling cycle would pass. On the patched RTL only the reads whose address phase met the reset
+  kept their count, and every later cut either completed or lost it.
 - The netlists. Only the RTL runs and the unit bench were run here.
