@@ -12,7 +12,37 @@ is in the Zonda-HIX interface, and how the engine works is in the Zonda-HIX spec
 Figures below come from the run record Sign-off 3, whole sign-off runs of both levels in every
 mode on bank route 2 and top route 4 from a clean checkout, and from the project's own checks on
 the same layouts. They are at SS (0.63 V, 100 C) unless the row says otherwise. Where no run
-measures a figure, the page says "to be measured".
+measures a figure, the page says "to be measured". Release 1.1 changes the top by an ECO, and the
+section below says what that changes for the chip.
+
+
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with one functional change, made by an ECO on the routed top (run
+record Top ECO 1). ID reads 0x48495802, and ECC_CORRECTED, ECC_UNCORRECTABLE and FLASH_DROPPED
+clear when they are read (Zonda-HIX interface, section AHB registers). Software that polled the
+1.0 counters for their total must now add up what it reads. Nothing else in the register map,
+the ports, the modes, scan or BIST changes.
+
+For the chip the block is the same rectangle. Sign-off compared the ECO top with the 1.0 layout
+and found no change in the ports, pin shapes, pin order, outline or clock tree, and no start cell
+moved except two resized registers inside the spine. The hand-off's LEF, pin order file and scan
+chains are therefore those of 1.0 in content. The timing models, netlists, SPEF and GDS are new,
+and come from the ECO top.
+
+The constraints of 1.1 are ``constraints/hix_top_eco1.sdc``: those of 1.0 and one more exception
+in shift mode, the hold of the functional crossing from the register index into the counters,
+like the one that 1.0 already has for the read word. The hand-off's SDC of each mode is written
+from it. The hand-off adds ``hix_top_budgets.txt``, the port budgets of every mode as a table.
+
+The hand-off's views were read back as a chip would use them (``make handoff-readback``, Layout
+flow notes, section Hand-off): the LEF's pins agree with the netlist's ports and the pin order
+file, and the boundary timing of the LEF and Liberty in an empty chip floorplan, with the budgets
+as external delays, was compared with flat timing of the routed top at SS and FF. Chip clocks must
+be propagated for that comparison: with ideal clocks the timer removes the block's whole clock
+insertion from the model. The differences over 10 ps are listed with their cause in
+``flow/handoff_misses.txt``.
 
 
 Outline and pins
@@ -450,6 +480,10 @@ checked is in the Layout flow notes, section Hand-off.
    * - ``hix_top_bist.txt``
      - BIST procedure, cycle count, and the register and bit of each macro's result
      - the RTL and the bench's BIST run in sign-off
+   * - ``hix_top_budgets.txt``
+     - every port's budget in each mode: clock, edge, maximum and minimum external delay,
+       reference register and its clock arrival, driving cell and load
+     - the constraints as the router reads them on the routed top with sign-off's parasitics
 
 A few things about these files are worth knowing before you use them.
 

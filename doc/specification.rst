@@ -1628,3 +1628,18 @@ been checked.
 - The scan shift check offsets the two clock trees by a fixed 292 ps measured on one routing,
   and it simulates without cell delays, so hold along one tree is left to shift-mode timing.
 - The top has 2.5 times its estimated cells (section Cell counts).
+- The interface counts a flash request as outstanding from its transfer on the port, and drops
+  and counts every beat whose id has none. The engine instead takes a beat for an id whose match
+  still waits in a verify or flash request queue as that request's response (the get then
+  misses), and drops the real response in its place, so FLASH_DROPPED stays right. A back-end that
+  keeps to the protocol never sends such a beat. The release 1.1 bench therefore sends beats for
+  idle ids only when no request can be queued.
+- The interface gives the cycle in which the core samples a counter only roughly, so the bench
+  accepts either outcome of a read that ``hresetn`` cuts short, and the sum rule is not checked
+  across a read that a reset loses. The unit bench of the AHB block checks those reads against
+  the core's actual sample.
+- The hand-off's timing models differ from flat timing of the routed top at some ports by more
+  than the read-back's 10 ps tolerance: outputs read up to about 23 ps better at the chip level
+  (the models leave out the derates and cannot give back clock reconvergence pessimism), and some
+  inputs up to about 22 ps worse (lumped pin capacitance). They are listed with their figures in
+  the read-back's known misses.
