@@ -38,3 +38,23 @@ hix_top,setup_slack_ns,0.016261
 hix_top,synth_cells,89269
 hix_top,timed_endpoints,160202
 hix_top,wire_length_um,844095
+hix_top_eco1,bench_bist_cycles,2568
+hix_top_eco1,bench_cycles,9991
+hix_top_eco1,bench_hit_fraction_pct,88
+hix_top_eco1,bench_lookups_per_kcycle,990
+hix_top_eco1,bench_result_latency_max,199
+hix_top_eco1,bench_result_latency_mean,62
+hix_top_eco1,bench_result_latency_min,38
+hix_top_eco1,cell_area_um2,17478.2
+hix_top_eco1,core_area_um2,125561
+hix_top_eco1,die_area_um2,125561
+hix_top_eco1,excepted_endpoints,812
+hix_top_eco1,exceptions,13
+hix_top_eco1,hold_slack_ns,0.008217
+hix_top_eco1,max_delays_ns,0.9
+hix_top_eco1,period_ns,0.9
+hix_top_eco1,power_mw,322.754
+hix_top_eco1,setup_slack_ns,0.016261
+hix_top_eco1,synth_cells,89469
+hix_top_eco1,timed_endpoints,160202
+hix_top_eco1,wire_length_um,847050
