@@ -1641,5 +1641,6 @@ been checked.
 - The hand-off's timing models differ from flat timing of the routed top at some ports by more
   than the read-back's 10 ps tolerance: outputs read up to about 23 ps better at the chip level
   (the models leave out the derates and cannot give back clock reconvergence pessimism), and some
-  inputs up to about 22 ps worse (lumped pin capacitance). They are listed with their figures in
-  the read-back's known misses.
+  inputs up to about 22 ps worse in setup (lumped pin capacitance) but up to about 21 ps better in
+  hold. The chip must keep those margins. They are listed with their figures in the read-back's
+  known misses.

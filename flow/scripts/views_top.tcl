@@ -27,16 +27,20 @@ if {[llength $bare] || $partial} {
 
 # constraints of the mode
 # write_timing_model would count the driving cell into every arc, and the top's SDC sets it whatever
-# it is told, so the model is made from a copy without those lines.
+# it is told, so set_driving_cell does nothing while the SDC is read. The SDC is read where it
+# stands, since the ECO top's sources 1.0's beside it, and the constraints that the model was made
+# with are written out.
 set ::hix_no_driving_cell 1
 set ::clock_tree_built 1
-set source [open $::env(HIX_SDC)]
-set lines [split [read $source] "\n"]
-close $source
-set copy [open $::env(HIX_MODEL_SDC) w]
-puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
-close $copy
-read_sdc $::env(HIX_MODEL_SDC)
+rename set_driving_cell hix_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(HIX_SDC)
+rename set_driving_cell {}
+rename hix_set_driving_cell set_driving_cell
+write_sdc -no_timestamp $::env(HIX_MODEL_SDC)
+if {[llength [get_ports -quiet [all_inputs]]] && [regexp -line {^\s*set_driving_cell} [exec cat $::env(HIX_MODEL_SDC)]]} {
+  error "views_top: a driving cell stayed in the model's constraints"
+}
 set_propagated_clock [all_clocks]
 
 # The chip adds its own latency up to the clock ports.
