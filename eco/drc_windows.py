@@ -16,53 +16,62 @@ import klayout.db as kdb
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("drc_folder", help="a sign-off run's drc folder")
+    parser.add_argument("drc_folder", nargs="+", help="sign-off runs' drc folders; several are reported together too")
     parser.add_argument("--die", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--area", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    files = sorted(pathlib.Path(args.drc_folder).glob("window*.gds"),
-                   key=lambda path: int(re.search(r"(\d+)", path.name).group(1)))
-    if not files:
-        raise SystemExit(f"drc_windows: no window GDS in {args.drc_folder}")
-    boxes = []
-    for path in files:
-        layout = kdb.Layout()
-        layout.read(str(path))
-        top = layout.top_cell()
-        # A window keeps whole the wires and cells that cross its edge, so its own extent is taken
-        # as the smallest bounding box of a layer that spans at least 9 um either way.
-        best = None
-        for index in layout.layer_indexes():
-            region = kdb.Region(top.begin_shapes_rec(index))
-            if region.is_empty():
-                continue
-            box = region.bbox().to_dtype(layout.dbu)
-            if box.width() >= 9 and box.height() >= 9 and (best is None or box.area() < best.area()):
-                best = box
-        if best is None:
-            raise SystemExit(f"drc_windows: no layer of {path} spans a window")
-        boxes.append((path.stem, best.left, best.bottom, best.right, best.top))
+    draws = []
+    for folder in args.drc_folder:
+        files = sorted(pathlib.Path(folder).glob("window*.gds"),
+                       key=lambda path: int(re.search(r"(\d+)", path.name).group(1)))
+        if not files:
+            raise SystemExit(f"drc_windows: no window GDS in {folder}")
+        boxes = []
+        for path in files:
+            layout = kdb.Layout()
+            layout.read(str(path))
+            top = layout.top_cell()
+            # A window keeps whole the wires and cells that cross its edge, so its own extent is
+            # taken as the smallest bounding box of a layer that spans at least 9 um either way.
+            best = None
+            for index in layout.layer_indexes():
+                region = kdb.Region(top.begin_shapes_rec(index))
+                if region.is_empty():
+                    continue
+                box = region.bbox().to_dtype(layout.dbu)
+                if box.width() >= 9 and box.height() >= 9 and (best is None or box.area() < best.area()):
+                    best = box
+            if best is None:
+                raise SystemExit(f"drc_windows: no layer of {path} spans a window")
+            boxes.append((path.stem, best.left, best.bottom, best.right, best.top))
+        draws.append((folder, boxes))
 
     die_area = (args.die[2] - args.die[0]) * (args.die[3] - args.die[1])
-    region = kdb.Region()
-    for _, x0, y0, x1, y1 in boxes:
-        region.insert(kdb.Box(int(x0 * 1000), int(y0 * 1000), int(x1 * 1000), int(y1 * 1000)))
-    covered = region.merged().area() / 1e6
     ax0, ay0, ax1, ay1 = args.area
-    meeting = [b for b in boxes if b[1] < ax1 and b[3] > ax0 and b[2] < ay1 and b[4] > ay0]
     area_region = kdb.Region(kdb.Box(int(ax0 * 1000), int(ay0 * 1000), int(ax1 * 1000), int(ay1 * 1000)))
-    area_covered = (area_region & region.merged()).area() / 1e6
-    lines = [f"windows: {len(boxes)}, covering {covered:.0f} um2 of the die's {die_area:.0f} um2 "
-             f"({100 * covered / die_area:.1f}%)",
-             f"changed area {ax0} {ay0} {ax1} {ay1} um: {len(meeting)} windows meet it, "
-             f"covering {100 * area_covered / ((ax1 - ax0) * (ay1 - ay0)):.1f}% of it"]
-    lines += [f"  {name} {x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f}" for name, x0, y0, x1, y1 in meeting]
-    lines.append("all windows:")
-    lines += [f"  {name} {x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f}" for name, x0, y0, x1, y1 in boxes]
+
+    def coverage(boxes):
+        region = kdb.Region()
+        for _, x0, y0, x1, y1 in boxes:
+            region.insert(kdb.Box(int(x0 * 1000), int(y0 * 1000), int(x1 * 1000), int(y1 * 1000)))
+        region = region.merged()
+        meeting = [b for b in boxes if b[1] < ax1 and b[3] > ax0 and b[2] < ay1 and b[4] > ay0]
+        return (region.area() / 1e6, (area_region & region).area() / 1e6, meeting)
+
+    lines = []
+    for folder, boxes in draws + ([("all draws together", [b for _, bs in draws for b in bs])] if len(draws) > 1 else []):
+        covered, area_covered, meeting = coverage(boxes)
+        lines.append(f"{folder}: {len(boxes)} windows, covering {covered:.0f} um2 of the die's {die_area:.0f} um2 "
+                     f"({100 * covered / die_area:.1f}%); {len(meeting)} meet the changed area "
+                     f"{ax0} {ay0} {ax1} {ay1} um and cover {100 * area_covered / ((ax1 - ax0) * (ay1 - ay0)):.1f}% of it")
+    summary = len(lines)
+    for folder, boxes in draws:
+        lines.append(f"windows of {folder}:")
+        lines += [f"  {name} {x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f}" for name, x0, y0, x1, y1 in boxes]
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[:2 + len(meeting)]))
+    print("\n".join(lines[:summary]))
     return 0
 
 
