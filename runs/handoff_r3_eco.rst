@@ -5,7 +5,12 @@ Hand-off 3: release 1.1 views and their read-back
 4 checkout, and ``make handoff-readback`` then read the top's views back in a session of its own,
 as a chip integrator would (Layout flow notes, section Hand-off).
 
-HANDOFF_RUNS
+Both targets ran twice. First in the record run's checkout, after its sign-off, where the first try
+stopped (below); then, with that fixed, in the release run's checkout moved to commit cc54e49, the
+record of that run. There ``make handoff`` took 1.6 minutes and wrote 32 files and the manifest
+from a clean commit, and ``make handoff-readback`` took 8 seconds and ended ``READBACK PASS``. The
+two hand-offs differ only in the GDS and SPEF files, whose headers carry the date of their
+stream or extraction; all other 24 files are identical, and the read-back reports are the same.
 
 Views
 -----
