@@ -9,9 +9,9 @@ partitions included, is routed and signed off as one block, so the chip only has
 block's boundary. This page tells you what that boundary asks for. What the ports and registers do
 is in the Zonda-HIX interface, and how the engine works is in the Zonda-HIX specification.
 
-Figures below come from the run record Sign-off 3, whole sign-off runs of both levels in every
-mode on bank route 2 and top route 4 from a clean checkout, and from the project's own checks on
-the same layouts. They are at SS (0.63 V, 100 C) unless the row says otherwise. Where no run
+Figures below come from the run record Sign-off 4, whole sign-off runs of the bank (route 2) and
+of release 1.1's ECO top (top route 4 with the ECO) in every mode from clean checkouts, and from
+the project's own checks on the same layouts. They are at SS (0.63 V, 100 C) unless the row says otherwise. Where no run
 measures a figure, the page says "to be measured". Release 1.1 changes the top by an ECO, and the
 section below says what that changes for the chip.
 
@@ -96,7 +96,7 @@ chip must feed these straps from its own bumps or mesh. Our drop analysis holds 
 the rail along its full length, so the chip's own drop up to the straps is not part of the figures
 below and comes on top of them.
 
-The block draws 322.7 mW on the sustained workload at SS, of which each partition takes 60.6 mW,
+The block draws 322.8 mW on the sustained workload at SS, of which each partition takes 60.6 mW,
 so each rail carries about 512 mA at 0.63 V. The macros' power rests on an assumed 4 mW for every
 256x128 SRAM and 3 mW for every register file, which sign-off adds to what their models give, and
 the activity comes from a simulation without cell delays, so glitch power is left out.
@@ -123,7 +123,7 @@ the activity comes from a simulation without cell delays, so glitch power is lef
      - met
    * - current per rail, workload, SS
      -
-     - 512 mA (322.7 mW)
+     - 512 mA (322.8 mW)
      - estimate
    * - peak current per rail
      -
@@ -511,8 +511,9 @@ A few things about these files are worth knowing before you use them.
 What is signed off and what is open
 ===================================
 
-Both levels passed their whole sign-off runs in every mode and corner (SIGNOFF PASS, run record
-Sign-off 3), from a clean checkout, and the own checks passed on the same layouts.
+Both levels of release 1.1 passed their whole sign-off runs in every mode and corner (SIGNOFF
+PASS with the record and the release bars, run record Sign-off 4), from clean checkouts, and the
+own checks passed on the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -527,15 +528,15 @@ Sign-off 3), from a clean checkout, and the own checks passed on the same layout
      - PASS
    * - block, whole run
      - setup +16.3 ps (SS), hold +8.2 ps (FF), static drop 1.12% on ``VDD`` and 0.97% on ``VSS``
-       against 1.5%, 322.7 mW, 990 lookups per 1,000 cycles in the bench
+       against 1.5%, 322.8 mW, 990 lookups per 1,000 cycles in the bench
      - PASS
    * - flat timing of both levels
      - setup +16.3 ps, hold +8.2 ps, clock insertion at most 464 ps, skew 48 ps, SRAM setup slack
        351.6 ps
      - met
    * - DRC, LVS, gate-level simulation
-     - no DRC marker in the windows that sign-off's deck ran on (266 of the block's 1,326, 46 of
-       the partition's 228), LVS by
+     - no DRC marker in the windows that sign-off's deck ran on (266 of the block's 1,326 in each
+       of three draws, 798 in all, and 46 of the partition's 228), LVS by
        tracing metal and vias to the cell pins (the kit has no LVS deck), every bench run on the
        synthesized and routed netlists of both levels
      - met, DRC on a sample
