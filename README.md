@@ -24,7 +24,8 @@ Both levels are signed off for 1.1: `make signoff` from a clean checkout gave SI
 `--release` (commit cdf3dff), on identical layouts (`runs/signoff_r4_eco.rst`). Every own check,
 equivalence proof and unit bench passes on the ECO top, nothing stands in `signoff/pending`, and
 CI passes. Release 1.0 stays buildable: the rebuilt 1.0 top matches the release's routed netlist
-and DEF by checksum, and `make signoff-1.0` signs it off (`runs/signoff_r3_release.rst`).
+and DEF by checksum, and `make signoff-1.0` keeps its sign-off runnable (last run in sign-off 3,
+`runs/signoff_r3_release.rst`).
 
 ## Targets and results
 
