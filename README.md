@@ -117,7 +117,7 @@ tools described in `tools/README.rst`, and the `signoff` command, which is the p
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run (`scripts/ci.py`, about 25 minutes): model tests; bench, coverage and mutants of both 1.0 levels through sign-off; synthesis, layout to GDS and the layout gate of both levels; equivalence of each synthesized and routed netlist; the floorplan and scan check; early sign-off; the ECO on the routed top with its equivalence, unit benches, and sign-off's lock, design and bench checks on the ECO configuration |
+| `make test` | The CI run (`scripts/ci.py`, 15 to 30 minutes): model tests; bench, coverage and mutants of both 1.0 levels through sign-off; synthesis, layout to GDS and the layout gate of both levels; equivalence of each synthesized and routed netlist; the floorplan and scan check; early sign-off; the ECO on the routed top with its equivalence, unit benches, and sign-off's lock, design and bench checks on the ECO configuration |
 | `make signoff` | Release 1.1: both levels from the RTL to GDS, the ECO on the routed top, then the sign-off command on the bank and on the ECO top, every own check on the ECO top, the ECO's equivalence and unit benches; `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs |
 | `make signoff-1.0` | The same for release 1.0's top, without the ECO |
 | `make eco-top` | The ECO stage: patched copy, synthesis, cones, the ECO on the routed 1.0 top, final report and GDS (`eco/eco1/README.rst`) |
@@ -158,8 +158,8 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
 - `make handoff` built the 1.1 views (32 files and the manifest), and `make handoff-readback` read
   them back in a session of its own (`runs/handoff_r3_eco.rst`): every pin agrees, and the port
   timing differences are listed.
-- CI (`make test`) passed all 25 steps on commit 9d191b5 from a clean checkout with `HOME` unset,
-  in 27 minutes. The commits after it change the hand-off's model session (checked to give 1.0's
-  views byte for byte), documents and records.
+- CI (`make test`) passed all 25 steps from a clean checkout with `HOME` unset on commit 9d191b5
+  (27 minutes, beside the record run) and again on 107aaa6 (14 minutes); the commits after it
+  change only documents.
 - The Murphi ordering models were not run again; the engine's ordering logic is unchanged since
   their last run on 9c82aa2.
