@@ -21,9 +21,9 @@ BANK_VIEWS := $(BUILD)/hix_bank/views
 all: synth
 
 # design descriptions for sign-off
-designs: designs/hix_top.json designs/hix_bank.json designs/hix_top_eco1.json
+designs: designs/hix_top.json designs/hix_bank.json designs/hix_top_eco1.json designs/hix_top_eco2.json
 
-designs/hix_top.json designs/hix_bank.json designs/hix_top_eco1.json: rtl/hix_top.f rtl/hix_bank.f tb/hix_tb.f scripts/design_json.py
+designs/hix_top.json designs/hix_bank.json designs/hix_top_eco1.json designs/hix_top_eco2.json: rtl/hix_top.f rtl/hix_bank.f tb/hix_tb.f scripts/design_json.py
 	python3 scripts/design_json.py
 
 # synthesis

@@ -410,9 +410,10 @@ Flash back-end
 ==============
 
 The engine reads a stored key to confirm a fingerprint match. A request carries the operation's id
-and the slot's flash address. The engine has at most one request outstanding per id, from the
-request transfer to the transfer of its last beat, and requests of different ids are sent in any
-order.
+and the slot's flash address. A request is outstanding from the cycle of its transfer on
+``fl_req_*`` (``fl_req_valid`` and ``fl_req_ready`` high) to the cycle in which the engine takes
+its last beat, both included. The engine has at most one request outstanding per id, and requests of
+different ids are sent in any order.
 
 The back-end answers with ceil(len/16) beats, where len is the stored key's length on
 ``fl_rsp_len``. The beats of one id come in order, beat 0 first, and the last has
@@ -425,8 +426,44 @@ put is accepted. Latency is free. The throughput goal assumes 24 cycles and one 
 
 ``fl_idle`` is high when the back-end owes no beat, including none offered in that cycle. A core
 reset does not reset the back-end. After every core reset the engine sends no request until it has
-seen ``fl_idle`` high. It takes any beat whose id has no request outstanding, drops it and counts
-it in FLASH_DROPPED.
+seen ``fl_idle`` high.
+
+A beat is the response of its id only while that id's request is outstanding. The engine takes
+every other beat, drops it and counts it in FLASH_DROPPED. A match that waits in the engine has no
+request outstanding yet, so a stray beat for its id is dropped too, and the match is answered by
+the beats that follow its own request. A get of a stored key therefore hits whatever stray beats
+arrive. The table gives the outcome wherever a beat can meet a request of the same id.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Beat for id N
+     - Outcome
+   * - while N's match waits in a bank or stash verify queue of the core, or in the verify request
+       register
+     - dropped and counted, the match is sent later and answered by its own response
+   * - while N's request waits in the front's flash request queue, behind a key-buffer write or
+       behind an earlier request
+     - dropped and counted, as above
+   * - while N's request is on ``fl_req_*`` (or held behind it) with ``fl_req_ready`` low
+     - dropped and counted, as above
+   * - in the cycle in which N's request is transferred
+     - taken as beat 0 of N's response
+   * - after the transfer, up to and including N's last beat
+     - taken as the next beat of N's response
+   * - in the cycle after the one in which N's last beat was taken, or later with no new request
+     - dropped and counted
+   * - owed from before a core reset, offered during ``rst_n`` low or after it
+     - not taken while ``fl_rsp_ready`` is low, then taken, dropped and counted
+   * - in the first cycle after ``rst_n`` rises
+     - not taken (``fl_rsp_ready`` is still low), then taken, dropped and counted
+   * - after the reset and before ``fl_idle`` has been seen high
+     - dropped and counted, since no request is sent until then
+
+``fl_rsp_ready`` rises in the third ``clk`` cycle after ``rst_n`` rises, because the core reset is
+released through a two-stage synchronizer and the ready is registered behind it. Every dropped beat
+counts once.
 
 ``fl_rsp_ready`` is registered. It is low while ``rst_n`` is low and while ``bist_mode`` is high.
 Otherwise it is high, except in single cycles in which a nearly full key-buffer write queue goes
@@ -452,8 +489,9 @@ register.
      - Bits
    * - 0x000
      - ID
-     - 0x48495802
-     - constant, answered by the AHB side, also during a core reset (0x48495801 in release 1.0)
+     - 0x48495803
+     - constant, answered by the AHB side, also during a core reset (0x48495801 in release 1.0,
+       0x48495802 in release 1.1)
    * - 0x004
      - STATUS
      - 0
@@ -836,8 +874,9 @@ Where requests meet
      - beats of different ids
      - may interleave in any way, each compared with the key of its id
    * - flash id
-     - a beat for an id with no request outstanding, such as one owed from before a core reset
-     - taken, dropped and counted in FLASH_DROPPED
+     - a beat for an id with no request outstanding, such as one owed from before a core reset or
+       one for a match that still waits in a queue
+     - taken, dropped and counted in FLASH_DROPPED (table in section Flash back-end)
    * - AHB
      - an access during either reset, or a reset during an access
      - table Access behaviour

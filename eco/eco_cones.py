@@ -93,10 +93,89 @@ def read_module(path, module):
     return instances
 
 
+DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[^\s;]+)\s*;")
+CONSTANT = re.compile(r"^(\d+)'([hbd])([0-9a-fA-FxXzZ]+)$")
+
+
+def read_widths(path, module):
+    """Declared ranges of one module's ports and wires: name -> (msb, lsb), None for a single bit."""
+    widths = {}
+    inside = False
+    for line in pathlib.Path(path).read_text().splitlines():
+        if line.startswith("module "):
+            inside = line.split()[1].split("(")[0] == module
+            continue
+        if inside and line.startswith("endmodule"):
+            break
+        match = DECLARATION.match(line) if inside else None
+        if match:
+            name = match.group(4)
+            widths[name] = (int(match.group(2)), int(match.group(3))) if match.group(2) else None
+    return widths
+
+
+def split_bits(value, widths):
+    """The single-bit nets of a connection, most significant first."""
+    value = value.strip()
+    if value.startswith("{"):
+        bits = []
+        for part in value[1:-1].split(","):
+            bits += split_bits(part, widths)
+        return bits
+    constant = CONSTANT.match(value)
+    if constant:
+        size, base, digits = int(constant.group(1)), constant.group(2), constant.group(3)
+        number = int(digits, {"h": 16, "b": 2, "d": 10}[base])
+        return [f"1'b{(number >> bit) & 1}" for bit in range(size - 1, -1, -1)]
+    select = re.fullmatch(r"(\S+)\[(\d+):(\d+)\]", value)
+    if select:
+        high, low = int(select.group(2)), int(select.group(3))
+        step = -1 if high >= low else 1
+        return [f"{select.group(1)}[{bit}]" for bit in range(high, low + step, step)]
+    if widths.get(value):
+        high, low = widths[value]
+        step = -1 if high >= low else 1
+        return [f"{value}[{bit}]" for bit in range(high, low + step, step)]
+    return [value]
+
+
+def flatten(path, top, units):
+    """Instances of the top with the kept units' logic in place of their instances, named as in the
+    flat routed netlist (unit instance, a slash, the name inside the unit). A unit's port nets become
+    the nets that the top connects to them."""
+    instances = read_module(path, top)
+    top_widths = read_widths(path, top)
+    flat = {}
+    for name, (cell, pins) in instances.items():
+        if cell not in units:
+            flat[name] = (cell, pins)
+            continue
+        unit_widths = read_widths(path, cell)
+        alias = {}
+        for port, value in pins.items():
+            inner = split_bits(port, unit_widths)
+            outer = split_bits(value, top_widths)
+            if len(inner) != len(outer):
+                raise SystemExit(f"eco_cones: {name}.{port} joins {len(inner)} bits to {len(outer)}")
+            alias.update(zip(inner, outer))
+
+        def outer_net(net, name=name, alias=alias):
+            if net in alias:
+                return alias[net]
+            if CONSTANT.match(net):
+                return net
+            return f"{name}/{net.lstrip(chr(92)).strip()}"
+
+        for inner_name, (inner_cell, inner_pins) in read_module(path, cell).items():
+            flat[f"{name}/{inner_name}"] = (inner_cell, {pin: outer_net(net) for pin, net in inner_pins.items()})
+    # A unit's output joins a top net, and its driver inside the unit now drives that net.
+    return flat
+
+
 class Netlist:
-    def __init__(self, path, module, directions):
+    def __init__(self, path, module, directions, units=()):
         directions = {**read_port_directions(path), **directions}
-        self.instances = read_module(path, module)
+        self.instances = flatten(path, module, set(units)) if units else read_module(path, module)
         self.drivers = {}
         self.unknown = set()
         for name, (cell, pins) in self.instances.items():
@@ -159,7 +238,7 @@ def endpoints(netlist, patterns):
     """Data pins of registers and enables of clock gates whose names match the patterns."""
     found = []
     for name, (cell, pins) in netlist.instances.items():
-        if not SEQUENTIAL.match(cell) or not any(p.fullmatch(name.split("$")[0]) for p in patterns):
+        if not SEQUENTIAL.match(cell) or not any(p.fullmatch(name.split("$")[0].replace("/", ".")) for p in patterns):
             continue
         for pin in sorted(ENDPOINT_PINS & set(pins)):
             found.append((name, pin, pins[pin]))
@@ -181,14 +260,16 @@ def main():
     parser.add_argument("--tcl", required=True, help="cone list for the layout's ECO script")
     parser.add_argument("--report", required=True)
     parser.add_argument("--endpoints", help="list of the changed registers' pins, for the equivalence of the rest")
+    parser.add_argument("--unit", action="append", default=[],
+                        help="kept unit whose logic the cones may enter, as in the flat routed netlist")
     args = parser.parse_args()
 
     directions = read_lef_directions(args.lef)
     patterns = [line.split("#")[0].strip() for line in pathlib.Path(args.candidates).read_text().splitlines()]
     # Brackets in the patterns are bit indices, so only * is a wildcard.
     patterns = [re.compile(re.escape(p).replace(r"\*", ".*")) for p in patterns if p]
-    old = Netlist(args.old, args.top, directions)
-    new = Netlist(args.new, args.top, directions)
+    old = Netlist(args.old, args.top, directions, args.unit)
+    new = Netlist(args.new, args.top, directions, args.unit)
 
     old_endpoints = {(name, pin): net for name, pin, net in endpoints(old, patterns)}
     new_endpoints = endpoints(new, patterns)
@@ -218,7 +299,7 @@ def main():
         old.cone(old_endpoints[name, pin], old_cells, old_boundary)
 
     def local(net):
-        return f"{args.prefix}_{net.strip(chr(92)).strip('_').replace(' ', '')}"
+        return f"{args.prefix}_{net.strip(chr(92)).strip('_').replace(' ', '').replace('/', '_')}"
 
     lines = ["# Generated by eco/eco_cones.py from the two synthesized netlists of the top; do not edit.",
              "# cells: name cell {pin net ...}; nets named ${prefix}_* are new, the others are boundaries."]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes designs/hix_top.json, hix_bank.json and hix_top_eco1.json from the file lists rtl/*.f and tb/hix_tb.f."""
+"""Writes designs/hix_top.json, hix_bank.json, hix_top_eco1.json and hix_top_eco2.json from the file lists rtl/*.f and tb/hix_tb.f."""
 import json
 import pathlib
 import sys
@@ -35,6 +35,9 @@ ECO_BENCH_RUNS = [
     else run
     for run in BENCH_RUNS
 ]
+
+# The runs of release 1.2: those of 1.1.
+ECO2_BENCH_RUNS = list(ECO_BENCH_RUNS)
 
 
 def file_list(name):
@@ -95,15 +98,18 @@ def main():
         "flow": {"config": "flow/hix_bank/config.mk", "sdc": ["constraints/hix_bank.sdc"]},
         **common,
     }
-    # Release 1.1 is the top with its ECO: the RTL and bench with the ECO's patches, in the copy that
-    # make writes under build/.
-    eco_root = "build/hix_top_eco1/src/"
-    eco = json.loads(json.dumps(top))
-    eco["files"] = [eco_root + path for path in top_rtl]
-    eco["bench"]["files"] = [eco_root + path for path in models + bench]
-    eco["bench"]["plusargs"] = ECO_BENCH_RUNS
-    eco["flow"]["sdc"] = ["constraints/hix_top_eco1.sdc"]
-    for name, design in (("hix_top", top), ("hix_bank", bank), ("hix_top_eco1", eco)):
+    # Releases 1.1 and 1.2 are the top with its ECOs: the RTL and bench with the patches of each ECO
+    # up to its own, in the copy that make writes under build/.
+    designs = [("hix_top", top), ("hix_bank", bank)]
+    for name, runs in (("eco1", ECO_BENCH_RUNS), ("eco2", ECO2_BENCH_RUNS)):
+        eco_root = f"build/hix_top_{name}/src/"
+        eco = json.loads(json.dumps(top))
+        eco["files"] = [eco_root + path for path in top_rtl]
+        eco["bench"]["files"] = [eco_root + path for path in models + bench]
+        eco["bench"]["plusargs"] = runs
+        eco["flow"]["sdc"] = [f"constraints/hix_top_{name}.sdc"]
+        designs.append((f"hix_top_{name}", eco))
+    for name, design in designs:
         path = ROOT / "designs" / f"{name}.json"
         path.write_text(json.dumps(design, indent=2) + "\n")
     return 0

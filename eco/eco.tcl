@@ -1,4 +1,4 @@
-# ECO 1 on the routed top of release 1.0: the counters clear on read, and ID reads 0x48495802
+# ECO on a routed top (HIX_ECO_START)
 # The changed registers' new cones come from the synthesized patched RTL (HIX_ECO_CONES). They go
 # into the routed database in place of the old ones, and only the new and resized cells move.
 
@@ -290,10 +290,11 @@ proc route_changes {label} {
   detailed_route -output_drc $::env(REPORTS_DIR)/${label}_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
-# The new cone of the counters is deeper than the old one: synthesis, on ideal clocks, built the
-# all-ones prefix of the count as a chain, and the counter's gated clock arrives 70 ps before its
-# step registers' clock. The first repair sees the new wires only as estimates, so it aims 30 ps
-# past zero, and later rounds repair on the routed and extracted wires until setup is met.
+# The first repair sees the new wires only as estimates, so it aims 30 ps past zero, and later
+# rounds repair on the routed and extracted wires until setup is met. ECO 1 needed that margin: its
+# counter cone is deeper than the old one, since synthesis, on ideal clocks, built the all-ones
+# prefix of the count as a chain, and the counter's gated clock arrives 70 ps before its step
+# registers' clock.
 hold_start
 global_route -start_incremental
 repair_design
