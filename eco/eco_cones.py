@@ -271,32 +271,37 @@ def main():
     old = Netlist(args.old, args.top, directions, args.unit)
     new = Netlist(args.new, args.top, directions, args.unit)
 
-    old_endpoints = {(name, pin): net for name, pin, net in endpoints(old, patterns)}
+    # Registers are matched by name without synthesis's suffix, which names the kind of flop that it
+    # inferred and changes with the register's next-state logic. The routed top keeps the old name.
+    old_endpoints = {(name.split("$")[0], pin): (name, net) for name, pin, net in endpoints(old, patterns)}
     new_endpoints = endpoints(new, patterns)
     if not new_endpoints:
         raise SystemExit("eco_cones: no register of the new netlist matches the candidates")
 
     changed = []
     same = 0
-    for name, pin, net in new_endpoints:
-        if (name, pin) not in old_endpoints:
-            raise SystemExit(f"eco_cones: {name}/{pin} is not in the start netlist; a new register needs a scan chain")
-        if old.expression(old_endpoints[name, pin]) == new.expression(net):
+    for new_name, pin, net in new_endpoints:
+        key = (new_name.split("$")[0], pin)
+        if key not in old_endpoints:
+            raise SystemExit(f"eco_cones: {new_name}/{pin} is not in the start netlist; a new register needs a scan chain")
+        name, old_net = old_endpoints[key]
+        if old.expression(old_net) == new.expression(net):
             same += 1
         else:
-            changed.append((name, pin, net))
-    missing = set(old_endpoints) - {(name, pin) for name, pin, _ in new_endpoints}
+            changed.append((name, pin, net, old_net))
+    missing = set(old_endpoints) - {(name.split("$")[0], pin) for name, pin, _ in new_endpoints}
     if missing:
         raise SystemExit(f"eco_cones: registers gone from the new netlist: {sorted(missing)[:5]}")
 
     cells = {}
     boundary = {}
-    for name, pin, net in changed:
+    for name, pin, net, _ in changed:
         new.cone(net, cells, boundary)
     old_cells = {}
     old_boundary = {}
-    for name, pin, _ in changed:
-        old.cone(old_endpoints[name, pin], old_cells, old_boundary)
+    for name, pin, _, old_net in changed:
+        old.cone(old_net, old_cells, old_boundary)
+    changed = [(name, pin, net) for name, pin, net, _ in changed]
 
     def local(net):
         return f"{args.prefix}_{net.strip(chr(92)).strip('_').replace(' ', '').replace('/', '_')}"
