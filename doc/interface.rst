@@ -410,10 +410,11 @@ Flash back-end
 ==============
 
 The engine reads a stored key to confirm a fingerprint match. A request carries the operation's id
-and the slot's flash address. A request is outstanding from the cycle of its transfer on
+and the slot's flash address. A request is outstanding from the cycle after its transfer on
 ``fl_req_*`` (``fl_req_valid`` and ``fl_req_ready`` high) to the cycle in which the engine takes
-its last beat, both included. The engine has at most one request outstanding per id, and requests of
-different ids are sent in any order.
+its last beat, so a beat offered in the cycle of the transfer itself is not part of the response.
+The engine has at most one request outstanding per id, and requests of different ids are sent in
+any order.
 
 The back-end answers with ceil(len/16) beats, where len is the stored key's length on
 ``fl_rsp_len``. The beats of one id come in order, beat 0 first, and the last has
@@ -449,8 +450,8 @@ arrive. The table gives the outcome wherever a beat can meet a request of the sa
    * - while N's request is on ``fl_req_*`` (or held behind it) with ``fl_req_ready`` low
      - dropped and counted, as above
    * - in the cycle in which N's request is transferred
-     - taken as beat 0 of N's response
-   * - after the transfer, up to and including N's last beat
+     - dropped and counted, the response starts with the next beat of N
+   * - from the cycle after the transfer, up to and including N's last beat
      - taken as the next beat of N's response
    * - in the cycle after the one in which N's last beat was taken, or later with no new request
      - dropped and counted

@@ -517,10 +517,15 @@ cycle t+2. There is at most one request per id, and after every core reset no re
 register when the operation reaches the core.
 
 The back-end returns the stored key and its length, 16 bytes a beat. Beats of different ids may
-interleave, so verify keeps a beat count and a match state per id. It compares the lengths first
-and then each beat with the same beat of the staged key, ignoring bytes past the length. It takes
-every beat of a response, even after a mismatch. A beat whose id has no request outstanding is
-taken, dropped and counted. A beat taken in cycle d reaches the core as a verify answer in cycle
+interleave, so verify keeps an outstanding flag, a beat count and a match state per id. It compares
+the lengths first and then each beat with the same beat of the staged key, ignoring bytes past the
+length. It takes every beat of a response, even after a mismatch. The front registers each
+transfer on the port (``fl_req_valid`` and ``fl_req_ready`` high) with its id, behind a clock gate
+of its own, and verify sets the id's flag and clears its beat count from that register, in the
+cycle after the transfer. The last beat clears the flag. A beat whose id has no request
+outstanding, such as one for a match that still waits in a verify queue or in the flash request
+queue, or one offered in the cycle of the transfer itself, is taken, dropped and counted. The
+register keeps ``fl_req_ready``, which arrives late in the cycle, away from the 64 flags. A beat taken in cycle d reaches the core as a verify answer in cycle
 d+6 when it is the last beat of its response.
 
 Verify reads the staged key from the key buffer, one word for each flash beat. Verify reads have
@@ -1628,12 +1633,6 @@ been checked.
 - The scan shift check offsets the two clock trees by a fixed 292 ps measured on one routing,
   and it simulates without cell delays, so hold along one tree is left to shift-mode timing.
 - The top has 2.5 times its estimated cells (section Cell counts).
-- The interface counts a flash request as outstanding from its transfer on the port, and drops
-  and counts every beat whose id has none. The engine instead takes a beat for an id whose match
-  still waits in a verify or flash request queue as that request's response (the get then
-  misses), and drops the real response in its place, so FLASH_DROPPED stays right. A back-end that
-  keeps to the protocol never sends such a beat. The release 1.1 bench therefore sends beats for
-  idle ids only when no request can be queued.
 - The interface gives the cycle in which the core samples a counter only roughly, so the bench
   accepts either outcome of a read that ``hresetn`` cuts short, and the sum rule is not checked
   across a read that a reset loses. The unit bench of the AHB block checks those reads against

@@ -87,11 +87,13 @@ eco-start-$(1):
 # the ECO on the routed start, then the flow's final report and GDS on its result
 eco-top-$(1): $(call eco_build,$(1))/final/hix_top.odb
 
-$(call eco_results,$(1))/6_1_fill.odb: $(call eco_start_build,$(1))/final/hix_top.odb $(call eco_build,$(1))/cones.tcl eco/eco.tcl
+$(call eco_results,$(1))/6_1_fill.odb: $(call eco_start_build,$(1))/final/hix_top.odb $(call eco_build,$(1))/cones.tcl eco/eco.tcl \
+  $(wildcard eco/$(1)/settings.tcl)
 	$(MAKE) eco-start-$(1)
 	mkdir -p $$(@D)
 	$(call eco_orfs,,$(call eco_build,$(1))) run RUN_SCRIPT=$(ROOT)/eco/eco.tcl HIX_ECO_NAME=$(1) HIX_ECO_START=$(call eco_start_build,$(1))/final/hix_top.odb \
-	  HIX_ECO_SDC=$(call eco_start_sdc,$(1)) HIX_ECO_CONES=$(call eco_build,$(1))/cones.tcl RUN_LOG_NAME_STEM=eco
+	  HIX_ECO_SDC=$(call eco_start_sdc,$(1)) HIX_ECO_CONES=$(call eco_build,$(1))/cones.tcl \
+	  HIX_ECO_SETTINGS=$(ROOT)/eco/$(1)/settings.tcl RUN_LOG_NAME_STEM=eco
 
 $(call eco_build,$(1))/final/hix_top.odb: $(call eco_results,$(1))/6_1_fill.odb
 	$(call eco_orfs,,$(call eco_build,$(1))) do-6_report do-gds
@@ -126,7 +128,8 @@ equiv-$(1)-unchanged:
 # that a run that changes other cells fails.
 eco-except-$(1):
 	python3 eco/frozen_except.py --removed $(call eco_reports,$(1))/eco_removed.txt \
-	  --moved $(call eco_reports,$(1))/eco_moved.txt --generator "make eco-except-$(1)" \
+	  --moved $(call eco_reports,$(1))/eco_moved.txt $$$$(test -s $(call eco_reports,$(1))/eco_registers.txt && \
+	  echo --registers $(call eco_reports,$(1))/eco_registers.txt) --generator "make eco-except-$(1)" \
 	  --out signoff/hix_top_$(1).frozen.toml
 
 # pictures of the ECO top, the whole die and the changed area: added cells in red, resized ones in

@@ -16,6 +16,13 @@ set block [ord::get_db_block]
 set prefix $::env(HIX_ECO_NAME)
 source $::env(HIX_ECO_CONES)
 
+# settings of one ECO, whose defaults are those that ECO 1 was built with
+set place_from all
+set first_setup_margin 30
+if {[info exists ::env(HIX_ECO_SETTINGS)] && [file exists $::env(HIX_ECO_SETTINGS)]} {
+  source $::env(HIX_ECO_SETTINGS)
+}
+
 proc extract_and_time {label} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -50,8 +57,13 @@ proc moved_cells {label} {
 # boundaries of the new cones in the routed database
 # A register output keeps its net; a port is taken behind its input buffer, where the logic reads it.
 set nets [dict create]
+set clock_boundaries {}
 foreach entry $eco_boundary {
   lassign $entry name kind ref pin
+  if {$kind eq "clock"} {
+    lappend clock_boundaries $name
+    continue
+  }
   switch $kind {
     pin {
       set inst [$block findInst $ref]
@@ -89,12 +101,20 @@ set boundary_net_names [lmap net $boundary_nets {$net getName}]
 # new cells and nets
 global_route -start_incremental
 set new_insts {}
+set new_flops {}
+set new_gates {}
 foreach entry $eco_cells {
   lassign $entry name master_name connections
+  # A new flop goes in as its scan twin, as the flow's scan swap makes every flop.
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+    set master_name SDFHx${drive}_ASAP7_75t_$vt
+  }
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { utl::error FLW 955 "eco.tcl: no cell $master_name" }
   set inst [odb::dbInst_create $block $master $name]
   lappend new_insts $inst
+  if {[string match SDFH* $master_name]} { lappend new_flops $inst }
+  if {[string match ICG* $master_name]} { lappend new_gates $inst }
   foreach {pin net_name} $connections {
     if {![dict exists $nets $net_name]} {
       dict set nets $net_name [odb::dbNet_create $block $net_name]
@@ -152,9 +172,18 @@ utl::info FLW 956 "eco.tcl: [llength $new_insts] cells added, [llength $removed]
 
 # starting places
 # Each new cell starts at the mean of the placed cells it connects to, repeated so that cells
-# reached only through other new cells follow them.
+# reached only through other new cells follow them. With place_from set to drivers, a boundary net
+# counts only by its driver, and a port's not at all, so that a register or port far away, or the
+# many loads of a reset, cannot pull logic away from the registers it feeds.
 set micron [$block getDbUnitsPerMicron]
 set places [dict create]
+set boundary_set [dict create]
+set port_set [dict create]
+foreach entry $eco_boundary {
+  set name [[dict get $nets [lindex $entry 0]] getName]
+  dict set boundary_set $name 1
+  if {[lindex $entry 1] eq "port"} { dict set port_set $name 1 }
+}
 for {set round 0} {$round < 6} {incr round} {
   foreach inst $new_insts {
     set xs {}
@@ -162,9 +191,12 @@ for {set round 0} {$round < 6} {incr round} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set boundary [dict exists $boundary_set [$net getName]]
+      if {$place_from eq "drivers" && [dict exists $port_set [$net getName]]} continue
       foreach other [$net getITerms] {
         set peer [$other getInst]
         if {$peer eq $inst} continue
+        if {$place_from eq "drivers" && $boundary && ![$other isOutputSignal]} continue
         if {[dict exists $places [$peer getName]]} {
           lassign [dict get $places [$peer getName]] x y
         } elseif {[dict exists $start_cells [$peer getName]]} {
@@ -203,6 +235,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex [dict get $start_cells [$inst getName]] 0]
   }
 }
+# new registers on the clock tree and the scan chains
+if {[llength $new_flops] || [llength $new_gates]} {
+  source [file join [file dirname [info script]] eco_registers.tcl]
+}
+
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # repair
@@ -298,7 +335,7 @@ proc route_changes {label} {
 hold_start
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 30
+repair_timing -setup -setup_margin $first_setup_margin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 moved_cells "repair"
 place_repairs repair
@@ -337,7 +374,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach {kind names} [list added $added removed $removed resized $resized moved $moved \
-    rerouted [lmap net $touched {$net getName}]] {
+    rerouted [lmap net $touched {$net getName}] registers [lmap inst [concat $new_flops $new_gates] {$inst getName}]] {
   set record [open $::env(REPORTS_DIR)/eco_$kind.txt w]
   puts -nonewline $record [join [lsort $names] "\n"]
   close $record

@@ -213,8 +213,9 @@ class Netlist:
         self.memo[net] = digest
         return digest
 
-    def cone(self, net, cells, boundary):
-        """Cells of the logic that drives a net, and the boundary nets that it reads."""
+    def cone(self, net, cells, boundary, added=frozenset()):
+        """Cells of the logic that drives a net, and the boundary nets that it reads. Registers and
+        clock gates named in added are new, so the cone takes them in with their own inputs."""
         if re.fullmatch(r"\d+'[hbd][0-9a-fA-F]+", net):
             boundary[net] = ("const", net.split("'")[1][1:], "")
             return
@@ -223,7 +224,7 @@ class Netlist:
             return
         name, pin = self.drivers[net]
         cell, pins = self.instances[name]
-        if self.is_boundary(cell):
+        if self.is_boundary(cell) and name not in added:
             boundary[net] = ("pin", name, pin)
             return
         if name in cells:
@@ -231,7 +232,7 @@ class Netlist:
         cells[name] = (cell, pins)
         for input_pin, input_net in pins.items():
             if self.directions[cell].get(input_pin) == "INPUT":
-                self.cone(input_net, cells, boundary)
+                self.cone(input_net, cells, boundary, added)
 
 
 def endpoints(netlist, patterns):
@@ -278,12 +279,16 @@ def main():
     if not new_endpoints:
         raise SystemExit("eco_cones: no register of the new netlist matches the candidates")
 
+    # A register or clock gate that the start lacks is added whole, with its cones; the layout's ECO
+    # script puts a new flop on a scan chain and a new clock gate on the clock tree.
+    old_bases = {name.split("$")[0] for name in old.instances}
+    added = {name for name, _, _ in new_endpoints if name.split("$")[0] not in old_bases}
     changed = []
     same = 0
     for new_name, pin, net in new_endpoints:
+        if new_name in added:
+            continue
         key = (new_name.split("$")[0], pin)
-        if key not in old_endpoints:
-            raise SystemExit(f"eco_cones: {new_name}/{pin} is not in the start netlist; a new register needs a scan chain")
         name, old_net = old_endpoints[key]
         if old.expression(old_net) == new.expression(net):
             same += 1
@@ -296,12 +301,32 @@ def main():
     cells = {}
     boundary = {}
     for name, pin, net, _ in changed:
-        new.cone(net, cells, boundary)
+        new.cone(net, cells, boundary, added)
+    for name in sorted(added):
+        cell, pins = new.instances[name]
+        for pin, net in pins.items():
+            if net and new.directions[cell].get(pin) == "OUTPUT" and name not in cells:
+                new.cone(net, cells, boundary, added)
+    unused = added - set(cells)
+    if unused:
+        raise SystemExit(f"eco_cones: new registers that no changed cone reads: {sorted(unused)[:5]}")
+    # A port that clocks a new clock gate or flop is joined to the tree at a nearby leaf.
+    for net, (kind, ref, pin) in list(boundary.items()):
+        if kind == "port" and any(pins.get("CLK") == net for cell, pins in cells.values()):
+            boundary[net] = ("clock", ref, "")
     old_cells = {}
     old_boundary = {}
     for name, pin, _, old_net in changed:
         old.cone(old_net, old_cells, old_boundary)
     changed = [(name, pin, net) for name, pin, net, _ in changed]
+
+    # A boundary register whose suffix changed keeps its old name in the routed top.
+    old_names = {name.split("$")[0]: name for name in old.instances if "$" in name}
+
+    def routed_name(name):
+        if name in old.instances:
+            return name
+        return old_names.get(name.split("$")[0], name)
 
     def local(net):
         return f"{args.prefix}_{net.strip(chr(92)).strip('_').replace(' ', '').replace('/', '_')}"
@@ -310,12 +335,16 @@ def main():
              "# cells: name cell {pin net ...}; nets named ${prefix}_* are new, the others are boundaries."]
     lines.append("set eco_boundary {")
     for net, (kind, ref, pin) in sorted(boundary.items()):
+        if kind == "pin":
+            ref = routed_name(ref)
         lines.append(f"  {{{local(net)} {kind} {tcl_word(ref)} {tcl_word(pin)}}}")
     lines.append("}")
     lines.append("set eco_cells {")
     for name, (cell, pins) in sorted(cells.items()):
         connections = " ".join(f"{p} {local(n)}" for p, n in sorted(pins.items()) if n)
-        lines.append(f"  {{{local(name)} {cell} {{{connections}}}}}")
+        # A new register keeps the name that synthesis gave it, as the other registers do.
+        cell_name = tcl_word(name) if name in added else local(name)
+        lines.append(f"  {{{cell_name} {cell} {{{connections}}}}}")
     lines.append("}")
     lines.append("set eco_endpoints {")
     for name, pin, net in sorted(changed):
@@ -328,7 +357,8 @@ def main():
 
     kinds = collections.Counter(kind for kind, _, _ in boundary.values())
     report = [
-        f"candidate endpoints: {len(new_endpoints)}, changed {len(changed)}, unchanged {same}",
+        f"candidate endpoints: {len(new_endpoints)}, changed {len(changed)}, unchanged {same}"
+        + (f", new registers and clock gates {len(added)}" if added else ""),
         f"new cone cells: {len(cells)}",
         f"start cone cells (synthesized start, before layout): {len(old_cells)}",
         f"boundary nets: {len(boundary)} ({', '.join(f'{k} {v}' for k, v in sorted(kinds.items()))})",

@@ -36,3 +36,30 @@ to = ["u_ahb.u_regs.u_corrected.count", "u_ahb.u_regs.u_uncorrectable.count", "u
       "u_ahb.u_regs.u_corrected.u_count_gate.u_icg.ENA", "u_ahb.u_regs.u_uncorrectable.u_count_gate.u_icg.ENA",
       "u_ahb.u_regs.u_dropped.u_count_gate.u_icg.ENA"]
 reason = "the register index is held while the request is high, and a counter clears, with its clock gate open, on the synchronized request that loads the read word"
+
+# ECO bounds, from the synthesized cones of the 321 changed registers and the 8 new flops and clock
+# gate (make eco-cones-eco2): 1,269 new cone cells, 1,184 cells in the start's synthesized cones,
+# 372 boundary nets (352 register outputs, 19 ports and the clock) and 1,320 nets that the new
+# cones read or drive.
+# Added: the new cones, and up to one repair buffer on each of their nets. The cones fan out from
+# single registers to all 64 ids, which synthesis leaves unbuffered on ideal wires.
+[[goal]]
+figure = "cells_added"
+max = 2589
+# Removed: at most the start's cones, with a tenth more for the buffers that layout put into them.
+[[goal]]
+figure = "cells_removed"
+max = 1302
+# Resized and moved: only the drivers of the boundary nets may be resized, and a resized cell alone
+# may move.
+[[goal]]
+figure = "cells_resized"
+max = 372
+[[goal]]
+figure = "cells_moved"
+max = 372
+# Rerouted: the nets of the new cones and of their boundaries (1,269 + 372), and as many again for
+# neighbours that the router moves.
+[[goal]]
+figure = "nets_rerouted"
+max = 3282
