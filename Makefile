@@ -53,18 +53,18 @@ $(BUILD)/hix_bank:
 -include flow/gate.mk
 -include eco/eco.mk
 
-# sign-off of release 1.1: the layout of both levels, the ECO on the routed top, the sign-off command
-# on the bank and then on the ECO top, and the own checks, equivalence and unit benches of the ECO
-# top. Every step runs, and the target fails if any of them did. SIGNOFF_FLAGS passes --record or
-# --release to both runs. The command takes only one of them in a run, and a release run compares
-# its figures with the record, so --record comes first.
+# sign-off of release 1.2: the layout of both levels, the ECOs on the routed top (ECO 1, then ECO 2),
+# the sign-off command on the bank and then on the ECO 2 top, and the own checks, equivalence and
+# unit benches of the ECO top. Every step runs, and the target fails if any of them did.
+# SIGNOFF_FLAGS passes --record or --release to both runs. The command takes only one of them in a
+# run, and a release run compares its figures with the record, so --record comes first.
 SIGNOFF_FLAGS ?=
-ECO_CHECK_VARS = CHECK_TOP_DEF=$(ECO_BUILD)/final/hix_top.def CHECK_TOP_FINAL_NETLIST=$(ECO_BUILD)/final/hix_top.v \
-  CHECK_TOP_NETLIST=$(BUILD)/signoff/hix_top_$(ECO)/layout/final.v \
-  CHECK_TOP_SPEF='$(BUILD)/signoff/hix_top_$(ECO)/parasitics/{corner}.spef' CHECKS_OUT=$(BUILD)/checks/$(ECO) \
-  CHECK_SIM_SRC=$(ECO_SRC) CHECK_SIM_DESIGN=designs/hix_top_$(ECO).json CHECK_TOP_SDC=constraints/hix_top_$(ECO).sdc
+eco_check_vars = CHECK_TOP_DEF=$(BUILD)/hix_top_$(1)/final/hix_top.def CHECK_TOP_FINAL_NETLIST=$(BUILD)/hix_top_$(1)/final/hix_top.v \
+  CHECK_TOP_NETLIST=$(BUILD)/signoff/hix_top_$(1)/layout/final.v \
+  CHECK_TOP_SPEF='$(BUILD)/signoff/hix_top_$(1)/parasitics/{corner}.spef' CHECKS_OUT=$(BUILD)/checks/$(1) \
+  CHECK_SIM_SRC=$(BUILD)/hix_top_$(1)/src CHECK_SIM_DESIGN=designs/hix_top_$(1).json CHECK_TOP_SDC=constraints/hix_top_$(1).sdc
 
-.PHONY: signoff signoff-1.0 own-checks-eco
+.PHONY: signoff signoff-1.1 signoff-1.0 own-checks-eco own-checks-eco1
 signoff:
 	$(MAKE) final-bank views-bank final-top eco-top
 	status=0; \
@@ -76,9 +76,19 @@ signoff:
 	exit $$status
 
 own-checks-eco:
-	$(MAKE) own-checks $(ECO_CHECK_VARS)
+	$(MAKE) own-checks $(call eco_check_vars,$(ECO))
 
-# release 1.0, whose routed top the ECO starts from
+# release 1.1, whose routed top ECO 2 starts from
+signoff-1.1:
+	$(MAKE) final-bank views-bank final-top eco-top-eco1
+	status=0; \
+	signoff run signoff/hix_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/hix_top_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks $(call eco_check_vars,eco1) || status=1; \
+	$(MAKE) equiv-eco1 || status=1; \
+	exit $$status
+
+# release 1.0, whose routed top ECO 1 starts from
 signoff-1.0:
 	$(MAKE) final-bank views-bank final-top
 	status=0; \

@@ -454,9 +454,13 @@ checked is in the Layout flow notes, section Hand-off.
      - the partition's abstract, obstructions on M1 to M6, supply pins on M6
      - the routed bank database, as the top was built with it
    * - ``hix_top_slow.lib``, ``_typical``, ``_fast``
-     - timing model of the block at SS, TT and FF, func mode
+     - timing model of the block at SS, TT and FF in func mode, with the block's on-chip
+       variation in every arc
      - the routed top with sign-off's parasitics of the corner and the partition's model of the
-       same corner, one corner a session, constraints without their driving cells
+       same corner, one corner and mode a session, finished from flat timing of the same session
+   * - ``hix_top_bist_slow.lib``, ``_typical``, ``_fast``
+     - the same in bist mode
+     - as the func models
    * - ``hix_bank_slow.lib``, ``_typical``, ``_fast``
      - timing model of the partition
      - the routed bank with the flow's own extraction, as the top was built with it
@@ -487,8 +491,26 @@ checked is in the Layout flow notes, section Hand-off.
 
 A few things about these files are worth knowing before you use them.
 
-- The timing models cover func mode only. Use the SDC of each mode on the netlist and SPEF for
-  bist and shift.
+- The timing models cover func and bist. Use the SDC of shift on the netlist and SPEF for that
+  mode.
+- The models already carry the block's on-chip variation (the constraints' 0.95 and 1.05, and 0.90
+  and 1.10 on the SRAMs). Keep the chip's own derates off the ``hix_top`` instance, or its paths are
+  derated twice.
+- Each input pin has a capacitance range. Its upper end is the whole port net, and its lower end
+  is the load at which ``BUFx4_ASAP7_75t_R``, the budgets' driving cell, has the delay that our
+  flat timing shows into the real port wire. Your timer must take the lower end for early timing,
+  as ours does, or long port wires read hold slack that is not there (21 ps at ``key_data[74]`` at
+  SS with the whole net). A driver weaker than that buffer only adds pessimism.
+- The recovery arc of ``rst_n`` counts from the pin without the block's clock insertion, so the
+  900 ps bound with ``-ignore_clock_latency`` reads at the chip as it does in the block. Timed
+  against ``clk`` instead, ``rst_n`` reads the insertion (about 365 ps at SS) as pessimism.
+- Clocks must be propagated. The clock tree path arcs of the models carry no derates and serve
+  ideal clocks only, which the models do not support.
+- Read back against flat timing of the routed top, no port reads more slack at the chip than in
+  the block, beyond 0.2 ps. Outputs read up to 25.5 ps less at SS (13.2 ps at FF), because the
+  block's own timing takes clock reconvergence pessimism off against the budget's reference
+  register, and long port wires read up to 22.5 ps less setup and 15.0 ps less hold slack at SS.
+  Hand-off, section Pessimism that remains, gives every class of port.
 - The SRAMs have a typical timing view only, which the constraints derate by 10% either way. Every
   figure that involves an SRAM read or write, at any corner, is therefore an estimate.
 - The models leave out path exceptions that end on a pin or a clock, such as the bounds on the

@@ -219,14 +219,14 @@ HANDOFF_KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 comma := ,
 handoff_path = $(patsubst $(ROOT)/%,%,$(1))
 
-# The top comes from the routed ECO of release 1.1 and its own sign-off. HANDOFF_TOP=hix_top packs
-# release 1.0 instead. Either way the design and its files are named hix_top, and the bank is the
-# one of release 1.0. The ECO's patched RTL lies beside its layout.
-HANDOFF_TOP ?= hix_top_eco1
+# The top comes from the routed ECO 2 of release 1.2 and its own sign-off. HANDOFF_TOP=hix_top_eco1
+# packs release 1.1, and HANDOFF_TOP=hix_top release 1.0. Either way the design and its files are
+# named hix_top, and the bank is the one of release 1.0. An ECO's patched RTL lies beside its layout.
+HANDOFF_TOP ?= hix_top_eco2
 HANDOFF_TOP_FINAL = $(BUILD)/$(HANDOFF_TOP)/final
 HANDOFF_TOP_SIGNOFF = $(SIGNOFF_OUT)/$(HANDOFF_TOP)
 HANDOFF_TOP_RTL ?= $(if $(filter hix_top,$(HANDOFF_TOP)),rtl,$(BUILD)/$(HANDOFF_TOP)/src/rtl)
-# The ECO top is signed off with the constraints of its own name, 1.0's and one exception in shift.
+# An ECO top is signed off with the constraints of its own name, which source 1.0's.
 HANDOFF_TOP_SDC ?= constraints/$(HANDOFF_TOP).sdc
 
 # A session of the router on a level's flow settings, with its logs kept out of the level's folder
@@ -296,12 +296,18 @@ handoff-hix_bank:
 	cp $(BANK_VIEWS)/hix_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/hix_bank_$(corner).lib) $(HANDOFF)/hix_bank/
 	$(call handoff_record,hix_bank,hix_bank.lef hix_bank_slow.lib hix_bank_typical.lib hix_bank_fast.lib,views,build/hix_bank/views from the routed bank and the flow's extraction)
 
-# The top's timing models are written one corner a session with the bank's view of that corner. The
-# top's flow has no typical corner, so its library list comes in on the command line.
+# The top's timing models are written one corner and mode a session with the bank's view of that
+# corner, func under the old names and bist as hix_top_bist_<corner>.lib. The top's flow has no
+# typical corner, so its library list comes in on the command line. scripts/handoff_liberty.py then
+# finishes each model from the figures of its own session, the port budgets, and a table of the
+# budgets' driving cells into lumped loads at that corner, so the budgets come first.
 # The platform streams the top's soft placement blockages onto 31/0, a layer outside its map, so the
 # GDS check lets that layer pass.
 HANDOFF_TOP_TYPICAL := '$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS) $(BANK_VIEWS)/hix_bank_typical.lib'
 HANDOFF_TOP_SPEFS = slow $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef fast $(HANDOFF_TOP_SIGNOFF)/parasitics/FF.spef
+HANDOFF_MODEL_MODES := func bist
+handoff_model = hix_top_$(if $(filter bist,$(1)),bist_)$(2)
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,slow typical fast,$(call handoff_model,$(mode),$(corner)).lib))
 
 handoff-hix_top:
 	@test -s $(HANDOFF_TOP_RTL)/hix_top.sv || { \
@@ -312,18 +318,6 @@ handoff-hix_top:
 	$(call handoff_common,hix_top,$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP_SIGNOFF),--block hix_bank=$(BUILD)/hix_bank/final/hix_bank.gds --extra-layer 31/0,M9,72,--block hix_bank:$(BUILD)/hix_bank/final/hix_bank.v:16)
 	@test "$$(grep -c '^ *hix_bank u_bank[0-3] ' $(HANDOFF)/hix_top/hix_top.v)" = 4 && ! grep -q '^module hix_bank\b' $(HANDOFF)/hix_top/hix_top.v || { \
 	  echo "handoff-hix_top: the top's netlist does not instantiate hix_bank as u_bank0 to u_bank3 alone"; exit 1; }
-	for pair in SS:slow TT:typical FF:fast; do \
-	  corner=$${pair%:*}; name=$${pair#*:}; \
-	  $(call handoff_session,hix_top,views_top.tcl,$(HANDOFF_TOP_FINAL)/hix_top.odb) CORNERS=$$name HIX_MODE=func \
-	    HIX_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef HIX_MODEL_SDC=$(HANDOFF_WORK)/hix_top/model_$$name.sdc \
-	    HIX_LIBERTY=$(HANDOFF)/hix_top/hix_top_$$name.lib TYPICAL_LIB_FILES=$(HANDOFF_TOP_TYPICAL) \
-	    $$(test $$name = slow && echo HIX_LEF=$(HANDOFF_WORK)/hix_top/abstract.lef HIX_STRAPS=$(HANDOFF_WORK)/hix_top/straps.txt) \
-	    HIX_STRAP_LAYERS="M8 M9" RUN_LOG_NAME_STEM=views_$$name > /dev/null || { tail -20 $(HANDOFF_WORK)/hix_top/logs/views_$$name.log; exit 1; }; \
-	done
-	$(call handoff_record,hix_top,hix_top_slow.lib hix_top_typical.lib hix_top_fast.lib,liberty,$(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb in func mode with sign-off's parasitics and the bank's view of that corner)
-	python3 scripts/handoff_lef.py --lef $(HANDOFF_WORK)/hix_top/abstract.lef --tech-lef $(HANDOFF_TECH_LEF) --signal-top M7 \
-	  --supply-layer M9 --straps $(HANDOFF_WORK)/hix_top/straps.txt --out $(HANDOFF)/hix_top/hix_top.lef
-	$(call handoff_record,hix_top,hix_top.lef,lef,the router's abstract of $(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb with the supply straps)
 	for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_session,hix_top,budgets.tcl,$(HANDOFF_TOP_FINAL)/hix_top.odb) HIX_MODE=$$mode \
 	    HIX_SPEFS="$(HANDOFF_TOP_SPEFS)" HIX_BUDGET_OUT=$(HANDOFF_WORK)/hix_top/budgets_$$mode.txt \
@@ -332,6 +326,39 @@ handoff-hix_top:
 	python3 scripts/handoff_budgets.py --level hix_top --source $(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb \
 	  $(foreach mode,$(HANDOFF_MODES),--notes $(HANDOFF_WORK)/hix_top/budgets_$(mode).txt) --out $(HANDOFF)/hix_top/hix_top_budgets.txt
 	$(call handoff_record,hix_top,hix_top_budgets.txt,budgets,$(HANDOFF_TOP_SDC) of each mode as the router read it on $(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb with sign-off's SS and FF parasitics)
+	drivers="$$(awk '$$1 == "port" && $$10 != "-" { print $$10 }' $(HANDOFF)/hix_top/hix_top_budgets.txt | sort -u)"; \
+	test -n "$$drivers" || { echo "handoff-hix_top: the budgets name no driving cell"; exit 1; }; \
+	for name in slow typical fast; do \
+	  $(call handoff_session,hix_top,views_top.tcl,) CORNERS=$$name TYPICAL_LIB_FILES=$(HANDOFF_TOP_TYPICAL) \
+	    HIX_LUMPED=$(HANDOFF_WORK)/hix_top/lumped_$$name.txt HIX_DRIVERS="$$drivers" RUN_LOG_NAME_STEM=lumped_$$name > /dev/null \
+	    || { tail -20 $(HANDOFF_WORK)/hix_top/logs/lumped_$$name.log; exit 1; }; \
+	done
+	for mode in $(HANDOFF_MODEL_MODES); do \
+	  for pair in SS:slow TT:typical FF:fast; do \
+	    corner=$${pair%:*}; name=$${pair#*:}; model=hix_top_$$(test $$mode = func || echo $${mode}_)$$name; \
+	    $(call handoff_session,hix_top,views_top.tcl,$(HANDOFF_TOP_FINAL)/hix_top.odb) CORNERS=$$name HIX_MODE=$$mode \
+	      HIX_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$$corner.spef HIX_MODEL_SDC=$(HANDOFF_WORK)/hix_top/model_$${mode}_$$name.sdc \
+	      HIX_LIBERTY=$(HANDOFF_WORK)/hix_top/$$model.lib HIX_MODEL_NAME=$$model \
+	      HIX_BOUNDARY=$(HANDOFF_WORK)/hix_top/boundary_$${mode}_$$name.txt TYPICAL_LIB_FILES=$(HANDOFF_TOP_TYPICAL) \
+	      $$(test $$mode-$$name = func-slow && echo HIX_LEF=$(HANDOFF_WORK)/hix_top/abstract.lef HIX_STRAPS=$(HANDOFF_WORK)/hix_top/straps.txt) \
+	      HIX_STRAP_LAYERS="M8 M9" RUN_LOG_NAME_STEM=views_$${mode}_$$name > /dev/null \
+	      || { tail -20 $(HANDOFF_WORK)/hix_top/logs/views_$${mode}_$$name.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/handoff_lef.py --lef $(HANDOFF_WORK)/hix_top/abstract.lef --tech-lef $(HANDOFF_TECH_LEF) --signal-top M7 \
+	  --supply-layer M9 --straps $(HANDOFF_WORK)/hix_top/straps.txt --out $(HANDOFF)/hix_top/hix_top.lef
+	$(call handoff_record,hix_top,hix_top.lef,lef,the router's abstract of $(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb with the supply straps)
+	rm -f $(HANDOFF_WORK)/hix_top/liberty.txt
+	for mode in $(HANDOFF_MODEL_MODES); do \
+	  for name in slow typical fast; do \
+	    model=hix_top_$$(test $$mode = func || echo $${mode}_)$$name; \
+	    python3 scripts/handoff_liberty.py --model $(HANDOFF_WORK)/hix_top/$$model.lib \
+	      --figures $(HANDOFF_WORK)/hix_top/boundary_$${mode}_$$name.txt --lumped $(HANDOFF_WORK)/hix_top/lumped_$$name.txt \
+	      --budgets $(HANDOFF)/hix_top/hix_top_budgets.txt --mode $$mode --out $(HANDOFF)/hix_top/$$model.lib \
+	      --summary $(HANDOFF_WORK)/hix_top/liberty.txt || exit 1; \
+	  done; \
+	done
+	$(call handoff_record,hix_top,$(HANDOFF_MODELS),liberty,$(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb in that mode with sign-off's parasitics and the bank's view of that corner$(comma) finished by scripts/handoff_liberty.py from the same session's flat timing)
 	python3 scripts/bist_table.py --rtl $(HANDOFF_TOP_RTL) --bench-log "$(HANDOFF_TOP_SIGNOFF)/bench/run.test=bist.log" \
 	  --out $(HANDOFF)/hix_top/hix_top_bist.txt
 	$(call handoff_record,hix_top,hix_top_bist.txt,bist,$(call handoff_path,$(HANDOFF_TOP_RTL)) and sign-off's bench run bist)
@@ -341,15 +368,18 @@ handoff: handoff-hix_bank handoff-hix_top
 	  $(foreach level,hix_bank hix_top,--steps $(HANDOFF_WORK)/$(level)/steps.txt --note $(HANDOFF_WORK)/$(level)/signoff.txt)
 
 # read-back of the top's hand-off
-# The chip level reads the hand-off's LEF and each corner's Liberty model, with the budgets as its
-# port delays, and the same ports are timed flat on the routed top with sign-off's parasitics. Each
-# session runs whatever the others did, and the check then fails on a step that did not finish as
-# well as on any miss that flow/handoff_misses.txt does not list.
+# The chip level reads the hand-off's LEF and the Liberty model of each corner and mode, with the
+# budgets as its port delays, and the same ports are timed flat on the routed top with sign-off's
+# parasitics in each mode. Each session runs whatever the others did, and the check then fails on a
+# step that did not finish as well as on any miss that flow/handoff_misses.txt does not list. A miss
+# is a port, check, corner and mode where the chip reads more slack than flat timing, beyond the
+# tolerance.
 READBACK := $(BUILD)/handoff-readback
-READBACK_TOLERANCE := 10
+READBACK_TOLERANCE := 1
 READBACK_CORNERS := slow fast
-READBACK_FILES := $(addprefix $(HANDOFF)/hix_top/hix_top,.lef .v _pins.txt _budgets.txt \
-  $(foreach corner,$(READBACK_CORNERS),_$(corner).lib))
+READBACK_MODES := func bist
+READBACK_FILES := $(addprefix $(HANDOFF)/hix_top/hix_top,.lef .v _pins.txt _budgets.txt) \
+  $(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),$(HANDOFF)/hix_top/$(call handoff_model,$(mode),$(corner)).lib))
 
 handoff-readback:
 	@for file in $(READBACK_FILES) $(HANDOFF_TOP_FINAL)/hix_top.odb $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef \
@@ -359,20 +389,24 @@ handoff-readback:
 	rm -rf $(READBACK)
 	mkdir -p $(READBACK)
 	python3 scripts/handoff_readback.py prepare --netlist $(HANDOFF)/hix_top/hix_top.v \
-	  --budgets $(HANDOFF)/hix_top/hix_top_budgets.txt --corners $(READBACK_CORNERS) --out $(READBACK)
+	  --budgets $(HANDOFF)/hix_top/hix_top_budgets.txt --modes $(READBACK_MODES) --corners $(READBACK_CORNERS) --out $(READBACK)
 	failed=""; \
-	for corner in $(READBACK_CORNERS); do \
-	  $(call router_session,hix_top,readback.tcl,,$(READBACK)) HIX_SDC=$(ROOT)/$(HANDOFF_TOP_SDC) HIX_SIDE=chip HIX_CORNER=$$corner \
-	    HIX_READBACK_WORK=$(READBACK) HIX_LEF=$(HANDOFF)/hix_top/hix_top.lef \
-	    HIX_LIBERTY=$(HANDOFF)/hix_top/hix_top_$$corner.lib RUN_LOG_NAME_STEM=chip_$$corner > /dev/null \
-	    || { tail -5 $(READBACK)/logs/chip_$$corner.log; failed="$$failed --failed chip_$$corner"; }; \
+	for mode in $(READBACK_MODES); do \
+	  for corner in $(READBACK_CORNERS); do \
+	    model=hix_top_$$(test $$mode = func || echo $${mode}_)$$corner; \
+	    $(call router_session,hix_top,readback.tcl,,$(READBACK)) HIX_SDC=$(ROOT)/$(HANDOFF_TOP_SDC) HIX_SIDE=chip \
+	      HIX_MODE=$$mode HIX_CORNER=$$corner HIX_READBACK_WORK=$(READBACK) HIX_LEF=$(HANDOFF)/hix_top/hix_top.lef \
+	      HIX_LIBERTY=$(HANDOFF)/hix_top/$$model.lib RUN_LOG_NAME_STEM=chip_$${mode}_$$corner > /dev/null \
+	      || { tail -5 $(READBACK)/logs/chip_$${mode}_$$corner.log; failed="$$failed --failed chip_$${mode}_$$corner"; }; \
+	  done; \
+	  $(call router_session,hix_top,readback.tcl,$(HANDOFF_TOP_FINAL)/hix_top.odb,$(READBACK)) HIX_SDC=$(ROOT)/$(HANDOFF_TOP_SDC) \
+	    HIX_SIDE=flat HIX_MODE=$$mode HIX_SPEFS="$(HANDOFF_TOP_SPEFS)" HIX_READBACK_WORK=$(READBACK) \
+	    RUN_LOG_NAME_STEM=flat_$$mode > /dev/null || { tail -5 $(READBACK)/logs/flat_$$mode.log; failed="$$failed --failed flat_$$mode"; }; \
 	done; \
-	$(call router_session,hix_top,readback.tcl,$(HANDOFF_TOP_FINAL)/hix_top.odb,$(READBACK)) HIX_SDC=$(ROOT)/$(HANDOFF_TOP_SDC) HIX_SIDE=flat HIX_MODE=func \
-	  HIX_SPEFS="$(HANDOFF_TOP_SPEFS)" HIX_READBACK_WORK=$(READBACK) RUN_LOG_NAME_STEM=flat > /dev/null \
-	  || { tail -5 $(READBACK)/logs/flat.log; failed="$$failed --failed flat"; }; \
 	python3 scripts/handoff_readback.py check --netlist $(call handoff_path,$(HANDOFF))/hix_top/hix_top.v \
-	  --budgets $(call handoff_path,$(HANDOFF))/hix_top/hix_top_budgets.txt --corners $(READBACK_CORNERS) --work $(READBACK) \
+	  --budgets $(call handoff_path,$(HANDOFF))/hix_top/hix_top_budgets.txt --modes $(READBACK_MODES) --corners $(READBACK_CORNERS) \
+	  --work $(READBACK) --models $(call handoff_path,$(HANDOFF))/hix_top \
 	  --lef $(call handoff_path,$(HANDOFF))/hix_top/hix_top.lef --lef-pins $(READBACK)/lef_pins.txt \
-	  --pin-order $(call handoff_path,$(HANDOFF))/hix_top/hix_top_pins.txt --flat $(READBACK)/slacks_flat.txt \
-	  --flat-source "$(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb with $(call handoff_path,$(HANDOFF_TOP_SIGNOFF))/parasitics/SS.spef and FF.spef, $(HANDOFF_TOP_SDC) in func mode" \
+	  --pin-order $(call handoff_path,$(HANDOFF))/hix_top/hix_top_pins.txt \
+	  --flat-source "$(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb with $(call handoff_path,$(HANDOFF_TOP_SIGNOFF))/parasitics/SS.spef and FF.spef, $(HANDOFF_TOP_SDC) in each mode" \
 	  --tolerance $(READBACK_TOLERANCE) --known flow/handoff_misses.txt $$failed --report $(READBACK)/report.txt

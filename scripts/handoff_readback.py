@@ -2,10 +2,11 @@
 """Read-back of the top's hand-off as a chip integrator would see it.
 
 prepare: writes the chip netlist, one instance of the block with every port on a chip port, and the
-chip's constraints of each corner from the budget table.
-check: compares the chip's boundary timing with the routed top timed flat, and the LEF's pins with
-the netlist, the Liberty models and the pin order file, then writes the report. Any difference not
-listed as a known miss fails it, and so does a missing or unreadable file.
+chip's constraints of each mode and corner from the budget table.
+check: compares the chip's boundary timing with the routed top timed flat in each mode, and the
+LEF's pins with the netlist, the Liberty models and the pin order file, then writes the report. A
+port where the chip reads more slack than flat timing, beyond the tolerance, is a miss. Any miss not
+listed as known fails the check, and so does a missing or unreadable file.
 """
 import argparse
 import os
@@ -180,7 +181,7 @@ def ports_text(names):
     return "[get_ports {" + " ".join(sorted(names)) + "}]"
 
 
-def write_chip_sdc(path, corner, clocks, references, rows):
+def write_chip_sdc(path, mode, corner, clocks, references, rows):
     """Constraints of the chip for one corner: the budgets, moved from the reference register to the clock port."""
     commands = {}
 
@@ -234,9 +235,9 @@ def write_chip_sdc(path, corner, clocks, references, rows):
                 add(f"{command} -clock {row['clock']}{edge} -{side} {value:.2f}{add_delay}", port)
 
     with open(path, "w") as out:
-        out.write(f"# Chip constraints of the read-back at the {corner} corner, written by scripts/handoff_readback.py\n"
-                  "# from the hand-off's budgets. Each delay counts from the clock port, with the reference\n"
-                  "# register's arrival at this corner taken into it.\n")
+        out.write(f"# Chip constraints of the read-back in {mode} mode at the {corner} corner, written by\n"
+                  "# scripts/handoff_readback.py from the hand-off's budgets. Each delay counts from the clock\n"
+                  "# port, with the reference register's arrival at this corner taken into it.\n")
         for clock in clocks:
             rise, fall = clock["waveform"].split("/")
             out.write(f"create_clock -name {clock['name']} -period {clock['period']} -waveform {{{rise} {fall}}} "
@@ -253,13 +254,15 @@ def write_chip_sdc(path, corner, clocks, references, rows):
 
 def prepare(arguments):
     ports, buses = read_netlist_ports(arguments.netlist, arguments.top)
-    clocks, references, rows = read_budgets(arguments.budgets, arguments.mode)
     os.makedirs(arguments.out, exist_ok=True)
     write_chip_netlist(os.path.join(arguments.out, "chip.v"), arguments.top, ports, buses)
-    for corner in arguments.corners:
-        write_chip_sdc(os.path.join(arguments.out, f"chip_{corner}.sdc"), corner, clocks, references, rows)
-    print(f"handoff_readback: chip of {len(ports)} ports and constraints at {', '.join(arguments.corners)} "
-          f"in {arguments.out}")
+    for mode in arguments.modes:
+        clocks, references, rows = read_budgets(arguments.budgets, mode)
+        for corner in arguments.corners:
+            write_chip_sdc(os.path.join(arguments.out, f"chip_{mode}_{corner}.sdc"), mode, corner, clocks,
+                           references, rows)
+    print(f"handoff_readback: chip of {len(ports)} ports and constraints of {', '.join(arguments.modes)} at "
+          f"{', '.join(arguments.corners)} in {arguments.out}")
 
 
 # check
@@ -354,8 +357,9 @@ def compare_pins(netlist, buses, lef, libs, order, straps, size):
     return misses
 
 
-def compare_timing(rows, flat, chips, tolerance):
-    """Per port, corner and check: (port, corner, check, flat, chip, difference, far end) and the misses."""
+def compare_timing(mode, rows, flat, chips, tolerance):
+    """Per port, corner and check of one mode: (port, mode, corner, check, flat, chip, chip minus flat, far end),
+    and the misses, where the chip reads more slack than flat timing beyond the tolerance."""
     compared, misses, skipped = [], [], []
     for row in rows:
         port = row["name"]
@@ -368,23 +372,26 @@ def compare_timing(rows, flat, chips, tolerance):
             for check in CHECKS:
                 key = (port, corner, check)
                 if key not in flat or key not in chips[corner]:
-                    raise CannotRun(f"no {check} slack of {port} at {corner} on the "
+                    raise CannotRun(f"no {check} slack of {port} at {corner} in {mode} mode on the "
                                     f"{'flat' if key not in flat else 'chip'} side")
                 flat_slack, flat_end = flat[key]
                 chip_slack, _ = chips[corner][key]
+                entry = (port, mode, corner, check, flat_slack, chip_slack)
                 if flat_slack is None and chip_slack is None:
-                    compared.append((port, corner, check, None, None, None, "-"))
-                    continue
-                if flat_slack is None or chip_slack is None:
-                    side = "the chip" if flat_slack is None else "the flat top"
-                    compared.append((port, corner, check, flat_slack, chip_slack, None, flat_end))
-                    misses.append((f"timing {port} {corner} {check}", f"a timed path on {side} only"))
-                    continue
-                difference = chip_slack - flat_slack
-                compared.append((port, corner, check, flat_slack, chip_slack, difference, flat_end))
-                if abs(difference) > tolerance:
-                    misses.append((f"timing {port} {corner} {check}",
-                                   f"chip {chip_slack:.2f} ps against flat {flat_slack:.2f} ps ({difference:+.2f} ps)"))
+                    compared.append(entry + (None, "-"))
+                elif chip_slack is None:
+                    compared.append(entry + (None, flat_end))
+                    misses.append((f"timing {port} {mode} {corner} {check}",
+                                   f"flat timing has a path ({flat_slack:.2f} ps) and the chip none"))
+                elif flat_slack is None:
+                    compared.append(entry + (None, "-"))
+                else:
+                    difference = chip_slack - flat_slack
+                    compared.append(entry + (difference, flat_end))
+                    if difference > tolerance:
+                        misses.append((f"timing {port} {mode} {corner} {check}",
+                                       f"chip {chip_slack:.2f} ps against flat {flat_slack:.2f} ps "
+                                       f"({difference:+.2f} ps)"))
     return compared, misses, skipped
 
 
@@ -393,27 +400,30 @@ def slack_text(value):
 
 
 def group_table(compared):
-    """One line per port group, corner and check, with the port of the largest difference."""
+    """One line per port group, mode, corner and check: worst slacks, and the ports of the largest
+    optimism (chip minus flat at its highest) and the largest pessimism (at its lowest)."""
     groups = {}
-    for port, corner, check, flat, chip, difference, _ in compared:
-        groups.setdefault((bus_of(port), corner, check), []).append((port, flat, chip, difference))
-    lines = [f"{'group':<16} {'bits':>4} {'corner':<6} {'check':<5} {'flat worst':>10} {'chip worst':>10} "
-             f"{'largest diff':>12}  port"]
-    for (group, corner, check), members in sorted(groups.items()):
+    for port, mode, corner, check, flat, chip, difference, _ in compared:
+        groups.setdefault((bus_of(port), mode, corner, check), []).append((port, flat, chip, difference))
+    lines = [f"{'group':<14} {'bits':>4} {'mode':<4} {'corner':<6} {'check':<5} {'flat':>8} {'chip':>8} "
+             f"{'optimism':>9} {'at':<18} {'pessimism':>9} at"]
+    for (group, mode, corner, check), members in sorted(groups.items()):
         flats = [flat for _, flat, _, _ in members if flat is not None]
         chips = [chip for _, _, chip, _ in members if chip is not None]
-        differences = [(abs(difference), difference, port) for port, _, _, difference in members if difference is not None]
-        unmatched = [port for port, flat, chip, _ in members if (flat is None) != (chip is None)]
-        if differences:
-            _, largest, port = max(differences)
-            largest_text = f"{largest:+.1f}"
-        else:
-            largest_text, port = "-", "-"
-        if unmatched:
-            largest_text, port = "one side", unmatched[0]
-        lines.append(f"{group:<16} {len(members):>4} {corner:<6} {check:<5} "
-                     f"{slack_text(min(flats) if flats else None):>10} {slack_text(min(chips) if chips else None):>10} "
-                     f"{largest_text:>12}  {port}")
+        differences = [(difference, port) for port, _, _, difference in members if difference is not None]
+        high = max(differences, default=None)
+        low = min(differences, default=None)
+        flat_only = [port for port, flat, chip, _ in members if flat is not None and chip is None]
+        chip_only = [port for port, flat, chip, _ in members if flat is None and chip is not None]
+        high_text, high_port = (f"{high[0]:+.1f}", high[1]) if high else ("-", "-")
+        low_text, low_port = (f"{low[0]:+.1f}", low[1]) if low else ("-", "-")
+        if flat_only:
+            high_text, high_port = "flat only", flat_only[0]
+        if chip_only and not low:
+            low_text, low_port = "chip only", chip_only[0]
+        lines.append(f"{group:<14} {len(members):>4} {mode:<4} {corner:<6} {check:<5} "
+                     f"{slack_text(min(flats) if flats else None):>8} {slack_text(min(chips) if chips else None):>8} "
+                     f"{high_text:>9} {high_port:<18} {low_text:>9} {low_port}")
     return lines
 
 
@@ -421,23 +431,26 @@ def check(arguments):
     problems = [f"STEP FAILED: {step}" for step in arguments.failed]
     lines, misses = [], []
     lef, netlist, libs, order, straps = {}, {}, {}, {}, []
+    compared, skipped = [], []
     try:
         known = read_known(arguments.known)
         netlist, buses = read_netlist_ports(arguments.netlist, arguments.top)
-        clocks, references, rows = read_budgets(arguments.budgets, arguments.mode)
         size, lef = read_lef_pins(arguments.lef_pins)
-        libs = {corner: read_lib_pins(os.path.join(arguments.work, f"lib_pins_{corner}.txt"))
-                for corner in arguments.corners}
         order, straps = read_pin_order(arguments.pin_order)
-        flat = read_slacks(arguments.flat)
-        chips = {corner: read_slacks(os.path.join(arguments.work, f"slacks_chip_{corner}.txt"))
-                 for corner in arguments.corners}
-        pin_misses = compare_pins(netlist, buses, lef, libs, order, straps, size)
-        compared, timing_misses, skipped = compare_timing(rows, flat, chips, arguments.tolerance)
-        misses = pin_misses + timing_misses
+        libs = {f"{mode} {corner}": read_lib_pins(os.path.join(arguments.work, f"lib_pins_{mode}_{corner}.txt"))
+                for mode in arguments.modes for corner in arguments.corners}
+        misses += compare_pins(netlist, buses, lef, libs, order, straps, size)
+        for mode in arguments.modes:
+            _, _, rows = read_budgets(arguments.budgets, mode)
+            flat = read_slacks(os.path.join(arguments.work, f"slacks_flat_{mode}.txt"))
+            chips = {corner: read_slacks(os.path.join(arguments.work, f"slacks_chip_{mode}_{corner}.txt"))
+                     for corner in arguments.corners}
+            mode_compared, mode_misses, skipped = compare_timing(mode, rows, flat, chips, arguments.tolerance)
+            compared += mode_compared
+            misses += mode_misses
     except CannotRun as error:
         problems.append(f"CANNOT RUN: {error}")
-        compared, skipped, pin_misses, known = [], [], [], []
+        compared, skipped, known = [], [], []
 
     def known_entry(key):
         return next((entry for entry in known if entry[1].match(key)), None)
@@ -450,20 +463,29 @@ def check(arguments):
             listed.setdefault(entry[0], []).append((key, text))
     stale = [entry[0] for entry in known if entry[0] not in listed]
 
-    timed = [entry for entry in compared if entry[5] is not None]
-    lines.append(f"Read-back of the {arguments.top} hand-off ({arguments.mode} mode)")
-    lines.append(f"  chip side: {arguments.lef} and the Liberty models of {', '.join(arguments.corners)}, "
-                 f"the budgets of {arguments.budgets}")
+    timed = [entry for entry in compared if entry[6] is not None]
+    lines.append(f"Read-back of the {arguments.top} hand-off ({', '.join(arguments.modes)} modes)")
+    lines.append(f"  chip side: {arguments.lef} and the Liberty models in {arguments.models} of "
+                 f"{', '.join(arguments.modes)} at {', '.join(arguments.corners)}, the budgets of {arguments.budgets}")
     lines.append(f"  flat side: {arguments.flat_source}")
-    lines.append(f"  tolerance: {arguments.tolerance:.1f} ps on the difference of a port's worst slack, chip minus flat")
+    lines.append(f"  rule: chip slack minus flat slack at most {arguments.tolerance:.1f} ps at every port, check, "
+                 f"corner and mode")
     lines.append("")
     if compared:
-        lines.append(f"Timing: {len(timed)} port checks compared at {', '.join(arguments.corners)}, "
-                     f"{len(compared) - len(timed)} without a timed path on either side, "
-                     f"{len(skipped)} clock ports not compared ({', '.join(port for port, _ in skipped)})")
-        worst = max(timed, key=lambda entry: abs(entry[5]), default=None)
-        if worst:
-            lines.append(f"  largest difference {worst[5]:+.2f} ps at {worst[0]} {worst[1]} {worst[2]}")
+        one_sided = [entry for entry in compared if entry[6] is None and (entry[4] is None) != (entry[5] is None)]
+        lines.append(f"Timing: {len(timed)} port checks compared in {', '.join(arguments.modes)} at "
+                     f"{', '.join(arguments.corners)}, {len(compared) - len(timed) - len(one_sided)} without a "
+                     f"timed path on either side, {len(one_sided)} on one side only, {len(skipped)} clock ports "
+                     f"not compared ({', '.join(port for port, _ in skipped)})")
+        for mode in arguments.modes:
+            for corner in arguments.corners:
+                these = [entry for entry in timed if entry[1] == mode and entry[2] == corner]
+                if not these:
+                    continue
+                high = max(these, key=lambda entry: entry[6])
+                low = min(these, key=lambda entry: entry[6])
+                lines.append(f"  {mode} {corner}: largest optimism {high[6]:+.2f} ps at {high[0]} {high[3]}, "
+                             f"largest pessimism {low[6]:+.2f} ps at {low[0]} {low[3]}")
         lines.append("")
         lines += group_table(compared)
         lines.append("")
@@ -490,9 +512,9 @@ def check(arguments):
         out.write("\n".join(lines) + "\n")
     if compared:
         with open(os.path.join(arguments.work, "slacks_compared.txt"), "w") as out:
-            out.write("# port corner check flat_ps chip_ps chip_minus_flat_ps flat_far_end\n")
-            for port, corner, check_name, flat_slack, chip_slack, difference, end in compared:
-                out.write(f"{port} {corner} {check_name} {slack_text(flat_slack)} {slack_text(chip_slack)} "
+            out.write("# port mode corner check flat_ps chip_ps chip_minus_flat_ps flat_far_end\n")
+            for port, mode, corner, check_name, flat_slack, chip_slack, difference, end in compared:
+                out.write(f"{port} {mode} {corner} {check_name} {slack_text(flat_slack)} {slack_text(chip_slack)} "
                           f"{'-' if difference is None else f'{difference:+.2f}'} {end}\n")
     print("\n".join(lines))
     return 0 if passed else 1
@@ -506,17 +528,18 @@ def main():
         sub.add_argument("--top", default="hix_top")
         sub.add_argument("--netlist", required=True, help="the hand-off's netlist of the top")
         sub.add_argument("--budgets", required=True, help="the hand-off's budget table")
-        sub.add_argument("--mode", default="func", help="the mode of the timing models")
+        sub.add_argument("--modes", nargs="+", default=["func", "bist"])
         sub.add_argument("--corners", nargs="+", default=["slow", "fast"])
     prepare_parser, check_parser = commands.choices["prepare"], commands.choices["check"]
     prepare_parser.add_argument("--out", required=True, help="the read-back's folder")
     check_parser.add_argument("--work", required=True, help="the read-back's folder, with the sessions' files")
+    check_parser.add_argument("--models", required=True, help="the folder of the Liberty models, for the report")
     check_parser.add_argument("--lef", required=True, help="the LEF that the chip sessions read, for the report")
     check_parser.add_argument("--lef-pins", required=True, help="the LEF's pins as the chip session found them")
     check_parser.add_argument("--pin-order", required=True)
-    check_parser.add_argument("--flat", required=True, help="port slacks of the routed top")
     check_parser.add_argument("--flat-source", required=True, help="what the flat side timed, for the report")
-    check_parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    check_parser.add_argument("--tolerance", type=float, required=True,
+                              help="ps of chip slack above flat slack that still pass")
     check_parser.add_argument("--known", required=True, help="the committed list of known misses")
     check_parser.add_argument("--failed", action="append", default=[], help="a step that did not finish")
     check_parser.add_argument("--report", required=True)

@@ -1,5 +1,5 @@
-# Read-back of the top's hand-off: the chip level on the LEF and one corner's Liberty model
-# (HIX_SIDE=chip), or the routed top timed flat with sign-off's parasitics (HIX_SIDE=flat)
+# Read-back of the top's hand-off: the chip level on the LEF and the Liberty model of one corner and
+# mode (HIX_SIDE=chip), or the routed top timed flat in one mode with sign-off's parasitics (HIX_SIDE=flat)
 
 # worst slack of every signal port at each corner, setup and hold, with the far end of that path
 proc write_port_slacks {file corners} {
@@ -28,6 +28,7 @@ proc write_port_slacks {file corners} {
 }
 
 set work $::env(HIX_READBACK_WORK)
+set mode $::env(HIX_MODE)
 
 if {$::env(HIX_SIDE) eq "flat"} {
   source $::env(SCRIPTS_DIR)/load.tcl
@@ -40,7 +41,7 @@ if {$::env(HIX_SIDE) eq "flat"} {
   read_sdc $::env(HIX_SDC)
   set_propagated_clock [all_clocks]
 
-  write_port_slacks $work/slacks_flat.txt [dict keys $::env(HIX_SPEFS)]
+  write_port_slacks $work/slacks_flat_$mode.txt [dict keys $::env(HIX_SPEFS)]
   exit
 }
 
@@ -77,7 +78,7 @@ foreach lib [lsearch -all -inline -glob $::env($corner_libs) *asap7sc7p5t*] {
   read_liberty $lib
 }
 read_liberty $::env(HIX_LIBERTY)
-set out [open $work/lib_pins_$corner.txt w]
+set out [open $work/lib_pins_${mode}_$corner.txt w]
 foreach pin [get_lib_pins -of_objects [get_lib_cells */hix_top]] {
   puts $out [join [list [get_full_name $pin] [get_property $pin direction]] "\t"]
 }
@@ -105,5 +106,5 @@ if {[lindex $placed 0] != $ring || [lindex $placed 1] != $ring || [lindex $place
   error "readback: u_hix is not placed at the block's outline"
 }
 
-read_sdc $work/chip_$corner.sdc
-write_port_slacks $work/slacks_chip_$corner.txt $corner
+read_sdc $work/chip_${mode}_$corner.sdc
+write_port_slacks $work/slacks_chip_${mode}_$corner.txt $corner
