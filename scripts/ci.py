@@ -2,7 +2,7 @@
 """Runs the continuous-integration steps and prints one line per step and a closing count.
 
 The steps run in three lanes side by side: the sign-off function checks, the layout of both levels
-with its own checks, and the ECO of release 1.1 on the routed top. Every step runs even when an
+with its own checks, and the ECOs of releases 1.1 and 1.2 on the routed top. Every step runs even when an
 earlier one failed, unless it needs that step's output. A step that cannot run counts as failed.
 """
 import os
@@ -40,15 +40,17 @@ STEPS = [
     ("layout", "route-top", ["place-top"], f"make final-top THREADS={THREADS}"),
     ("layout", "gate-top", ["route-top"], f"make gate-top THREADS={THREADS}"),
     ("layout", "equiv-top-layout", ["route-top"], f"make equiv-final-hix_top THREADS={THREADS}"),
-    # release 1.1: the ECO on the routed top, its equivalence, and the function checks of its sources
+    # releases 1.1 and 1.2: ECO 1 and then ECO 2 on the routed top, the equivalence of each, and the
+    # function checks of release 1.2's sources. Those of 1.1's sources left CI to keep its time.
     ("eco", "eco-unit", [], f"make eco-unit THREADS={THREADS}"),
     ("eco", "eco-synth", ["synth-top", "eco-unit"], f"make eco-cones THREADS={THREADS}"),
-    ("eco", "equiv-eco-synth", ["eco-synth"], f"make equiv-eco-synth THREADS={THREADS}"),
+    ("eco", "equiv-eco-synth", ["eco-synth"], f"make equiv-eco1-synth equiv-eco2-synth THREADS={THREADS}"),
     ("eco", "eco-top", ["route-top", "eco-synth"], f"make eco-top THREADS={THREADS}"),
-    ("eco", "equiv-eco-layout", ["eco-top"], f"make equiv-eco-final equiv-eco-unchanged THREADS={THREADS}"),
+    ("eco", "equiv-eco-layout", ["eco-top"],
+     f"make equiv-eco1-final equiv-eco1-unchanged equiv-eco2-final equiv-eco2-unchanged THREADS={THREADS}"),
     ("function", "signoff-eco-function", ["eco-unit"],
-     f"make eco-src && signoff run signoff/hix_top_eco1.toml --only lock,design,bench -j {SIGNOFF_JOBS} "
-     "--out build/signoff/ci-hix_top_eco1"),
+     f"make eco-src && signoff run signoff/hix_top_eco2.toml --only lock,design,bench -j {SIGNOFF_JOBS} "
+     "--out build/signoff/ci-hix_top_eco2"),
 ]
 
 # Steps that run and fail today, each kept in with its reason; a failure here is printed as a listed
