@@ -12,8 +12,36 @@ is in the Zonda-HIX interface, and how the engine works is in the Zonda-HIX spec
 Figures below come from the run record Sign-off 4, whole sign-off runs of the bank (route 2) and
 of release 1.1's ECO top (top route 4 with the ECO) in every mode from clean checkouts, and from
 the project's own checks on the same layouts. They are at SS (0.63 V, 100 C) unless the row says otherwise. Where no run
-measures a figure, the page says "to be measured". Release 1.1 changes the top by an ECO, and the
-section below says what that changes for the chip.
+measures a figure, the page says "to be measured". Releases 1.1 and 1.2 change the top by ECOs,
+and the sections below say what each changes for the chip.
+
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with one functional change, made by a second ECO on the routed 1.1 top
+(run record Top ECO 2). A flash response beat now belongs to its id's request only from the cycle
+after the request's transfer on ``fl_req_*`` until the last beat. Every other beat is taken,
+dropped and counted in FLASH_DROPPED, also one for an id whose match still waits inside the
+engine, and a beat offered in the very cycle of the transfer. Releases 1.0 and 1.1 took such a
+beat as the response of the waiting match, so a get of a stored key could miss when the back-end
+sent a stray beat. A back-end that only answers transferred requests sees no difference. ID reads
+0x48495803. Nothing else in the register map, the ports, the modes, scan or BIST changes, and the
+counters clear on read as in 1.1. The Zonda-HIX interface, section Flash back-end, gives every
+case.
+
+For the chip the block is the same rectangle with the same pins, pin order, outline and supply.
+The ECO adds seven flops and one clock gate in the front, which join a top scan chain (that chain
+is seven flops longer; the scan description of the hand-off follows it) and the clock tree at an
+existing leaf. The constraints of 1.2 are ``constraints/hix_top_eco2.sdc``, which are those of 1.1
+unchanged.
+
+The hand-off's timing models are new in 1.2. They carry the block's on-chip variation, give each
+input a capacitance range whose lower end matches our flat timing into the real port wire, time
+``rst_n`` against its bound as the block does, and come in func and bist versions. Read back in a
+chip floorplan in func and bist at SS and FF, no port reads more slack at the chip than flat timing
+of the block shows, beyond 1 ps of rounding. Section Hand-off below says how to use them, and the
+margins that remain.
 
 
 Release 1.1
@@ -41,8 +69,8 @@ flow notes, section Hand-off): the LEF's pins agree with the netlist's ports and
 file, and the boundary timing of the LEF and Liberty in an empty chip floorplan, with the budgets
 as external delays, was compared with flat timing of the routed top at SS and FF. Chip clocks must
 be propagated for that comparison: with ideal clocks the timer removes the block's whole clock
-insertion from the model. The differences over 10 ps are listed with their cause in
-``flow/handoff_misses.txt``.
+insertion from the model. In release 1.1 the differences over 10 ps were listed as known misses of
+the read-back; release 1.2's models leave none (section Release 1.2).
 
 
 Outline and pins
