@@ -111,6 +111,12 @@ foreach entry $eco_cells {
   }
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} { utl::error FLW 955 "eco.tcl: no cell $master_name" }
+  # A new register keeps the name synthesis gave it. Below a unit the database holds a bus bit's
+  # brackets escaped, as the flow's netlist reader left every other register there, and the DEF
+  # and parasitics only match the netlist that way.
+  if {[string first / $name] >= 0} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
   set inst [odb::dbInst_create $block $master $name]
   lappend new_insts $inst
   if {[string match SDFH* $master_name]} { lappend new_flops $inst }
