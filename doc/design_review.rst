@@ -172,3 +172,55 @@ case.
      - The index loads only outside ``hresetn``.
      - the unit bench ``hix_tb_ahb_unit``, test ``redirect`` (nine offsets in every one of 25
        phases; ``make eco-unit``), which fails in all 25 phases without the fix
+
+
+Flash response ECO
+==================
+
+The change of release 1.2 (a flash beat is a response only once its request has left the port,
+Zonda-HIX interface, section Flash back-end) was given with its specification and RTL patch to a
+reviewer who had no part in it. The reviewer aimed stray beats at every queue a match can wait in,
+at the port with ``fl_req_ready`` low or toggling, at the transfer cycle and the cycle after a last
+beat, and core resets at twelve phases of a request and its response, on the RTL in the simulator,
+and reported only faults shown with a failing case. No fault of the RTL change was found: every
+case that the cycle in which a beat is taken decides behaves as the table says, with
+FLASH_DROPPED exact. Three findings are gaps in the specification, and one is in the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 49 9 17 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The release's bench patch was still empty when the patch was reviewed, so the 1.2 bench was
+       1.1's: five of its twelve runs fail on the 1.2 ID, and it passes on the 1.1 RTL, since its
+       flash model never aims a stray at a waiting id.
+     - high (release)
+     - The 1.2 bench patch: ID, stray beats at waiting ids and at the port's request.
+     - the bench runs of release 1.2 (ECO 2 notes, section Bench), which fail on the 1.1 RTL
+   * - F2
+     - Request 41 is transferred while ``fl_rsp_ready`` is low for a key-buffer write, and a stray
+       for id 41 is offered in that cycle. The stray is held and taken in the next cycle, as beat
+       0 of the response, and the get of the stored key misses. The specification said a beat
+       offered in the transfer cycle is dropped.
+     - low (specification)
+     - The rule counts the cycle in which a beat is taken; the table gives the held-over beat.
+     - the specification's wording; the back-end protocol lets a beat be held only by a low
+       ``fl_rsp_ready``, which no bench run aims at a transfer (open)
+   * - F3
+     - A stray offered in the cycle in which ``rst_n`` falls, or in the next, is taken at once and
+       never counted, and a request can be transferred in those cycles, because the reset reaches
+       the ports through a distribution register (as in releases 1.0 and 1.1).
+     - low (specification)
+     - The specification gives the second ``clk`` edge for the ports and the uncounted beat.
+     - the specification's wording (open: no bench run checks the count across those two cycles)
+   * - F4
+     - ``fl_rsp_ready`` rises in the fourth ``clk`` cycle after ``rst_n`` rises, not the third: the
+       release passes two synchronizer stages, the distribution register and the ready register.
+     - low (specification)
+     - The specification says fourth.
+     - the specification's wording (open)

@@ -412,7 +412,9 @@ Flash back-end
 The engine reads a stored key to confirm a fingerprint match. A request carries the operation's id
 and the slot's flash address. A request is outstanding from the cycle after its transfer on
 ``fl_req_*`` (``fl_req_valid`` and ``fl_req_ready`` high) to the cycle in which the engine takes
-its last beat, so a beat offered in the cycle of the transfer itself is not part of the response.
+its last beat. What counts for a beat is the cycle in which it is taken (``fl_rsp_valid`` and
+``fl_rsp_ready`` high), so a beat taken in the cycle of the transfer itself is not part of the
+response, while one offered then and held over by a low ``fl_rsp_ready`` is.
 The engine has at most one request outstanding per id, and requests of different ids are sent in
 any order.
 
@@ -429,8 +431,8 @@ put is accepted. Latency is free. The throughput goal assumes 24 cycles and one 
 reset does not reset the back-end. After every core reset the engine sends no request until it has
 seen ``fl_idle`` high.
 
-A beat is the response of its id only while that id's request is outstanding. The engine takes
-every other beat, drops it and counts it in FLASH_DROPPED. A match that waits in the engine has no
+A beat is the response of its id only if it is taken while that id's request is outstanding. The
+engine takes every other beat, drops it and counts it in FLASH_DROPPED. A match that waits in the engine has no
 request outstanding yet, so a stray beat for its id is dropped too, and the match is answered by
 the beats that follow its own request. A get of a stored key therefore hits whatever stray beats
 arrive. The table gives the outcome wherever a beat can meet a request of the same id.
@@ -449,21 +451,30 @@ arrive. The table gives the outcome wherever a beat can meet a request of the sa
      - dropped and counted, as above
    * - while N's request is on ``fl_req_*`` (or held behind it) with ``fl_req_ready`` low
      - dropped and counted, as above
-   * - in the cycle in which N's request is transferred
+   * - taken in the cycle in which N's request is transferred
      - dropped and counted, the response starts with the next beat of N
+   * - offered in that cycle while ``fl_rsp_ready`` is low, and taken in a later cycle
+     - taken as beat 0 of N's response
    * - from the cycle after the transfer, up to and including N's last beat
      - taken as the next beat of N's response
    * - in the cycle after the one in which N's last beat was taken, or later with no new request
      - dropped and counted
-   * - owed from before a core reset, offered during ``rst_n`` low or after it
+   * - taken in the cycle in which ``rst_n`` falls or in the next one
+     - taken and lost, not counted (the ports fall only at the second ``clk`` edge, see below)
+   * - owed from before a core reset, offered later during ``rst_n`` low or after it
      - not taken while ``fl_rsp_ready`` is low, then taken, dropped and counted
    * - in the first cycle after ``rst_n`` rises
      - not taken (``fl_rsp_ready`` is still low), then taken, dropped and counted
    * - after the reset and before ``fl_idle`` has been seen high
      - dropped and counted, since no request is sent until then
 
-``fl_rsp_ready`` rises in the third ``clk`` cycle after ``rst_n`` rises, because the core reset is
-released through a two-stage synchronizer and the ready is registered behind it. Every dropped beat
+The core reset reaches the ports through a distribution register, so the engine's registered
+outputs (``fl_rsp_ready``, ``fl_req_valid``, ``key_ready`` and ``res_valid``) fall at the second
+``clk`` edge after ``rst_n`` falls. Up to then a request can still be transferred (its beats come
+back as owed ones and are dropped and counted) and a beat can still be taken, which the reset then
+discards without a count. ``fl_rsp_ready`` rises in the fourth ``clk`` cycle after ``rst_n``
+rises, counting the cycle in which it rises as cycle 0: the release passes the two-stage
+synchronizer, the distribution register and the ready's own register. Every other dropped beat
 counts once.
 
 ``fl_rsp_ready`` is registered. It is low while ``rst_n`` is low and while ``bist_mode`` is high.
@@ -906,7 +917,8 @@ Ports during a reset
    * - Reset
      - Ports
    * - ``rst_n`` low
-     - ``key_ready``, ``res_valid``, ``fl_req_valid`` and ``fl_rsp_ready`` low. A key cut short is
+     - ``key_ready``, ``res_valid``, ``fl_req_valid`` and ``fl_rsp_ready`` low from the second
+       ``clk`` edge after ``rst_n`` falls (section Flash back-end). A key cut short is
        discarded and the sender starts again with ``key_first``. An offered result or flash
        request is withdrawn. Operations in flight end without a result.
    * - after ``rst_n`` rises

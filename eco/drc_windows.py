@@ -69,7 +69,8 @@ def main():
                 elif words[:1] == ["SIZE"] and macro:
                     sizes[macro] = (float(words[1]), float(words[3]))
         for def_path, names_path in args.cells:
-            wanted = {line.strip() for line in pathlib.Path(names_path).read_text().splitlines() if line.strip()}
+            wanted = {line.strip().replace("\\", "") for line in pathlib.Path(names_path).read_text().splitlines()
+                      if line.strip()}
             units = 1000
             found = 0
             for line in pathlib.Path(def_path).read_text().splitlines():
