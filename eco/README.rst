@@ -75,7 +75,8 @@ instance name. A register or clock gate that the start lacks is added whole, wit
 
 - A new flop goes in as its scan twin (``SDFHx*``), as the flow's scan swap makes every flop.
 - A new clock gate takes the ``clk`` leaf of a register that its flops read, so that launch and
-  capture share the tree down to that leaf.
+  capture share the tree down to that leaf. It drives its flops itself, with one drive step for
+  every three of them, where the tree builder would have put buffers behind it.
 - A new flop or gate takes the scan enable of the nearest scan flop.
 - The new flops join the chain in front of the nearest ``clk`` flop whose scan input comes from
   another ``clk`` flop, so no lockup latch and no other clock lies between them. Sign-off's

@@ -79,6 +79,17 @@ foreach name $clock_boundaries {
   dict unset nets $name
 }
 
+# The tree builder puts buffers behind a gate for its sinks; a new gate drives its few flops
+# itself, so it gets one drive step for every three of them (an ICGx1 on seven flops read 75 ps of
+# clock slew at TT, over the 60 ps limit).
+foreach gate $new_gates {
+  set sinks [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+  set drive [expr {min(5, max(1, ($sinks + 2) / 3))}]
+  regexp {_ASAP7_75t_(R|L|SL)$} [[$gate getMaster] getName] -> vt
+  $gate swapMaster [$db findMaster ICGx${drive}_ASAP7_75t_$vt]
+  utl::info FLW 964 "eco_registers.tcl: [$gate getName] drives $sinks flops as [[$gate getMaster] getName]"
+}
+
 # scan enable
 foreach inst [concat $new_flops $new_gates] {
   set source [nearest [location $inst] $start_flops]

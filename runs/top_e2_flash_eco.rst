@@ -60,10 +60,15 @@ Runs
      - -110.6 (estimated)
      - +7.6
      - the valid flag, which captures the ready, then had too early an edge
-   * - gate on the leaf of ``fl_req_valid``, which its flops read (the final run)
+   * - gate on the leaf of ``fl_req_valid``, which its flops read
      - +5.0
      - +6.1
      - met after one repair round on the routed wires (-9.4 ps after the first route)
+   * - the same, gate sized for its seven flops (ICGx3, the final run)
+     - +9.4
+     - +5.9
+     - met after one repair round (-13.1 ps after the first route); the worst path is now one the
+       ECO did not touch (``u_core/g_lane[3].u_lane.out_fp[11]``)
 
 A first sign-off try of the final layout failed ``parasitics``, ``power`` and ``ir`` on the 18 nets
 of the new flops: the stage had named them with bare brackets, where the database holds the
@@ -71,9 +76,12 @@ brackets of every other register below a unit escaped, so the DEF and the netlis
 their names. The stage now escapes them; the layout was rebuilt, with the same figures, and
 ``parasitics`` passed. The same try failed ``clocks`` on port skew: the valid flag captures
 ``fl_req_ready``, and behind its clock gate its edge comes 61.5 ps after the mean of the port
-registers (limit 45 ps). That later edge is what gives the ready's path from the port its margin
-(+37.5 ps in the flow's extraction), so the flag is listed under ``[[timing.offset]]`` with that
-reason. It also failed ``goals`` on ``nets_rerouted`` (4,135 against a first bound of 3,282):
+registers (limit 45 ps). A second try with the flag listed under ``[[timing.offset]]`` then
+showed why it was late: the ICGx1 gate drove its seven flops with 75.4 ps of clock slew at TT, over
+the 60 ps limit. The stage now gives a new gate one drive step for every three flops. As ICGx3
+the gate brings the flops' edge 27.7 ps earlier in the flow's extraction, about 34 ps after the
+mean of the port registers, within the limit, so the offset was dropped again, and the ready's
+path from the port still has +46.9 ps. The first try also failed ``goals`` on ``nets_rerouted`` (4,135 against a first bound of 3,282):
 sign-off counts every net whose wires changed, twice the 2,097 that the stage routed again itself,
 and the bound now allows a repair buffer's net on each net of the cones, as ``cells_added`` does.
 
@@ -90,15 +98,15 @@ Result
      - Bound
    * - Setup, flow extraction, func SS
      - +10.2 ps
-     - +5.0 ps
+     - +9.4 ps
      -
    * - Hold, flow extraction
      - +7.6 ps
-     - +6.1 ps
+     - +5.9 ps
      -
    * - Cells added (ECO record)
      -
-     - 1,694
+     - 1,727
      - 2,589
    * - Cells removed
      -
@@ -106,25 +114,25 @@ Result
      - 1,302
    * - Cells resized
      -
-     - 14
+     - 41
      - 372
    * - Cells moved
      -
-     - 6
+     - 19
      - 372
-   * - Nets rerouted (ECO record; sign-off counts 4,135)
+   * - Nets rerouted (ECO record)
      -
-     - 2,097
+     - 2,155
      - 5,280
 
 The bounds are derived in ``signoff/hix_top_eco2.toml`` from the synthesized cones: the new cones
 and one repair buffer on each of the 1,320 nets that they read or drive, since the cones fan out
 from single registers to all 64 ids; the start's cones with a tenth more for layout's buffers;
 only boundary drivers resized and only resized cells moved; and every net of the cones and of
-their buffers twice over for the router's neighbours. The 1,694 added cells are the 1,269 cone
-cells and 425 repair and hold buffers (380 of them from the first repair's slew and wire fixes).
-The six moved cells are resized boundary registers of the verify unit's id select, moved by a few
-sites.
+their buffers twice over for the router's neighbours. The 1,727 added cells are the 1,269 cone
+cells and 458 repair and hold buffers, most of them from the first repair's slew and wire fixes.
+The 19 moved cells are resized boundary registers of the verify unit and the request port (id
+selects, beat counts, one outstanding flag, two ``fl_req_id`` bits), moved by a few sites.
 
 New flops
 ---------
@@ -136,12 +144,12 @@ Register                           Cell         Clock                    Scan ch
 ``u_front/u_flash_req.sent_id[5:0]``                                     ``u_core/u_stash.held_fp``,
                                                                          between ``held_fp[10]`` and
                                                                          ``held_fp[11]``
-``u_front/u_flash_req.u_gate_sent``  ICGx1      ``clknet_leaf_356_clk``  scan enable from the nearest
+``u_front/u_flash_req.u_gate_sent``  ICGx3      ``clknet_leaf_356_clk``  scan enable from the nearest
                                                 (leaf of ``fl_req_valid``)  scan flop
 =================================  ===========  =======================  ============================
 
-In the flow's extraction ``clknet_leaf_356_clk`` reaches the gate at 440.8 ps and the gate's seven
-flops at 524.2 ps, against 433.4 ps at ``fl_req_id`` (behind the send register's gate) and 439.4
+In the flow's extraction ``clknet_leaf_356_clk`` reaches the gate at 441.0 ps and the gate's seven
+flops at 496.6 ps (clock slew 49.8 ps at SS), against 433.4 ps at ``fl_req_id`` (behind the send register's gate) and 439.4
 ps at ``fl_req_valid``. Sign-off's ``frozen`` check lists the seven flops and the gate as the only
 new sinks of the clock tree, under ``except`` in ``signoff/hix_top_eco2.frozen.toml``
 (``make eco-except-eco2``).
@@ -167,5 +175,4 @@ is left to the scan checks). The last proof ended INCONCLUSIVE, and so failed, w
 Not checked here
 ----------------
 
-The ECO's repair meets setup by only +5.0 ps in the flow's extraction. No per-path comparison of
-the flow's timing with sign-off's was made.
+No per-path comparison of the flow's timing with sign-off's was made.

@@ -23,14 +23,6 @@ name = "shift"
 sdc = ["constraints/hix_top_eco2.sdc"]
 vars = { HIX_MODE = "shift" }
 
-# The registered transfer's valid flag captures fl_req_ready from the port behind the new clock gate,
-# which hangs on the leaf of fl_req_valid and adds its own delay, so its clock comes about 60 ps after
-# the mean of the port registers. That later edge is what the ready's path from the port, 200 um
-# away, needs: the flow's extraction reads it +37.5 ps there, and at the mean it would miss.
-[[timing.offset]]
-name = ["u_front/u_flash_req.sent_valid$_SDFF_PP0_"]
-reason = "clocked behind the ECO's own clock gate, about 60 ps after the other port registers, which the path from fl_req_ready needs"
-
 [frozen]
 start = "build/hix_top_eco1/final/hix_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -61,5 +61,5 @@ to repair, which ECO 1 ran without (ECO 1's repair used seven cells of the list:
 ``INVxp33``, two ``NOR2xp33``, one ``NAND2xp5`` and one ``HB1xp67``).
 
 The new clock gate hangs on ``clknet_leaf_356_clk``, the leaf of ``fl_req_valid``, which its flops
-read, and drives the seven flops directly. The flops are stitched into the top chain that passes
+read, and drives the seven flops directly as an ICGx3. The flops are stitched into the top chain that passes
 ``u_core/u_stash.held_fp[10]`` and ``held_fp[11]``, between those two.
