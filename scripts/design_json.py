@@ -36,8 +36,13 @@ ECO_BENCH_RUNS = [
     for run in BENCH_RUNS
 ]
 
-# The runs of release 1.2: those of 1.1.
-ECO2_BENCH_RUNS = list(ECO_BENCH_RUNS)
+# The runs of release 1.2: those of 1.1, with the flash beat tests chained after two of them.
+ECO2_BENCH_RUNS = [
+    "+test=collisions,flash_waiting,flash_edges" if run == "+test=collisions"
+    else "+test=reset_core,flash_reset" if run == "+test=reset_core"
+    else run
+    for run in ECO_BENCH_RUNS
+]
 
 
 def file_list(name):
