@@ -36,14 +36,16 @@ Run                                     Level     Stage      WNS (ps)  TNS (ps) 
 `top_r3_partition_supply.rst`_          hix_top   routed     +26.7     0          +9.1      0 (6)       0      114,656  16,641.9 um2  61.3%
 `top_r4_throughput.rst`_                hix_top   routed     +10.8     0          +7.5      0 (22)      0      117,943  17,469.3 um2  63.5%
 `top_e1_counter_eco.rst`_               hix_top   ECO        +10.2     0          +7.6                  0      118,077  17,477 um2    63.5%
+`top_e2_flash_eco.rst`_                 hix_top   ECO 2      +9.4      0          +5.9                  0      118,691  17,533 um2    63.7%
 ======================================  ========  =========  ========  =========  ========  ==========  =====  =======  ============  =====
 
 The first two bank rows are the 204.66 x 108 um floorplan, the others the 184.52 x 119.88 um one.
 Top placements 1 to 3 ran under the earlier merged-mode budgets, whose test-pin trees made most of
 their miss. From bank placement 4 and top clock tree 1 on, the netlists come from the current RTL
 and constraints, and the top from top clock tree 2 on is timed by the routed bank's views. The ECO
-row is top route 4 changed by release 1.1's ECO, timed by the flow's extraction after its last
-repair round; its overflow is not reported, since only the changed nets were routed again.
+rows are top route 4 changed by release 1.1's ECO, and that layout changed again by release 1.2's
+ECO 2, each timed by the flow's extraction after its last repair round; their overflow is not
+reported, since only the changed nets were routed again.
 
 .. _bank_p1_scan_sizing.rst: bank_p1_scan_sizing.rst
 .. _bank_p2_chain_order.rst: bank_p2_chain_order.rst
@@ -62,6 +64,7 @@ repair round; its overflow is not reported, since only the changed nets were rou
 .. _bank_r2_hold_eco.rst: bank_r2_hold_eco.rst
 .. _top_r2_port_registers.rst: top_r2_port_registers.rst
 .. _top_e1_counter_eco.rst: top_e1_counter_eco.rst
+.. _top_e2_flash_eco.rst: top_e2_flash_eco.rst
 .. _top_r3_partition_supply.rst: top_r3_partition_supply.rst
 .. _top_r4_throughput.rst: top_r4_throughput.rst
 
