@@ -1637,9 +1637,16 @@ been checked.
   accepts either outcome of a read that ``hresetn`` cuts short, and the sum rule is not checked
   across a read that a reset loses. The unit bench of the AHB block checks those reads against
   the core's actual sample.
-- The hand-off's timing models differ from flat timing of the routed top at some ports by more
-  than the read-back's 10 ps tolerance: outputs read up to about 23 ps better at the chip level
-  (the models leave out the derates and cannot give back clock reconvergence pessimism), and some
-  inputs up to about 22 ps worse in setup (lumped pin capacitance) but up to about 21 ps better in
-  hold. The chip must keep those margins. They are listed with their figures in the read-back's
-  known misses.
+- The hand-off's timing models read no port more optimistic than flat timing in func and bist at
+  SS and FF (section Hand-off of the integration page), but the TT models and shift mode are not
+  read back, and the input models' early timing needs a chip timer that uses the pins' capacitance
+  ranges.
+- The bench of release 1.2 aims no stray beat at a transfer while ``fl_rsp_ready`` is low (the
+  held-over beat that becomes beat 0), offers no beat in the two cycles after ``rst_n`` falls,
+  where a taken beat is lost uncounted, and never forces a flash request to wait behind a
+  key-buffer write. Which queue a held match sits in is inferred from the queue sizes, not
+  observed.
+- The ECO of release 1.1 repaired without the flow's dont-use list, so its layout holds seven
+  cells that the flow bars (three ``INVxp33``, two ``NOR2xp33``, one ``NAND2xp5``, one
+  ``HB1xp67``). Sign-off does not bar them, and release 1.2 keeps them, since ECO 2 starts from
+  that layout.
