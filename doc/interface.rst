@@ -425,7 +425,10 @@ a response, also after it has found a mismatch. A stored key equals the staged k
 lengths are equal and the bytes up to the length are equal.
 
 The engine assumes that the key stored at a put's ``key_faddr`` is the put's key from the time the
-put is accepted. Latency is free. The throughput goal assumes 24 cycles and one beat a cycle.
+put is accepted. Latency is free, but a response must not start before the cycle after its
+request's transfer: a beat taken in the transfer cycle is dropped (below), and the response then
+reads one beat short, so a stored key would read as a mismatch. The throughput goal assumes 24
+cycles and one beat a cycle.
 
 ``fl_idle`` is high when the back-end owes no beat, including none offered in that cycle. A core
 reset does not reset the back-end. After every core reset the engine sends no request until it has

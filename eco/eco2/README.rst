@@ -63,3 +63,193 @@ to repair, which ECO 1 ran without (ECO 1's repair used seven cells of the list:
 The new clock gate hangs on ``clknet_leaf_356_clk``, the leaf of ``fl_req_valid``, which its flops
 read, and drives the seven flops directly as an ICGx3. The flops are stitched into the top chain that passes
 ``u_core/u_stash.held_fp[10]`` and ``held_fp[11]``, between those two.
+
+
+Bench
+-----
+
+Release 1.2 changes which flash beats the engine takes as a response. A request is outstanding
+from the cycle after its transfer on ``fl_req_*`` to the cycle in which its last beat is taken,
+and every other beat is dropped and counted in FLASH_DROPPED, also a beat for an id whose match
+still waits in the engine and a beat offered in the transfer cycle itself (the interface
+specification, section Flash back-end). ID reads 0x48495803. The 1.1 testbench is locked, so its
+changes for 1.2 are a patch to ``tb/`` in ``bench.patch``, on top of ECO 1's bench patch. ``make
+eco-src`` applies both in ``build/hix_top_eco2/src``, and sign-off takes the runs from
+``ECO2_BENCH_RUNS`` in ``scripts/design_json.py``. Everything below was written from the
+specification, and the patched RTL was read only to make the bad copies of the last table.
+
+Stray beats
+~~~~~~~~~~~
+
+The flash model can now send a stray beat, for an id with no request outstanding, at any time
+and under traffic, also while ``fl_rsp_ready`` is low. A stray carries random data, length and
+``fl_rsp_last``, so a stray that the engine takes as a response makes the get miss. The id of a
+random stray is drawn when it is first offered, half the time among ids 0 to 15, where the free
+list keeps the live ids. It is never an id that the model owes or the id of the request that the
+next edge transfers, and while a stray is offered the model holds back a request of its id with
+``fl_req_ready`` low. Some runs also hold requests back, at random and in bursts of up to 60
+cycles.
+
+Three placements next to a request are made on purpose, because they sit on the edges of the
+outstanding window:
+
+- a stray for the id in the cycle of the request's transfer, which must be dropped, with beat 0
+  in the next cycle, the first in which the request is outstanding
+- a stray for the id while its request is on the port with ``fl_req_ready`` low, in the cycle
+  before the transfer
+- a stray for the id in the cycle after its last beat was taken
+
+Beat 0 of every other response comes 24 cycles or more after the transfer. The model counts the
+beats that the engine must drop since the last core reset (the strays and the beats of requests
+sent before the reset), and the FLASH_DROPPED checks under traffic compare the bench's sum of the
+counter reads with that count.
+
+Runs
+~~~~
+
+Sign-off allows twelve runs, so the three new tests are chained after existing ones, each from
+its own reset, and ``counter_sums`` gained flash traffic in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Change for 1.2
+   * - ``long_keys,ecc,counter_sums``
+     - ``counter_sums`` now also gets stored keys in clean buckets, which hit and send flash
+       requests. From the second of its four rounds, ``fl_req_ready`` is low in 20% or 50% of
+       the cycles, with bursts in two rounds, and all three placements are mixed in with the
+       random strays (about 600 strays in all). After each round FLASH_DROPPED must add up to the
+       model's count exactly, and no read may run ahead of it.
+   * - ``collisions,flash_waiting,flash_edges``
+     - New test ``flash_waiting``. With ``fl_req_ready`` held low, 1 to 12 gets of stored keys in
+       bank 0 take ids 0 upwards, and a stray comes for the newest id once the matches have
+       settled. By the queue sizes of the specification it meets a request on the port, in the
+       port's skid entry or the flash request queue, in the verify request register, a match in
+       the bank's verify queue or one that probes again behind the full queue. Then 32 gets in
+       four banks and 25 gets that include a stash match, with a stray for every id. Every get
+       must hit once the requests flow, and FLASH_DROPPED must count every stray.
+
+       New test ``flash_edges``. 24 stored keys of 1 to 16 beats are read one at a time, three
+       times: with a stray in each transfer cycle and beat 0 in the next, with a stray on the
+       held request, another in the transfer cycle and beat 0 after it, and with a stray after
+       each last beat. Each placement must happen for every get, every get must hit, and
+       FLASH_DROPPED must read 24, 72 and 96 in all after the three passes. Then 300 gets under
+       traffic with the placements at random, requests held back and random strays.
+   * - ``reset_core,flash_reset``
+     - New test ``flash_reset``. Six core resets with nothing owed, each with a stray offered in
+       the cycle in which ``rst_n`` rises or in the next. ``fl_rsp_ready`` must rise at the
+       fourth ``clk`` edge after ``rst_n`` rises, and FLASH_DROPPED must read 1. Then a reset
+       while a slow back-end owes about 40 responses, some of them partly sent, with strays
+       during the reset and for 380 cycles after it, which keep ``fl_idle`` low past the table
+       clear. FLASH_DROPPED must count the old beats and the strays exactly, and later gets that
+       reuse the ids of the cut responses must hit.
+   * - ``reset_ahb``
+     - The 17 dropped beats before each ``hresetn`` are now strays sent while the traffic runs.
+
+Wherever it is read, ID must be 0x48495803, ``key_ready`` must stay low after a core reset until
+``fl_idle`` has been high, and the watchdog allows 40,000 cycles for each test of a chain
+(60,000 for the workload, cases and BIST tests). The bench description (Top-level testbench,
+sections How it works and Runs) is updated in the patch too.
+
+Every run passes on the patched RTL, in about 12 seconds for all twelve. The longest are
+``cases`` (2.4 s), ``long_keys,ecc,counter_sums`` (2.1 s) and
+``collisions,flash_waiting,flash_edges`` (1.4 s).
+
+Failing case on 1.1
+~~~~~~~~~~~~~~~~~~~
+
+The 1.1 testbench still passes all its runs on the 1.1 RTL. The 1.2 bench on the 1.1 RTL fails,
+because 1.1 marks an id outstanding when its verify request reaches the flash request queue and
+takes a stray for that id as the response. The first case of ``flash_waiting`` already misses,
+a single get held on the port with a stray for id 0::
+
+    BENCH FAIL 6212.925 ns: get tag 5866 len 12 idx1 6f0 idx2 2b1 fp 0f75 faddr 000000000: got MISS 000000000, expected HIT 50dc25127
+    1 gets held, a stray for id 0: 0 of 1 gets hit
+
+``counter_sums`` misses in the same way, and the ID checks of ``ahb``, ``bist``, ``bist_fault``,
+``reset_ahb`` and ``reset_both`` read 0x48495802.
+
+Bad copies
+~~~~~~~~~~
+
+We made hand-edited copies of the patched RTL outside the project and ran the twelve runs on each
+of them with the bench's default seed, and the three flash runs again with the seed that
+sign-off uses. With no edit every run passes. The last column names the first check that failed
+in the flash runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 22 26
+
+   * - Copy
+     - Change
+     - Runs that fail
+     - First check that fails
+   * - ``rel11``
+     - the 1.1 RTL
+     - ``counter_sums``, ``flash_waiting``, the five runs that read ID, and with the default
+       seed ``reset_core,flash_reset``
+     - ``flash_waiting``, one get held: MISS
+   * - ``flag_in_transfer``
+     - the id is outstanding from the transfer cycle itself
+     - ``counter_sums``, ``flash_edges``
+     - ``flash_edges``, stray in the transfer cycle: MISS
+   * - ``flag_late``
+     - the id is outstanding from the second cycle after the transfer
+     - ``counter_sums``, ``flash_edges``
+     - ``flash_edges``, stray in the transfer cycle: MISS (beat 0 dropped)
+   * - ``no_ready``
+     - the transfer register takes ``fl_req_valid`` alone
+     - eight runs
+     - the design's assertion of one request per id
+   * - ``no_ready_first``
+     - a request counts as transferred in its first cycle on the port, ready or not
+     - ``counter_sums``, ``flash_waiting``, ``flash_edges``
+     - ``flash_waiting``, one get held: MISS, then the FLASH_DROPPED checks of the later cases
+       and ``flash_edges``, stray on the held request: MISS
+   * - ``count_kept``
+     - the beat count is not restarted by a new request
+     - seven runs, also tests of 1.0
+     - the first get or put that verifies a reused id
+   * - ``transfer_uncounted``
+     - a beat in the transfer cycle is dropped but not counted
+     - ``counter_sums``, ``flash_edges``
+     - ``flash_edges``: FLASH_DROPPED 0, expected 24, and then 72, 96 and under traffic
+   * - ``ready_low_after_transfer``
+     - ``fl_rsp_ready`` low in the cycle after each transfer
+     - ``flash_edges``
+     - ``flash_edges``: "24 of 24 requests met a stray in their transfer cycle and 0 beat 0 in
+       the next"
+   * - ``ready_low_after_hold``
+     - ``fl_rsp_ready`` low after the first cycle of a held request
+     - ``flash_edges``
+     - ``flash_edges``: "24 of 24 requests met a stray just before their transfer, 0 one in it"
+   * - ``ready_low_after_last``
+     - ``fl_rsp_ready`` low in the cycle after a last beat
+     - ``flash_edges``
+     - ``flash_edges``: beat 0 late after a stray with ``fl_rsp_last``, then "0 of 24 responses
+       met a stray in the cycle after their last beat"
+
+The three copies that lower ``fl_rsp_ready`` break the rule that the ready is low only for key
+buffer pressure, and they show that the placement checks fail when a placement cannot be made.
+Only ``no_ready`` is caught by the design's own assertion rather than by the bench, so
+``no_ready_first`` makes the same fault in a form that the assertion does not see.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant runs on the final bench catch 29 of 30 mutants drawn over all modules (four
+more were proved equivalent and replaced) and 19 of 20 in control logic, against bars of 26 and
+14. Seven of them sit in the flash request block and in verify, among them a stuck bit of the
+registered transfer id, the lookup of the outstanding flags and the match of a new request's id,
+and all seven are caught. The two survivors are the ones that the specification already lists
+as unobservable (section Known misses). One lets the picker of lane 2 move its start while its
+lane is stalled, which changes only the order of picks within the lane, and that order is free.
+The other holds an entry's parked flag on a bank response, which changes nothing because an
+entry waits either for a bank response or for a local event, never for both.
+
+Coverage reaches 98.6% of the RTL's lines (1,450 of 1,470) and 97.8% of its branches (538 of
+550). No line or branch of the transfer register or of the outstanding flags is among the ones
+not reached.

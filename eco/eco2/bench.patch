@@ -21,15 +21,15 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +anywhere in the engine, also as a request held on the port, and it can be offered at any time,
 +also while ``fl_rsp_ready`` is low.
 +
-+Some runs hold flash requests back, with ``fl_req_ready`` low at random and in bursts of up to
-+60 cycles. Three placements of strays next to a request are also made on purpose. The first is a
-+stray for the id in the cycle of the request's transfer, which the engine must drop because the
-+request is outstanding only from the next cycle, and beat 0 follows in that next cycle. The second
-+is a stray for the id on the port in the cycle just before the transfer, and the third a stray for
-+an id in the cycle after its last beat was taken. Apart from the first placement, beat 0 of a
-+response comes at least 24 cycles after the transfer. The model counts the beats that the engine must drop since the last core
-+reset, which are the strays and the beats of requests sent before the reset, and the checks of
-+FLASH_DROPPED in the runs that send strays under traffic compare the bench's sum with that count.
++Some runs hold flash requests back, with ``fl_req_ready`` low at random and in bursts of up to 60
++cycles. Three placements of strays next to a request are also made on purpose. The first is a stray
++for the id in the cycle of the request's transfer, which the engine must drop because the request is
++outstanding only from the next cycle, and beat 0 follows in that next cycle. The second is a stray
++for the id on the port in the cycle just before the transfer, and the third a stray for an id in the
++cycle after its last beat was taken. Beat 0 of every other response comes 24 cycles or more after
++the transfer. The model counts the beats that the engine must drop since the last core reset, which
++are the strays and the beats of requests sent before the reset, and the checks of FLASH_DROPPED in
++the runs that send strays under traffic compare the bench's sum with that count.
  
  Keys with a chosen bucket and fingerprint are built rather than searched for. Every step of the
  hash is a bijection except the final xor-rotate, which is two to one, so a target hash of even
@@ -65,7 +65,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                        buckets, with 1 to 3 stray beats every 5 to 80 cycles. From the second
 +                        round on, ``fl_req_ready`` is low in 20% or 50% of the cycles, with
 +                        bursts in two rounds, and strays in a transfer cycle, just before a
-+                        transfer and just after a last beat are mixed in (about 400 strays in
++                        transfer and just after a last beat are mixed in (about 600 strays in
 +                        all). A random counter is read every few ``hclk``
 +                        cycles, and its sum may never exceed the events so far. After each
 +                        round the three sums must equal the events exactly.
