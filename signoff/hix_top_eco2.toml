@@ -23,6 +23,15 @@ name = "shift"
 sdc = ["constraints/hix_top_eco2.sdc"]
 vars = { HIX_MODE = "shift" }
 
+# The registered transfer's valid flag captures fl_req_ready from the port behind the ECO's own
+# clock gate, on the leaf of fl_req_valid, so its edge comes about 56 ps after the mean of the port
+# registers. The ready's path from the port, 200 um away, spends that later edge; at the mean it
+# would have about 10 ps less than it needs in the flow's extraction (+46.9 ps there with the late
+# edge).
+[[timing.offset]]
+name = ["u_front/u_flash_req.sent_valid$_SDFF_PP0_"]
+reason = "clocked behind the ECO's own clock gate, about 56 ps after the other port registers, which the path from fl_req_ready 200 um away spends"
+
 [frozen]
 start = "build/hix_top_eco1/final/hix_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -789,6 +789,27 @@ diff -ruN a/tb/hix_tb.sv b/tb/hix_tb.sv
        "xcheck": test_xcheck();
        default: fail($sformatf("unknown test %s", name));
      endcase
+diff -ruN a/tb/hix_tb_ahb_unit.sv b/tb/hix_tb_ahb_unit.sv
+--- a/tb/hix_tb_ahb_unit.sv
++++ b/tb/hix_tb_ahb_unit.sv
+@@ -118,7 +118,7 @@
+   endfunction
+ 
+   function automatic logic [31:0] expected_word(logic [11:0] address);
+-    if (address == REG_ID) return 32'h4849_5802;
++    if (address == REG_ID) return 32'h4849_5803;
+     if (address == REG_STATUS) return 32'h1;
+     if (address == REG_STASH) return 32'd3;
+     if (address == REG_INFLIGHT) return 32'd5;
+@@ -830,7 +830,7 @@
+         writes[1] = 0;
+         immediate = 1;
+         run(2, addresses, writes, rdata, statuses);
+-        if (statuses[0] != OKAY || statuses[1] != OKAY || rdata[1] !== 32'h4849_5802)
++        if (statuses[0] != OKAY || statuses[1] != OKAY || rdata[1] !== 32'h4849_5803)
+           fail($sformatf("reads in the first cycle after hresetn: %0d %h, %0d %h", statuses[0], rdata[0],
+                          statuses[1], rdata[1]));
+         hclk_edges($urandom_range(0, 5));
 diff -ruN a/tb/hix_tb_flash_pkg.sv b/tb/hix_tb_flash_pkg.sv
 --- a/tb/hix_tb_flash_pkg.sv
 +++ b/tb/hix_tb_flash_pkg.sv
