@@ -29,8 +29,12 @@ def main():
             if not audit.exists():
                 missing.append(f"{mode}/{corner}")
                 continue
+            lines = audit.read_text().splitlines()
+            # The audit ends with a line of its own; without it the run had not finished the audit.
+            if "end" not in (line.split("\t")[0] for line in lines):
+                raise SystemExit(f"exception_ends: {audit} has no end line; the audit is not complete")
             columns.append(f"{mode}/{corner}")
-            for line in audit.read_text().splitlines():
+            for line in lines:
                 fields = line.split("\t")
                 if fields[0] != "covers":
                     continue
