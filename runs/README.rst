@@ -84,6 +84,12 @@ partitions' centres (1.97% against 1.5%) and the workload goal of 950 lookups pe
 
 .. _signoff_r1_whole.rst: signoff_r1_whole.rst
 
+`signoff_r5_eco2.rst`_ records the record run of release 1.2 (ECO 2 top) and its excepted ends and
+DRC draws, and `handoff_r4_eco2.rst`_ the hand-off built from it.
+
+.. _signoff_r5_eco2.rst: signoff_r5_eco2.rst
+.. _handoff_r4_eco2.rst: handoff_r4_eco2.rst
+
 `signoff_r2_whole.rst`_ records the whole runs after the grid and throughput changes, where the
 bank passed and the top's runs did not end. `signoff_r3_release.rst`_ records the record run that
 passed at both levels and the release runs of release 1.0. `handoff_r1_bank.rst`_ and

@@ -58,3 +58,23 @@ hix_top_eco1,setup_slack_ns,0.016261
 hix_top_eco1,synth_cells,89469
 hix_top_eco1,timed_endpoints,160202
 hix_top_eco1,wire_length_um,847050
+hix_top_eco2,bench_bist_cycles,2568
+hix_top_eco2,bench_cycles,10029
+hix_top_eco2,bench_hit_fraction_pct,88
+hix_top_eco2,bench_lookups_per_kcycle,988
+hix_top_eco2,bench_result_latency_max,176
+hix_top_eco2,bench_result_latency_mean,62
+hix_top_eco2,bench_result_latency_min,38
+hix_top_eco2,cell_area_um2,17532.7
+hix_top_eco2,core_area_um2,125561
+hix_top_eco2,die_area_um2,125561
+hix_top_eco2,excepted_endpoints,812
+hix_top_eco2,exceptions,13
+hix_top_eco2,hold_slack_ns,0.006083
+hix_top_eco2,max_delays_ns,0.9
+hix_top_eco2,period_ns,0.9
+hix_top_eco2,power_mw,322.962
+hix_top_eco2,setup_slack_ns,0.016263
+hix_top_eco2,synth_cells,89618
+hix_top_eco2,timed_endpoints,160255
+hix_top_eco2,wire_length_um,896149

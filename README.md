@@ -14,18 +14,25 @@ four times, with 38 SRAM macros, March C- BIST on every macro and full scan.
 The specification is in `doc/` (start with `doc/specification.rst` and `doc/interface.rst`), the
 integrator's page is `doc/integration.rst`, and the run records are in `runs/`.
 
-**Release 1.1** is release 1.0 with one functional change to the top, made by an ECO on the
-routed 1.0 database: ECC_CORRECTED, ECC_UNCORRECTABLE and FLASH_DROPPED clear when they are read,
-and ID reads 0x48495802 (`doc/interface.rst`, section AHB registers). The RTL and bench of 1.0 stay
-as they are; the change is `eco/eco1/` (an RTL patch, a bench patch, the list of changed registers
-and the ECO script), and `make` applies it to a copy under `build/`. The bank is not touched.
-Both levels are signed off for 1.1: `make signoff` from a clean checkout gave SIGNOFF PASS for
-`hix_bank` and the ECO top `hix_top_eco1` with `--record` (commit a68ffd2) and again with
-`--release` (commit cdf3dff), on identical layouts (`runs/signoff_r4_eco.rst`). Every own check,
-equivalence proof and unit bench passes on the ECO top, nothing stands in `signoff/pending`, and
-CI passes. Release 1.0 stays buildable: the rebuilt 1.0 top matches the release's routed netlist
-and DEF by checksum, and `make signoff-1.0` keeps its sign-off runnable (last run in sign-off 3,
-`runs/signoff_r3_release.rst`).
+**Release 1.2** is release 1.1 with a second functional change to the top, made by a second ECO
+on the routed 1.1 database: a flash response beat is the response of its id only once the id's
+request has been transferred on `fl_req_*` (from the cycle after the transfer to the last beat),
+and every other beat, also one for a match that still waits inside the engine, is dropped and
+counted in FLASH_DROPPED, so a get of a stored key hits whatever stray beats arrive. ID reads
+0x48495803 (`doc/interface.rst`, section Flash back-end). Release 1.1's change stays: the counters
+clear on read. The RTL and bench of 1.0 stay as they are; the ECOs are `eco/eco1/` and `eco/eco2/`
+(RTL patch, bench patch, changed registers, settings), which `make` applies in order to copies
+under `build/` and lays out one after the other on the routed top (`eco/README.rst`). The bank is
+not touched. The record run of `make signoff` from a clean checkout of c144d5e gave SIGNOFF PASS
+for `hix_bank` (28 checks) and the ECO 2 top `hix_top_eco2` (30), with every own check passing on
+the ECO 2 top (`runs/signoff_r5_eco2.rst`); the release run is still to come. The hand-off of 1.2
+was built from that run and read back with no port more than 1 ps optimistic
+(`runs/handoff_r4_eco2.rst`). CI passes.
+
+Release 1.1 (counters that clear on read) and 1.0 stay buildable: the rebuilt 1.0 and 1.1 tops
+match their releases' routed netlists and DEF by checksum before each ECO starts, and `make
+signoff-1.1` and `make signoff-1.0` keep their sign-offs runnable (last run in sign-offs 4 and 3,
+`runs/signoff_r4_eco.rst`, `runs/signoff_r3_release.rst`).
 
 ## Targets and results
 
@@ -63,47 +70,54 @@ worst corner. The bank's figures are those of release 1.0, whose layout the run 
 
 ## Release notes
 
-Release 1.1 adds, on top of release 1.0 (`runs/signoff_r3_release.rst`):
+Release 1.2 adds, on top of release 1.1 (`runs/signoff_r4_eco.rst`):
 
-- the counter ECO (`eco/eco1/README.rst`, `runs/top_e1_counter_eco.rst`): 438 cells added, 304
-  removed, 7 resized and 2 of them moved, 1,117 nets rerouted, within bounds derived from the
-  synthesized cones; the 1.0 routed top is rebuilt and checked against the release's checksums
-  before the ECO starts,
-- the ECO top's constraints, `constraints/hix_top_eco1.sdc`: 1.0's and one shift-mode hold
-  exception for the new crossing from the register index into the counters, as 1.0 has for the
-  read word,
-- equivalence of the ECO netlist with the patched RTL and synthesis, and of everything else with
-  1.0 (`make equiv-eco`),
-- the bench patch (`counter_sums`, `counter_sampling`, sums in every counter check) and two unit
-  benches of the AHB block (`make eco-unit`), and design review finding E1 (a read offered during
-  `hresetn` could clear another counter), fixed in the patch,
-- port budgets and a read-back of the hand-off views in a chip-level floorplan
-  (`make handoff-readback`, `doc/handoff.rst`).
+- the flash response ECO (`eco/eco2/README.rst`, `runs/top_e2_flash_eco.rst`): the front registers
+  each transfer on the flash request port with its id, behind a clock gate of its own, and verify
+  marks the id outstanding from that register. Seven flops and one clock gate are new; they join
+  a top scan chain and the clock tree at the leaf of `fl_req_valid`. 1,727 cells added, 1,113
+  removed, 41 resized and 19 of them moved, within bounds derived from the synthesized cones,
+- ECO rules and scripts written once for a list of ECOs (`eco/eco.mk`, `eco/eco.tcl`,
+  `eco/eco_registers.tcl`): ECO 1 rebuilds as released from the shared script, and ECO 2 starts
+  from it after a checksum check; the stage now also adds registers, clock gates, scan stitching
+  and clock hook-up,
+- equivalence of the ECO 2 netlist with its patched RTL and synthesis, and of everything else
+  with 1.1 (`make equiv-eco2`; `make equiv-eco` runs both ECOs' proofs),
+- the 1.2 bench patch (`flash_waiting`, `flash_edges`, `flash_reset`, strays in `counter_sums`),
+  and an independent review of the change (design review, section Flash response ECO), whose
+  three specification gaps are fixed in the interface,
+- hand-off timing models that never read more slack at a port than flat timing of the block, in
+  func and bist at SS and FF (`doc/handoff.rst`), with bist models added; the read-back now fails
+  on any port over 1 ps optimistic, and lists no known timing miss,
+- `scripts/exception_ends.py`, which breaks sign-off's excepted ends down by exception and mode.
 
 Open items (specification, section Known misses):
 
+- The release run of 1.2 (`make signoff SIGNOFF_FLAGS=--release` from a second clean checkout)
+  has not been run yet; only the record run has (`runs/signoff_r5_eco2.rst`).
 - Three mutants that sign-off draws cannot be seen at the ports or macro pins (a bank's
   `c4_valid` kept out of the reset for one cycle, a lane picker that moves on a stall, and an
   entry's parked flag on a bank response, which is equivalent), so they stay survivors.
-- The engine takes a flash beat for an id whose request still waits in a queue as that request's
-  response, where the interface says it is dropped and counted (found by the 1.1 bench; 1.0
-  behaves the same). A back-end that keeps to the protocol never sends such a beat.
+- The 1.2 bench aims no stray at a transfer while `fl_rsp_ready` is low, offers no beat in the two
+  cycles after `rst_n` falls, and never makes a flash request wait behind a key-buffer write; the
+  review's own benches covered the first two, outside the project.
+- ECO 1's layout, and so release 1.2's, holds seven cells from the flow's dont-use list, because
+  ECO 1 repaired without it; sign-off does not bar them.
+- The transfer's valid flag is clocked about 56 ps after the mean port register, behind the ECO's
+  own clock gate, and sign-off lists it as an offset register; the new flops also raise the
+  top's flat clock skew (own check, below).
 - The interface gives the counters' sampling cycle only roughly, so the top-level bench accepts
   either outcome of a read cut short by `hresetn`; the AHB-block unit bench checks those reads
-  against the actual sample. Saturation is tested in the unit bench only, and the counter's
-  saturation branch is the one ECO line that sign-off's coverage does not reach.
-- The hand-off's timing models differ from flat timing at some ports by up to about 23 ps,
-  optimistic at the outputs and in input hold (`flow/handoff_misses.txt`); the chip must keep that
-  margin. No chip-level tool other than the project's read-back has read the views.
-- The ECO top's counter logic is deeper than 1.0's, and meets setup by +10.2 ps in the flow's
-  extraction after a repair round on the routed wires. The ECO rerouted 1,117 nets against a
-  bound of 1,136.
+  against the actual sample. Saturation is tested in the unit bench only.
+- The hand-off's TT models and shift mode are not read back, and the input models' early timing
+  needs a chip timer that uses the pins' capacitance ranges. No chip-level tool other than the
+  project's read-back has read the views.
 - The ECC errors of the `ecc` test sit on the read path of the macro models, so the write-back of
   a corrected word is tested only with the stored errors of the `ahb` run.
 - The scan shift check runs without cell delays and offsets the clock trees by a fixed 292 ps
   measured on top route 3.
-- Sign-off's DRC checks a sample of windows: the record run and two more draws (`--seed 2` and `3`) checked 798 windows in all, 36.1% of the die and 97.9% of the area that the ECO changed. The RTL equivalence of the top rests on
-  20,000 random cycles for 10 of 68,085 compare points (in the kick unit).
+- Sign-off's DRC checks a sample of windows (the record run and two more draws cover 38.7% of the die and 93.4% of the footprints of the cells that ECO 2 changed, short of 97%). The RTL equivalence of the top rests on
+  20,000 random cycles for 10 compare points (in the kick unit).
 - The peak current, the current in BIST and the clock insertion at TT are not measured, and the
   power figures rest on assumed macro power.
 - The top has 2.5 times its estimated cells (specification, section Cell counts).
@@ -117,13 +131,13 @@ tools described in `tools/README.rst`, and the `signoff` command, which is the p
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run (`scripts/ci.py`, 15 to 30 minutes): model tests; bench, coverage and mutants of both 1.0 levels through sign-off; synthesis, layout to GDS and the layout gate of both levels; equivalence of each synthesized and routed netlist; the floorplan and scan check; early sign-off; the ECO on the routed top with its equivalence, unit benches, and sign-off's lock, design and bench checks on the ECO configuration |
-| `make signoff` | Release 1.1: both levels from the RTL to GDS, the ECO on the routed top, then the sign-off command on the bank and on the ECO top, every own check on the ECO top, the ECO's equivalence and unit benches; `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs |
-| `make signoff-1.0` | The same for release 1.0's top, without the ECO |
-| `make eco-top` | The ECO stage: patched copy, synthesis, cones, the ECO on the routed 1.0 top, final report and GDS (`eco/eco1/README.rst`) |
-| `make equiv-eco`, `make eco-unit` | The ECO's three equivalence proofs; the unit benches of the AHB block |
-| `make handoff` | The hand-off views of the bank and the ECO top in `build/handoff/`, from the layouts and sign-off runs in `build/`, with a manifest (`doc/integration.rst`); `HANDOFF_TOP=hix_top` packs 1.0's top |
-| `make handoff-readback` | The hand-off's LEF and Liberty read back in an empty chip floorplan and compared with flat timing and the pin order (`doc/handoff.rst`) |
+| `make test` | The CI run (`scripts/ci.py`, 15 to 40 minutes): model tests; bench, coverage and mutants of both 1.0 levels through sign-off; synthesis, layout to GDS and the layout gate of both levels; equivalence of each synthesized and routed netlist; the floorplan and scan check; early sign-off; ECO 1 and then ECO 2 on the routed top with the equivalence of each, the unit benches, and sign-off's lock, design and bench checks on the ECO 2 configuration (those of ECO 1's configuration left CI to keep its time) |
+| `make signoff` | Release 1.2: both levels from the RTL to GDS, ECO 1 and ECO 2 on the routed top, then the sign-off command on the bank and on the ECO 2 top, every own check on the ECO 2 top, both ECOs' equivalence and the unit benches; `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs |
+| `make signoff-1.1`, `make signoff-1.0` | The same for release 1.1's top (ECO 1 only) and for release 1.0's top |
+| `make eco-top`, `make eco-top-eco1` | The ECO stage for the chain up to ECO 2, or up to ECO 1: patched copy, synthesis, cones, the ECO on the routed start, final report and GDS (`eco/README.rst`) |
+| `make equiv-eco`, `make equiv-eco2`, `make eco-unit` | Both ECOs' three equivalence proofs, or ECO 2's; the unit benches of the AHB block |
+| `make handoff` | The hand-off views of the bank and the ECO 2 top in `build/handoff/`, from the layouts and sign-off runs in `build/`, with a manifest (`doc/integration.rst`); `HANDOFF_TOP=hix_top_eco1` packs 1.1's top, `hix_top` 1.0's |
+| `make handoff-readback` | The hand-off's LEF and Liberty read back in an empty chip floorplan in func and bist at SS and FF, compared with flat timing and the pin order; fails where the chip reads over 1 ps more slack than flat timing (`doc/handoff.rst`) |
 | `make synth` | Synthesis of both levels |
 | `make layout-bank`, `make layout-top` | Floorplan and placement, with a report and a picture |
 | `make final-bank`, `make final-top` | The whole layout to GDS |
@@ -138,28 +152,31 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
 
 ## What was run and what was not
 
-- Release 1.1 was signed off in sign-off 4 (`runs/signoff_r4_eco.rst`): the record run at
-  a68ffd2 passed the bank and the ECO top, and every own check, equivalence proof and unit bench
-  of the ECO top passed after it. The release run at cdf3dff passed both levels again (bank 29 checks, ECO top 31, `record` among them) on the same layouts, and every own check after it. The checkouts sat where the project's locked limits
-  are found, so `lock` ran, and it confirmed that `rtl/` and the bench's sources are those of 1.0.
-- The 1.0 top rebuilt in both runs equals the release's routed netlist and DEF by checksum, before
-  the ECO starts from it. Its own sign-off (`make signoff-1.0`) was not run again in this release;
-  its last runs are those of sign-off 3 (`runs/signoff_r3_release.rst`), and CI still runs the 1.0
-  bench, coverage and mutants through sign-off on every commit.
-- The ECO bench passes all twelve runs through sign-off (Verilator) and in the simulator, and each
-  new check was seen to fail on a hand-made copy of the patched RTL (`eco/eco1/README.rst`). The
-  unit benches pass 276 runs; the review's `redirect` test fails at all 25 phases without the
-  fix of finding E1.
-- Equivalence: the patched synthesis is proved against the patched RTL unit by unit, the ECO's
-  routed netlist against the patched synthesis, and the ECO netlist against 1.0's with the changed
-  pins cut (`make equiv-eco`, also in CI); the last fails as it must when one changed pin is left
-  uncut. Sign-off's own comparison of the ECO top with the patched RTL passes, with the 10 compare
-  points above left to random simulation.
-- `make handoff` built the 1.1 views (32 files and the manifest), and `make handoff-readback` read
-  them back in a session of its own (`runs/handoff_r3_eco.rst`): every pin agrees, and the port
-  timing differences are listed.
-- CI (`make test`) passed all 25 steps from a clean checkout with `HOME` unset on commit 9d191b5
-  (27 minutes, beside the record run) and again on 107aaa6 (14 minutes); the commits after it
-  change only documents.
+- Release 1.2 was signed off in sign-off 5 (`runs/signoff_r5_eco2.rst`) with the record run only:
+  the record run at c144d5e passed the bank (28 checks) and the ECO 2 top (30), and every own check of the ECO 2 top passed after it. The release run, from a second clean checkout, is still to come.
+- A first record run, at ceb35a7, failed the ECO 2 top's `clocks` check on port skew alone (the
+  transfer's valid flag, 56.4 ps after the mean port register against a limit of 45 ps); the flag
+  is now listed as an offset register with its reason, and the run was repeated from a new clean
+  checkout. That first run also showed the AHB unit bench still expecting the 1.1 ID.
+- The 1.0 and 1.1 tops rebuilt in the record runs equal their releases' routed netlists and DEF by
+  checksum before each ECO starts from them, and ECO 1 rebuilt with the shared ECO script equals
+  release 1.1's. Their own sign-offs (`make signoff-1.0`, `make signoff-1.1`) were not run again;
+  their last runs are those of sign-offs 3 and 4, and CI still runs the 1.0 bench, coverage and
+  mutants through sign-off on every commit.
+- The 1.2 bench passes all twelve runs through sign-off (Verilator) and in the simulator; the
+  failing case of 1.1 (`flash_waiting`) fails on the 1.1 RTL, and each new check was seen to fail
+  on a hand-made copy of the patched RTL (`eco/eco2/README.rst`, section Bench). The unit benches
+  pass 276 runs. An independent review found no fault of the RTL change and three gaps in the
+  specification, now fixed (design review, section Flash response ECO).
+- Equivalence: for each ECO, the patched synthesis is proved against the patched RTL unit by unit,
+  the ECO's routed netlist against the patched synthesis, and the ECO netlist against its start's
+  with the changed pins cut (`make equiv-eco`, also in CI); ECO 2's last proof fails (undecided)
+  when one changed pin is left uncut.
+- `make handoff` built the 1.2 views from the record run's build, and `make handoff-readback`
+  passed: 5,116 port checks in func and bist at SS and FF, the largest optimism +0.22 ps
+  (`fl_rsp_data[89]` setup at SS), the largest pessimism 39.4 ps (`scan_out[4]` hold at SS)
+  (`runs/handoff_r4_eco2.rst`).
+- CI (`make test`) passed all 25 steps from a clean checkout with `HOME` unset on commit c144d5e
+  (18.7 minutes, beside the record run); the commits after it change only documents and records.
 - The Murphi ordering models were not run again; the engine's ordering logic is unchanged since
-  their last run on 9c82aa2.
+  their last run on 9c82aa2, and the change of release 1.2 lies in the flash response port.
