@@ -120,8 +120,10 @@ The own checks on the ECO 2 top, both ECOs' proofs and the unit benches then ran
 
 The new flops set the top's worst insertion (495.1 ps, 464.4 ps in 1.1) and skew (76.9 ps, 48.4 ps
 in 1.1), both within their limits. The chain that took the seven new flops is 2,786 flops long,
-the others 2,779 to 2,780. The last proofs and the unit benches were still running when this
-record was written; their results are in the run's log and are not quoted here.
+the others 2,779 to 2,780. Both ECOs' three proofs passed, and the unit benches passed 276 runs
+(``hix_tb_counters`` 1 of 1, ``hix_tb_ahb_unit`` 275 of 275). ``make signoff`` ended with status 0
+after 75 minutes: about 12 for the layout of both levels and both ECOs, 12 for the bank's
+sign-off, 54 for the ECO 2 top's, and the rest for the checks, proofs and benches, overlapping.
 
 Excepted ends
 -------------
