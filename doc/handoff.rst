@@ -71,15 +71,17 @@ figure is missing or a table is not what it expects.
 **Derates on the clock-to-output arcs.** The writer applies the constraints' derates (0.95 early and
 1.05 late) to the setup and hold arcs and to the minimum period, but not to the clock-to-output
 arcs. The session measures each output's arrival, early and late, rise and fall, with the derates
-and again without them, and the script scales each table by the ratio of the two. On this database
-every ratio is exactly 1.05 or 0.95, since no output path runs through an SRAM, whose derate is
-10%. Before scaling, the script checks that the writer's arc agrees with the arrival without derates
-at a clock transition of 0 and the budget's load, to within 1 ps or 1%. The arcs agreed to
-0.97 ps at SS and 0.55 ps at FF, and a model that is already derated fails that check.
+and again without them, and the script scales each table by the ratio of the two. On release 1.2's
+database, as on 1.1's, every ratio is exactly 1.05 or 0.95, since no output path runs through an
+SRAM, whose derate is 10%. Before scaling, the script checks that the writer's arc agrees with the
+arrival without derates at a clock transition of 0 and the budget's load, to within 1 ps or 1%. The
+arcs agreed to 1.00 ps at SS and 0.55 ps at FF on release 1.2's database (0.97 ps at SS on 1.1's),
+and a model that is already derated fails that check.
 
 **Input pin capacitance.** The model gives each input pin its whole port net as one capacitance.
 On a long port wire most of that sits behind the wire's resistance, so the driver outside sees
-much less of it. For example ``key_data[74]`` has 30.3 fF behind 3.2 kOhm. Flat timing gives the
+much less of it. For example ``key_data[74]`` has 30.3 fF behind 3.2 kOhm. On release 1.1's
+database, whose figures for this pin the table shows unchanged in 1.2, flat timing gives the
 budget's ``BUFx4_ASAP7_75t_R`` a falling delay of 14.6 ps into that wire at SS, but a chip timer
 that lumps 30.3 fF on the pin gives 44.4 ps, so the chip saw the data 30 ps later than flat timing
 does and read hold slack that is not there. The timer takes the lower end of a pin's capacitance
@@ -96,21 +98,22 @@ Pin                 Whole net (fF)   Lower end at SS (fF)    Lower end at FF (fF
 ==================  ===============  ======================  ======================
 ``key_data[74]``    30.3 to 30.4     8.9 rise, 8.0 fall      5.6 rise, 5.5 fall
 ``key_data[49]``    38.9             25.4 rise, 21.9 fall    14.7 rise, 13.2 fall
-``hclk``            13.8 to 14.6     10.4                    9.1
+``hclk``            13.9 to 14.6     10.5                    9.1
 ``clk``             2.2 to 2.7       1.6                     2.0
 ==================  ===============  ======================  ======================
 
-The clock ports get the lower end of their rise range only, since the registers capture on the
-rising edge, and keep the writer's fall range.
+The table gives release 1.2's models. The clock ports get the lower end of their rise range only,
+since the registers capture on the rising edge, and keep the writer's fall range.
 
 **The bound on** ``rst_n``. The constraints bound ``rst_n`` with ``set_max_delay
 -ignore_clock_latency 900`` to the reset synchronizer. The writer turns that path into a recovery
-arc with the block's clock insertion taken off (-326.6 ps at SS), so a chip that sets the same bound
-gained the insertion, about 370 ps at SS. For every port whose budget is such a bound, the script
-makes each row of the check table equal to its row at a clock transition of 0, moved so that its
-first value is the bound's data delay plus the recovery margin from flat timing (38.6 ps at SS and
-24.1 ps at FF). The chip then reads the bound as the block does. A chip that times ``rst_n``
-against ``clk`` instead reads the whole insertion as pessimism, which is safe.
+arc with the block's clock insertion taken off (-326.6 ps at SS on release 1.1's database), so a
+chip that sets the same bound gained the insertion, about 370 ps at SS. For every port whose budget
+is such a bound, the script makes each row of the check table equal to its row at a clock transition
+of 0, moved so that its first value is the bound's data delay plus the recovery margin from flat
+timing (38.6 ps at SS and 24.1 ps at FF, on 1.1's database as on 1.2's). The chip then reads the
+bound as the block does. A chip that times ``rst_n`` against ``clk`` instead reads the whole
+insertion as pessimism, which is safe.
 
 The clock tree path arcs of the clock pins are left as the writer gives them, without derates. They
 only come into play with ideal clocks, and the models need propagated clocks anyway.
@@ -164,32 +167,43 @@ the chip's worst slack minus the flat one must be at most 1 ps, which allows for
 timer's interpolation. A port with a path on the flat side and none on the chip side is a miss as
 well. Pessimism passes, and the report gives it by port group so that it stays in sight.
 
-On release 1.1's database (the routed ECO top with sign-off 4's parasitics) the models of this
-section pass in both modes at SS and FF. Of 5,116 port checks, none reads more than 0.19 ps of
-optimism (``fl_rsp_data[89]``, setup at SS). The models of release 1.1, read back the same way,
-read more than 1 ps of optimism at 1,512 port checks in each mode, up to +21.4 ps at the outputs,
-+20.9 ps of input hold at ``key_data[74]`` and +371 ps at ``rst_n``, all at SS.
+On release 1.2's database (the routed ECO 2 top with sign-off 5's parasitics, hand-off 4) the
+models of this section pass in both modes at SS and FF. Of 5,116 port checks, none reads more than
+0.22 ps of optimism (``fl_rsp_data[89]``, setup at SS). On release 1.1's database the same models
+read at most 0.19 ps. The models of release 1.1, read back the same way, read more than 1 ps of
+optimism at 1,512 port checks in each mode, up to +21.4 ps at the outputs, +20.9 ps of input hold
+at ``key_data[74]`` and +371 ps at ``rst_n``, all at SS.
+
+The flat side and the budgets load SS and FF in one session, where sign-off loads one corner a
+session. The register that ``at_mean_arrival`` picks depends on the corners loaded: on release 1.2's
+database, with SS alone it picks another ``clk`` register than with both. With the reference pin set
+to the budget's register, SS alone gave the same hold slack at ``scan_out[4]``, ``bist_fail`` and
+``scan_out[66]`` as both corners together, to 0.001 ps (the only ports tried, in one session run for
+this section). Both sides of the read-back count from the budget's reference register.
 
 
 Pessimism that remains
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The figures below are the largest pessimism (chip slack minus flat slack) of each class of ports
-on release 1.1's database. They are the same in func and bist, except at ``key_last``, whose setup
-reads 1 ps less pessimism in bist.
+on release 1.2's database, from hand-off 4's read-back. They are the same in func and bist, except
+at ``key_last``, whose setup at SS reads 1 ps less pessimism in bist. Release 1.1's figures are
+given where they differ by more than 1 ps.
 
 =============================  ==============  ==============  ================================
 Ports                          Setup SS / FF   Hold SS / FF    Cause
 =============================  ==============  ==============  ================================
-data inputs                    -22.5 / -9.5    -15.0 / -8.7    port wire, see below
-outputs                        -24.7 / -13.2   -25.5 / -13.0   clock reconvergence pessimism
+data inputs                    -22.5 / -9.4    -15.0 / -8.7    port wire, see below
+outputs                        -24.7 / -13.3   -25.5 / -13.0   clock reconvergence pessimism
 ``clk``, ``hclk``              not compared                    inside the other ports' figures
 ``rst_n``                      -0.2 / -0.5     no check        the driver's delay
-``hresetn``                    -2.0 / -1.4     -1.5 / -2.2     the ``hclk`` pin
-``scan_in``                    -6.7 / -6.2     -5.4 / -4.6     port wire, as data inputs
-``scan_out``                   -24.0 / -13.0   -24.1 / -13.2   as outputs
+``hresetn``                    -2.0 / -1.5     -1.5 / -2.3     the ``hclk`` pin
+``scan_in``                    -6.7 / -6.1     -5.4 / -4.6     port wire, as data inputs
+``scan_out``                   -39.2 / -20.8   -39.4 / -20.8   as outputs (1.1: -24.0 / -13.0
+                                                               and -24.1 / -13.2)
 ``scan_en``, ``bist_mode``     no path                         held by case analysis
-``bist_done``, ``bist_fail``   -23.4 / -12.9   -24.1 / -13.1   as outputs
+``bist_done``, ``bist_fail``   -30.2 / -16.7   -30.8 / -16.8   as outputs (1.1: -23.4 / -12.9
+                                                               and -24.1 / -13.1)
 =============================  ==============  ==============  ================================
 
 **Data inputs.** The largest figures are at the longest port wires (``key_data[74]`` and
@@ -199,15 +213,36 @@ transition at the pin than flat timing has, and the model times the wire from an
 pin, which reaches the first gate sooner than the driver's real waveform. Both raise the hold
 arc. The same ramp lowers the setup arc, and the lumped whole net is what keeps setup safe, so
 setup at an input is safe by the read-back and not by construction. The largest optimism left is
-0.19 ps (``fl_rsp_data[89]``, setup at SS). Inputs with short port wires read within 2.5 ps of flat
-timing.
+0.22 ps (``fl_rsp_data[89]``, setup at SS). Inputs with short port wires read within 2.5 ps of
+flat timing.
 
 **Outputs.** An output's budget counts from a reference register inside the block, and flat timing
-takes the clock reconvergence pessimism off between the launching register and that reference
-(up to 23.8 ps at SS and 12.8 ps at FF, most at ``ahb_hrdata[26]``, which launches from the
-reference register itself). The chip's own capture register is elsewhere, so that credit has no
-place at the chip, and the chip rightly does not get it. With the credit counted out, the outputs
-read from 2.5 ps less to 0.3 ps more slack than flat timing.
+takes the clock reconvergence pessimism off between the launching register and that reference.
+The chip's own capture register is elsewhere, so that credit has no place at the chip, and the
+chip rightly does not get it. On release 1.1's database the credit was up to 23.8 ps at SS and
+12.8 ps at FF, most at ``ahb_hrdata[26]``, which launches from the ``hclk`` reference register
+itself, and with the credit counted out the outputs read from 2.5 ps less to 0.3 ps more slack
+than flat timing.
+
+The ``clk`` reference moved with ECO 2. On its layout ``at_mean_arrival`` picks
+``u_core/u_scoreboard.g_entry[12].fp[2]``, where release 1.1's was
+``u_core/u_scoreboard.g_entry[7].wait_row[19]``, since the register nearest the mean arrival is
+another one once ECO 2's eight clock sinks are in the tree. The new reference shares more of the tree with
+the registers that drive ``scan_out[2]`` and ``scan_out[4]`` and with the BIST status registers. One
+router session on each database, with the same parasitics and constraints as the read-back's flat
+side, read the credit at SS as below. The growth of the credit matches the growth of the pessimism
+at these ports to within 0.2 ps.
+
+.. code-block:: text
+
+   output           launching register                             credit 1.1   credit 1.2
+   scan_out[2], [4] u_core/u_scoreboard.g_entry[26].idx2[4], [9]    23.3 ps      38.7 ps
+   bist_done/fail   u_ahb.u_regs.bist_done, bist_fail               23.3 ps      30.1 ps
+   ahb_hrdata[26]   u_ahb.u_slave.ahb_hrdata[26] (hclk reference)   23.8 ps      23.8 ps
+   res_valid        u_core/u_results.res_valid                      17.7 ps      17.7 ps
+   scan_out[66]     u_bank3 (partition)                             12.3 ps      12.3 ps
+
+These figures come from a session run once for this section and not from a make target.
 
 **Clock ports.** ``clk`` and ``hclk`` have no slack of their own. The lower end of their
 capacitance range gives the chip the early clock arrival of flat timing, and the upper end the
@@ -219,10 +254,11 @@ block has no hold check on ``rst_n``.
 
 **Drivers other than the budget's.** The lower end of an input's range is exact for the budget's
 ``BUFx4_ASAP7_75t_R``. A weaker driver sees more of the wire, which only adds pessimism. On eight
-inputs, most of them with long port wires, we also drove the pins with ``BUFx2_ASAP7_75t_R``,
+inputs, most of them with long port wires, the pins were also driven with ``BUFx2_ASAP7_75t_R``,
 ``BUFx12f_ASAP7_75t_R`` and ``BUFx24_ASAP7_75t_R`` on both sides. Hold read at most 0.85 ps more
 slack at the chip than flat timing (``fl_rsp_id[4]`` at SS behind ``BUFx24_ASAP7_75t_R``), and
-setup stayed pessimistic. This was one run of samples, not part of the read-back.
+setup stayed pessimistic. This was one run of samples on release 1.1's database, not part of the
+read-back, and was not repeated on 1.2's.
 
 
 Seen to fail
