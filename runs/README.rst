@@ -84,7 +84,7 @@ partitions' centres (1.97% against 1.5%) and the workload goal of 950 lookups pe
 
 .. _signoff_r1_whole.rst: signoff_r1_whole.rst
 
-`signoff_r5_eco2.rst`_ records the record run of release 1.2 (ECO 2 top) and its excepted ends and
+`signoff_r5_eco2.rst`_ records the record and release runs of release 1.2 (ECO 2 top), its excepted ends and
 DRC draws, and `handoff_r4_eco2.rst`_ the hand-off built from it.
 
 .. _signoff_r5_eco2.rst: signoff_r5_eco2.rst

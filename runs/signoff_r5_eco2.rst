@@ -7,8 +7,9 @@ GDS in an empty build folder, checked the rebuilt 1.0 top against release 1.0's 
 1 on it, checked the result against release 1.1's checksums, ran ECO 2 on that
 (``runs/top_e2_flash_eco.rst``), signed off the bank and then the ECO 2 top in ``func``, ``bist``
 and ``shift``, and ran every own check on the ECO 2 top's database and parasitics, both ECOs'
-equivalence and the unit benches. Only the record run has been made so far; the release run is
-still to come.
+equivalence and the unit benches. The record run at c144d5e and the release run at 22c1371 both
+passed. The commits between them change documents, records and ``scripts/exception_ends.py``, which
+no make target runs.
 
 First record run
 ----------------
@@ -125,6 +126,33 @@ the others 2,779 to 2,780. Both ECOs' three proofs passed, and the unit benches 
 after 75 minutes: about 12 for the layout of both levels and both ECOs, 12 for the bank's
 sign-off, 54 for the ECO 2 top's, and the rest for the checks, proofs and benches, overlapping.
 
+Release run
+-----------
+
+Commit 22c1371, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` with ``HOME`` unset, from a
+second clean checkout (``/work/rel12``, empty build folder). The rebuilt 1.0 levels matched
+``eco/eco1/start.sha256`` and the rebuilt ECO 1 top ``eco/eco2/start.sha256``. ECO 2 gave the same
+routed netlist (``f8a8b636...``) and DEF (``93c4faac...``) as the record run. Both levels passed,
+with the record check comparing every recorded figure:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS hix_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 3185 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS hix_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every figure of both reports equals the record run's but the bench's simulation time. The own
+checks printed the same lines as in the record run (insertion 495.1 ps, skew 76.9 ps, flat setup
++16.3 ps and hold +5.7 ps, chains 2,779 to 2,786, 179,747 cells, the 72-chain shift and the reset
+check), both ECOs' three proofs passed, and the unit benches passed 276 runs. ``make signoff``
+ended with status 0 after 74 minutes. ``runs/signoff.csv`` holds the record run's figures, which
+the release run met unchanged. The release run's DRC drew the same 266 windows as the record run,
+since both used the default seed.
+
 Excepted ends
 -------------
 
@@ -156,10 +184,11 @@ same 99: 317 + 396 + 99 = 812. ECO 2 adds no exception and no excepted end; its 
 DRC draws
 ---------
 
-Sign-off's DRC checks a sample of windows. Besides the record run's draw, two runs of ``--only
+Sign-off's DRC checks a sample of windows. Besides the record run's draw, three runs of ``--only
 drc`` on the development checkout's ECO 2 top, whose netlist and DEF are identical to the record
-run's, drew others (``--seed 2`` and ``--seed 3``, each with its own ``--out``). All three passed
-(3,223 s, 3,387 s and 4,572 s). ``eco/drc_windows.py`` measures each draw against the box of every
+run's, drew others (``--seed 2``, ``--seed 3`` and ``--seed 4``, each with its own ``--out``). All
+four passed (3,223 s, 3,387 s, 4,572 s and 3,497 s). The GDS of that checkout differs from the
+record run's only in its time stamps. ``eco/drc_windows.py`` measures each draw against the box of every
 changed cell (x 227.2 to 502.3 um, y -3.9 to 222.3 um, most of the die's right half, since the
 ready's repair buffers run to the east edge) and against the footprints of the added, resized and
 removed cells themselves (245 um2):
@@ -169,13 +198,16 @@ removed cells themselves (245 um2):
    record run (c144d5e): 266 windows, 24.5% of the die; box 25.7% covered; footprints 71.6%
    --seed 2:             266 windows, 23.9% of the die; box 25.2% covered; footprints 84.5%
    --seed 3:             266 windows, 24.1% of the die; box 27.0% covered; footprints 80.8%
-   all three together:   798 windows, 38.7% of the die; box 36.8% covered; footprints 93.4%
+   --seed 4:             266 windows, 20.8% of the die; box 25.3% covered; footprints 84.3%
+   all four together:   1064 windows, 41.2% of the die; box 39.5% covered; footprints 99.6%
 
-The three draws reach 93.4% of the changed cells' footprints, short of the 97% aimed at; one more
-draw (at most three beyond the record run's are allowed) was not run before this record. The
-window lists are in ``runs/signoff_r5_drc_windows.txt``, written by ``eco/drc_windows.py``.
+The four draws check 99.6% of the footprints of the cells that ECO 2 added, resized or removed,
+against the 97% aimed at, with three draws beyond the record run's. The area is taken as those
+footprints. The wires that the ECO rerouted spread over the box, of which the draws cover 39.5%,
+so most rerouted wire lies outside every checked window. The window lists are in
+``runs/signoff_r5_drc_windows.txt``, written by ``eco/drc_windows.py``.
 
-Not checked here: the release run; sign-off's DRC ran on samples of windows (above); its RTL
+Not checked here: sign-off's DRC ran on samples of windows (above); its RTL
 equivalence of the top left 10 compare points of the kick unit to random simulation; the 1.0 and
 1.1 tops' own sign-offs were not run again.
 
