@@ -90,12 +90,12 @@
       "+test=workload",
       "+test=cases",
       "+test=long_keys,ecc,counter_sums",
-      "+test=collisions,flash_waiting,flash_edges",
+      "+test=collisions,flash_waiting,flash_edges,flash_ready_low,flash_write_wait",
       "+test=kick +sram_fault=u_bank1.u_mem4:40:3:5:4,u_bank0.u_mem2:100:3:121:126,u_bank2.u_mem7:222:3:40:58,u_bank3.u_mem1:3:3:116:64",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_bank2.u_mem5:17:1:3",
       "+test=ahb +sram_fault=u_bank0.u_mem0:17:2:3,u_bank1.u_mem5:200:2:100,u_bank2.u_mem3:90:2:60,u_bank3.u_mem6:5:2:127,u_bank1.u_mem0:60:4:9:116,u_bank1.u_mem1:60:4:21:79,u_bank1.u_mem2:60:4:52:115,u_bank1.u_mem3:60:4:16:64,u_bank3.u_mem4:150:4:51:67,u_bank3.u_mem5:150:4:52:100,u_bank3.u_mem6:150:4:12:116,u_bank3.u_mem7:150:4:26:110",
-      "+test=reset_core,flash_reset",
+      "+test=reset_core,flash_reset,flash_reset_fall",
       "+test=reset_ahb",
       "+test=reset_both",
       "+test=reset_cdc,counter_sampling"

@@ -209,18 +209,30 @@ FLASH_DROPPED exact. Three findings are gaps in the specification, and one is in
        offered in the transfer cycle is dropped.
      - low (specification)
      - The rule counts the cycle in which a beat is taken; the table gives the held-over beat.
-     - the specification's wording; the back-end protocol lets a beat be held only by a low
-       ``fl_rsp_ready``, which no bench run aims at a transfer (open)
+     - ``flash_ready_low``, which transfers eight requests in cycles with ``fl_rsp_ready`` low
+       and offers their beat 0 in that cycle
    * - F3
      - A stray offered in the cycle in which ``rst_n`` falls, or in the next, is taken at once and
        never counted, and a request can be transferred in those cycles, because the reset reaches
        the ports through a distribution register (as in releases 1.0 and 1.1).
      - low (specification)
      - The specification gives the second ``clk`` edge for the ports and the uncounted beat.
-     - the specification's wording (open: no bench run checks the count across those two cycles)
+     - ``flash_reset_fall``, eight resets with strays and owed beats in those two cycles
    * - F4
      - ``fl_rsp_ready`` rises in the fourth ``clk`` cycle after ``rst_n`` rises, not the third: the
        release passes two synchronizer stages, the distribution register and the ready register.
      - low (specification)
      - The specification says fourth.
      - the specification's wording (open)
+   * - F5
+     - Under bursts of key-buffer reads in ``flash_ready_low`` (seed 1), ``fl_rsp_ready`` was low
+       for three cycles in a row 13 times and for two cycles twice, never for one. The
+       specification said a nearly full write queue holds the port for one cycle.
+     - low (specification)
+     - The specification gives the cycles in which the ready is low: while a queue stays nearly
+       full, which takes the reads already under way and lasts longer while ingest pushes to the
+       same queue in every cycle.
+     - the specification's wording; the bench prints the longest run and does not check it
+
+F5 was found by the bench test ``flash_ready_low``, written after the review, and not by the
+reviewer.

@@ -481,8 +481,10 @@ synchronizer, the distribution register and the ready's own register. Every othe
 counts once.
 
 ``fl_rsp_ready`` is registered. It is low while ``rst_n`` is low and while ``bist_mode`` is high.
-Otherwise it is high, except in single cycles in which a nearly full key-buffer write queue goes
-first (the specification, section Verify and flash).
+Otherwise it is high, except while a key-buffer write queue is nearly full and its writes go first
+(the specification, section Verify and flash). It then falls for at least one cycle. Under the
+bench's bursts of key-buffer reads it was low for two or three cycles in a row, and it stays low for
+longer only while ingest writes to that queue's macro in every cycle.
 
 
 AHB registers
@@ -877,8 +879,8 @@ Where requests meet
      - the read goes first and the write waits in its queue, results unaffected
    * - key-buffer macro
      - a nearly full write queue
-     - the writes go first and verify waits that cycle (``fl_rsp_ready`` low). ``key_ready`` does
-       not fall. Results are unaffected and no queue overflows.
+     - the writes go first and verify waits while the queue stays nearly full (``fl_rsp_ready``
+       low). ``key_ready`` does not fall. Results are unaffected and no queue overflows.
    * - key-buffer word
      - a flash request for a key whose beats are still in a write queue
      - the request waits until they are written, so verify compares the key as accepted

@@ -532,11 +532,15 @@ Verify reads the staged key from the key buffer, one word for each flash beat. V
 priority, and ingest writes pass through a 4-entry write queue per macro. The queue can wait
 because a staged key is not read for tens of cycles. Two exceptions keep the queue safe.
 
-- When a queue reaches 3 entries, counting the push of the current cycle, ``fl_rsp_ready`` is low
-  for one cycle and every queue that holds an entry writes its oldest one. An assertion checks
-  that no queue overflows. Without this, one-beat keys on macro ``id[1:0]`` could fill a queue.
-  For example, the free list may hand out 32, 36, .. 60 while verify reads 0, 4, .. 28, and all
-  of these use macro 0. ``key_ready`` never falls for queue pressure.
+- When a queue reaches 3 entries, counting the push of the current cycle, ``fl_rsp_ready`` is low in
+  the next cycle, so no beat reads the key buffer two cycles later, and in that cycle every queue
+  that holds an entry writes its oldest one. The ready stays low in every cycle that follows one in
+  which a queue holds 3 entries counting its push. The reads of beats taken before it fell still go
+  first, so it is low for two or three cycles in a row under bursts of reads, and longer only while
+  ingest pushes to the same queue in every cycle. An assertion checks that no queue overflows.
+  Without this, one-beat keys on macro ``id[1:0]`` could fill a queue. For example, the free list
+  may hand out 32, 36, .. 60 while verify reads 0, 4, .. 28, and all of these use macro 0.
+  ``key_ready`` never falls for queue pressure.
 - A flash request is not sent until every write-queue entry that holds a beat of its key has been
   written, so verify always compares the key as it was accepted.
 
@@ -1641,11 +1645,14 @@ been checked.
   SS and FF (section Hand-off of the integration page), but the TT models and shift mode are not
   read back, and the input models' early timing needs a chip timer that uses the pins' capacitance
   ranges.
-- The bench of release 1.2 aims no stray beat at a transfer while ``fl_rsp_ready`` is low (the
-  held-over beat that becomes beat 0), offers no beat in the two cycles after ``rst_n`` falls,
-  where a taken beat is lost uncounted, and never forces a flash request to wait behind a
-  key-buffer write. Which queue a held match sits in is inferred from the queue sizes, not
-  observed.
+- The bench of release 1.2 offers a held-over beat 0 in a transfer cycle with ``fl_rsp_ready`` low
+  only in its directed test (``flash_ready_low``), not under random traffic. It holds a flash
+  request behind a key-buffer write only for keys with two beats on the busy macro
+  (``flash_write_wait``), and offers beats in the two cycles after ``rst_n`` falls only while its
+  flash model sends nothing else, with no request transferred in those cycles
+  (``flash_reset_fall``). Which queue a held match sits in, and that a request waits behind a
+  key-buffer write, are inferred from queue sizes and timing, not observed. The bench prints the
+  longest run of cycles with ``fl_rsp_ready`` low and does not check it.
 - The ECO of release 1.1 repaired without the flow's dont-use list, so its layout holds seven
   cells that the flow bars (three ``INVxp33``, two ``NOR2xp33``, one ``NAND2xp5``, one
   ``HB1xp67``). Sign-off does not bar them, and release 1.2 keeps them, since ECO 2 starts from

@@ -38,8 +38,8 @@ ECO_BENCH_RUNS = [
 
 # The runs of release 1.2: those of 1.1, with the flash beat tests chained after two of them.
 ECO2_BENCH_RUNS = [
-    "+test=collisions,flash_waiting,flash_edges" if run == "+test=collisions"
-    else "+test=reset_core,flash_reset" if run == "+test=reset_core"
+    "+test=collisions,flash_waiting,flash_edges,flash_ready_low,flash_write_wait" if run == "+test=collisions"
+    else "+test=reset_core,flash_reset,flash_reset_fall" if run == "+test=reset_core"
     else run
     for run in ECO_BENCH_RUNS
 ]

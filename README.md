@@ -23,11 +23,12 @@ counted in FLASH_DROPPED, so a get of a stored key hits whatever stray beats arr
 clear on read. The RTL and bench of 1.0 stay as they are; the ECOs are `eco/eco1/` and `eco/eco2/`
 (RTL patch, bench patch, changed registers, settings), which `make` applies in order to copies
 under `build/` and lays out one after the other on the routed top (`eco/README.rst`). The bank is
-not touched. The record run of `make signoff` from a clean checkout of c144d5e gave SIGNOFF PASS
-for `hix_bank` (28 checks) and the ECO 2 top `hix_top_eco2` (30), with every own check passing on
-the ECO 2 top (`runs/signoff_r5_eco2.rst`); the release run is still to come. The hand-off of 1.2
-was built from that run and read back with no port more than 1 ps optimistic
-(`runs/handoff_r4_eco2.rst`). CI passes.
+not touched. `make signoff` from clean checkouts gave SIGNOFF PASS for `hix_bank` and the ECO 2
+top `hix_top_eco2` with `--record` at c144d5e and with `--release` at 22c1371 (29 and 31 checks,
+every recorded figure met), with every own check passing on the ECO 2 top
+(`runs/signoff_r5_eco2.rst`). The hand-off of 1.2 was built from each run and read back with no
+port more than 1 ps optimistic (`runs/handoff_r4_eco2.rst`, `runs/handoff_r5_release.rst`). CI
+passes.
 
 Release 1.1 (counters that clear on read) and 1.0 stay buildable: the rebuilt 1.0 and 1.1 tops
 match their releases' routed netlists and DEF by checksum before each ECO starts, and `make
@@ -36,37 +37,40 @@ signoff-1.1` and `make signoff-1.0` keep their sign-offs runnable (last run in s
 
 ## Targets and results
 
-Figures come from sign-off 4 (`runs/signoff_r4_eco.rst`): `make signoff` from a clean checkout of
-commit a68ffd2 with `--record`, on bank route 2 and the ECO of top route 4, and its own checks on
-the ECO top. Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty, hold at the
-worst corner. The bank's figures are those of release 1.0, whose layout the run rebuilt unchanged.
+Figures come from sign-off 5 (`runs/signoff_r5_eco2.rst`): `make signoff` from a clean checkout of
+commit c144d5e with `--record`, on bank route 2 and ECO 2 on the ECO 1 top of route 4, and its own
+checks on the ECO 2 top. The release run from a second clean checkout of 22c1371 gave the same
+figures and the same routed top. Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup
+uncertainty, hold at the worst corner. The bank's figures are those of release 1.0, whose layout
+the run rebuilt unchanged. ECO rows give ECO 2, with ECO 1's figures of sign-off 4 in brackets.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 0.900 ns | bank +34.2 ps, ECO top +16.3 ps (sign-off, every mode and corner); flat +16.3 ps | sign-off `slack`, `make check-flat-timing` |
-| Hold, every corner | >= 0 | bank +11.1 ps, ECO top +8.2 ps (sign-off, FF); flat +8.2 ps | same |
-| Clock insertion, top pin to any flop or macro | <= 640 ps | 464.4 ps (flat, func SS) | `make check-clock-latency` |
-| Skew across the hierarchy | <= 120 ps | 48.4 ps (flat, func SS) | same |
+| Core clock, setup | 0.900 ns | bank +34.2 ps, ECO 2 top +16.3 ps (sign-off, every mode and corner); flat +16.3 ps | sign-off `slack`, `make check-flat-timing` |
+| Hold, every corner | >= 0 | bank +11.1 ps, ECO 2 top +6.1 ps (sign-off, SS); flat +5.7 ps | same |
+| Clock insertion, top pin to any flop or macro | <= 640 ps | 495.1 ps (flat, func SS, at a flop of ECO 2) | `make check-clock-latency` |
+| Skew across the hierarchy | <= 120 ps | 76.9 ps (flat, func SS) | same |
 | SLVT share | <= 32% | 0% at each level (RVT and LVT only) | `make check-slvt-share` |
 | Static IR drop | 1.5% top, 1.0% partition, 2.5% both | top 1.12% VDD, 0.97% VSS; bank 0.69% VDD, 0.68% VSS | sign-off `ir` |
-| Power, workload at SS | none | 322.8 mW for the block, 60.6 mW of it in each partition (macro power assumed) | sign-off `power` |
+| Power, workload at SS | none | 323.0 mW for the block, 60.6 mW of it in each partition (macro power assumed) | sign-off `power` |
 | Die area | 22,200 um2 bank, 125,700 um2 top | 22,120 um2, 125,561 um2 | sign-off `goals` |
 | Partition utilization at start | 62% | 62.8% | `make check-partition-floorplan` |
 | Plain channels between partitions | <= 12 um | 10.78 um | same |
-| Scan chains | 16 per partition, 8 at the top, within 10% | 16 x 185 to 186; 8 x 2,779 to 2,780; all 72 shift their pattern with the clock trees offset both ways | `make check-scan-chains`, `make check-scan-shift` |
-| Functional SRAM setup slack | >= 90 ps | 351.6 ps | `make check-sram-slack` |
+| Scan chains | 16 per partition, 8 at the top, within 10% | 16 x 185 to 186; 8 x 2,779 to 2,786; all 72 shift their pattern with the clock trees offset both ways | `make check-scan-chains`, `make check-scan-shift` |
+| Functional SRAM setup slack | >= 90 ps | 349.9 ps | `make check-sram-slack` |
 | Test muxes on SRAM inputs | <= 1, none on read data | 1, none | `make check-sram-collars` |
 | BIST of all 38 macros | <= 30,000 cycles | 2,568 cycles | bench run `bist` |
 | Probe latency, uncontended | 8 cycles | 8, asserted in every bench run | RTL assertion |
 | Admit check | 1 cycle | 1, asserted in every bench run | RTL assertion |
-| Sustained lookups, keys of at most 16 bytes | >= 950 per 1,000 cycles | 990 in sign-off's bench | bench run `workload` |
+| Sustained lookups, keys of at most 16 bytes | >= 950 per 1,000 cycles | 988 in sign-off's bench | bench run `workload` |
 | Coverage | 90% of lines and branches | ECO top 98.6% and 97.8%, bank 99.2% and 98.0% | sign-off `coverage` |
 | Mutants | 85% of all, 70% of control | ECO top 96.7% and 95%, bank 100% and 95% | sign-off `mutants` |
-| Placed cells, all levels | about 275,000 (estimate) | 179,133 (4 x 15,264 + 118,077) | `make check-cell-count` |
-| ECO: cells added, removed, resized, moved | 455, 449, 135, 135 (bounds from the cones) | 438, 304, 7, 2 | sign-off `frozen` and `goals` |
-| ECO: nets rerouted | 1,136 | 1,117 | same |
-| ECO: frozen ports, pins, pin order, outline, placement, clock tree | no change | no change but the listed removed and moved cells | sign-off `frozen` |
-| ECO: equivalence | proved | ECO netlist = patched synthesis = patched RTL; unchanged logic = 1.0 | `make equiv-eco`, sign-off `equiv` and `rtl` |
+| Placed cells, all levels | about 275,000 (estimate) | 179,747 (4 x 15,264 + 118,691) | `make check-cell-count` |
+| ECO: cells added, removed, resized, moved | 2,589, 1,302, 372, 372 (bounds from the cones; ECO 1: 455, 449, 135, 135) | 1,727, 1,113, 41, 19 (ECO 1: 438, 304, 7, 2) | sign-off `frozen` and `goals` |
+| ECO: nets rerouted | 5,280 (ECO 1: 1,136) | 4,163 (ECO 1: 1,117) | same |
+| ECO: frozen ports, pins, pin order, outline, placement, clock tree | no change | no change but the listed removed and moved cells and ECO 2's eight new clock sinks | sign-off `frozen` |
+| ECO: equivalence | proved | each ECO netlist = its patched synthesis = its patched RTL; unchanged logic = the start's | `make equiv-eco`, sign-off `equiv` and `rtl` |
+| DRC on ECO 2's changed cells | 97% of their footprints in checked windows | 99.6% (record draw and seeds 2 to 4) | sign-off `drc`, `eco/drc_windows.py` |
 
 ## Release notes
 
@@ -83,9 +87,12 @@ Release 1.2 adds, on top of release 1.1 (`runs/signoff_r4_eco.rst`):
   and clock hook-up,
 - equivalence of the ECO 2 netlist with its patched RTL and synthesis, and of everything else
   with 1.1 (`make equiv-eco2`; `make equiv-eco` runs both ECOs' proofs),
-- the 1.2 bench patch (`flash_waiting`, `flash_edges`, `flash_reset`, strays in `counter_sums`),
-  and an independent review of the change (design review, section Flash response ECO), whose
-  three specification gaps are fixed in the interface,
+- the 1.2 bench patch (`flash_waiting`, `flash_edges`, `flash_ready_low`, `flash_write_wait`,
+  `flash_reset`, `flash_reset_fall`, strays in `counter_sums`), and an independent review of the
+  change (design review, section Flash response ECO), whose three specification gaps are fixed in
+  the interface; the bench then showed that `fl_rsp_ready` falls for two or three cycles under
+  key-buffer pressure, not one as the specification said, and the specification now gives those
+  cycles (finding F5),
 - hand-off timing models that never read more slack at a port than flat timing of the block, in
   func and bist at SS and FF (`doc/handoff.rst`), with bist models added; the read-back now fails
   on any port over 1 ps optimistic, and lists no known timing miss,
@@ -93,14 +100,13 @@ Release 1.2 adds, on top of release 1.1 (`runs/signoff_r4_eco.rst`):
 
 Open items (specification, section Known misses):
 
-- The release run of 1.2 (`make signoff SIGNOFF_FLAGS=--release` from a second clean checkout)
-  has not been run yet; only the record run has (`runs/signoff_r5_eco2.rst`).
 - Three mutants that sign-off draws cannot be seen at the ports or macro pins (a bank's
   `c4_valid` kept out of the reset for one cycle, a lane picker that moves on a stall, and an
   entry's parked flag on a bank response, which is equivalent), so they stay survivors.
-- The 1.2 bench aims no stray at a transfer while `fl_rsp_ready` is low, offers no beat in the two
-  cycles after `rst_n` falls, and never makes a flash request wait behind a key-buffer write; the
-  review's own benches covered the first two, outside the project.
+- The 1.2 bench offers a held-over beat 0 at a low `fl_rsp_ready` only in a directed test, holds a
+  request behind a key-buffer write only for keys with two beats on the busy macro, and offers
+  beats in the two cycles after `rst_n` falls only with no other flash traffic. It prints the
+  longest run of cycles with `fl_rsp_ready` low and does not check it.
 - ECO 1's layout, and so release 1.2's, holds seven cells from the flow's dont-use list, because
   ECO 1 repaired without it; sign-off does not bar them.
 - The transfer's valid flag is clocked about 56 ps after the mean port register, behind the ECO's
@@ -116,8 +122,10 @@ Open items (specification, section Known misses):
   a corrected word is tested only with the stored errors of the `ahb` run.
 - The scan shift check runs without cell delays and offsets the clock trees by a fixed 292 ps
   measured on top route 3.
-- Sign-off's DRC checks a sample of windows (the record run and two more draws cover 38.7% of the die and 93.4% of the footprints of the cells that ECO 2 changed, short of 97%). The RTL equivalence of the top rests on
-  20,000 random cycles for 10 compare points (in the kick unit).
+- Sign-off's DRC checks a sample of windows: the record run's and three more draws cover 41.2% of
+  the die and 99.6% of the footprints of the cells that ECO 2 changed, but only 39.5% of the box
+  over which its rerouted wires spread. The RTL equivalence of the top rests on 20,000 random
+  cycles for 10 compare points (in the kick unit).
 - The peak current, the current in BIST and the clock insertion at TT are not measured, and the
   power figures rest on assumed macro power.
 - The top has 2.5 times its estimated cells (specification, section Cell counts).
@@ -152,8 +160,11 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
 
 ## What was run and what was not
 
-- Release 1.2 was signed off in sign-off 5 (`runs/signoff_r5_eco2.rst`) with the record run only:
-  the record run at c144d5e passed the bank (28 checks) and the ECO 2 top (30), and every own check of the ECO 2 top passed after it. The release run, from a second clean checkout, is still to come.
+- Release 1.2 was signed off in sign-off 5 (`runs/signoff_r5_eco2.rst`): the record run at
+  c144d5e passed the bank (28 checks) and the ECO 2 top (30), and the release run at 22c1371, from
+  a second clean checkout, passed both (29 and 31, every recorded figure met) with the same routed
+  top. Every own check of the ECO 2 top passed after each, and `make signoff` ended with status 0
+  (75 and 74 minutes at eight threads).
 - A first record run, at ceb35a7, failed the ECO 2 top's `clocks` check on port skew alone (the
   transfer's valid flag, 56.4 ps after the mean port register against a limit of 45 ps); the flag
   is now listed as an offset register with its reason, and the run was repeated from a new clean
@@ -165,7 +176,10 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
   mutants through sign-off on every commit.
 - The 1.2 bench passes all twelve runs through sign-off (Verilator) and in the simulator; the
   failing case of 1.1 (`flash_waiting`) fails on the 1.1 RTL, and each new check was seen to fail
-  on a hand-made copy of the patched RTL (`eco/eco2/README.rst`, section Bench). The unit benches
+  on a hand-made copy of the patched RTL (`eco/eco2/README.rst`, section Bench). Its last three
+  tests (`flash_ready_low`, `flash_write_wait`, `flash_reset_fall`) came after the record run and
+  the first release run, whose benches did not have them; mutants (96.7% and 95%) and coverage
+  (98.6% and 97.8%) on the final bench are unchanged. The unit benches
   pass 276 runs. An independent review found no fault of the RTL change and three gaps in the
   specification, now fixed (design review, section Flash response ECO).
 - Equivalence: for each ECO, the patched synthesis is proved against the patched RTL unit by unit,
