@@ -30,6 +30,11 @@ sent a stray beat. A back-end that only answers transferred requests sees no dif
 counters clear on read as in 1.1. The Zonda-HIX interface, section Flash back-end, gives every
 case.
 
+One statement of the interface is corrected, with no change to the logic. Under key-buffer pressure
+``fl_rsp_ready`` falls for two or three cycles in a row, and for longer while ingest writes one
+key-buffer macro in every cycle. The interface of 1.0 and 1.1 said one cycle. A back-end that holds
+a beat on ``fl_rsp_valid`` until it is taken, as the handshake requires, sees no difference.
+
 For the chip the block is the same rectangle with the same pins, pin order, outline and supply.
 The ECO adds seven flops and one clock gate in the front, which join a top scan chain (that chain
 is seven flops longer; the scan description of the hand-off follows it) and the clock tree at an
