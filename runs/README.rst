@@ -85,10 +85,12 @@ partitions' centres (1.97% against 1.5%) and the workload goal of 950 lookups pe
 .. _signoff_r1_whole.rst: signoff_r1_whole.rst
 
 `signoff_r5_eco2.rst`_ records the record and release runs of release 1.2 (ECO 2 top), its excepted ends and
-DRC draws, and `handoff_r4_eco2.rst`_ the hand-off built from it.
+DRC draws, `handoff_r4_eco2.rst`_ the hand-off built from the record run and `handoff_r5_release.rst`_
+those built from the release runs.
 
 .. _signoff_r5_eco2.rst: signoff_r5_eco2.rst
 .. _handoff_r4_eco2.rst: handoff_r4_eco2.rst
+.. _handoff_r5_release.rst: handoff_r5_release.rst
 
 `signoff_r2_whole.rst`_ records the whole runs after the grid and throughput changes, where the
 bank passed and the top's runs did not end. `signoff_r3_release.rst`_ records the record run that

@@ -7,9 +7,12 @@ GDS in an empty build folder, checked the rebuilt 1.0 top against release 1.0's 
 1 on it, checked the result against release 1.1's checksums, ran ECO 2 on that
 (``runs/top_e2_flash_eco.rst``), signed off the bank and then the ECO 2 top in ``func``, ``bist``
 and ``shift``, and ran every own check on the ECO 2 top's database and parasitics, both ECOs'
-equivalence and the unit benches. The record run at c144d5e and the release run at 22c1371 both
-passed. The commits between them change documents, records and ``scripts/exception_ends.py``, which
-no make target runs.
+equivalence and the unit benches. The record run at c144d5e and release runs at 22c1371 and
+d6b3239 all passed. The commits from c144d5e to 22c1371 change documents, records and
+``scripts/exception_ends.py``, which no make target runs. d6b3239 adds three tests to the 1.2 bench
+(``flash_ready_low``, ``flash_write_wait`` and ``flash_reset_fall``, ECO 2 notes, section Bench)
+and corrects the specification of ``fl_rsp_ready``, so its release run is the one that signs off
+release 1.2.
 
 First record run
 ----------------
@@ -126,8 +129,8 @@ the others 2,779 to 2,780. Both ECOs' three proofs passed, and the unit benches 
 after 75 minutes: about 12 for the layout of both levels and both ECOs, 12 for the bank's
 sign-off, 54 for the ECO 2 top's, and the rest for the checks, proofs and benches, overlapping.
 
-Release run
------------
+Release runs
+------------
 
 Commit 22c1371, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` with ``HOME`` unset, from a
 second clean checkout (``/work/rel12``, empty build folder). The rebuilt 1.0 levels matched
@@ -152,6 +155,25 @@ check), both ECOs' three proofs passed, and the unit benches passed 276 runs. ``
 ended with status 0 after 74 minutes. ``runs/signoff.csv`` holds the record run's figures, which
 the release run met unchanged. The release run's DRC drew the same 266 windows as the record run,
 since both used the default seed.
+
+Commit d6b3239, the same command from a third clean checkout (``/work/rel12b``), with the bench's
+three new tests. It rebuilt the same 1.0 and ECO 1 tops (both checksum checks passed) and the same
+ECO 2 routed netlist and DEF. Both levels passed again, with every figure of both reports equal to
+the first release run's but the bench's simulation time, the top's bench taking 16 of 16 items
+with its twelve runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS hix_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  bench        16 of 16 items passed, 1006 s
+   PASS  mutants      2 of 2 items passed, 2765 s
+   PASS  drc          3 of 3 items passed, 3092 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS hix_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+The own checks printed the same lines again, both ECOs' proofs passed and the unit benches passed
+276 runs. ``make signoff`` ended with status 0 after 73 minutes. The mutant survivors are the two
+that the specification lists (the lane 2 picker and an entry's parked flag).
 
 Excepted ends
 -------------

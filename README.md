@@ -24,11 +24,12 @@ clear on read. The RTL and bench of 1.0 stay as they are; the ECOs are `eco/eco1
 (RTL patch, bench patch, changed registers, settings), which `make` applies in order to copies
 under `build/` and lays out one after the other on the routed top (`eco/README.rst`). The bank is
 not touched. `make signoff` from clean checkouts gave SIGNOFF PASS for `hix_bank` and the ECO 2
-top `hix_top_eco2` with `--record` at c144d5e and with `--release` at 22c1371 (29 and 31 checks,
-every recorded figure met), with every own check passing on the ECO 2 top
-(`runs/signoff_r5_eco2.rst`). The hand-off of 1.2 was built from each run and read back with no
-port more than 1 ps optimistic (`runs/handoff_r4_eco2.rst`, `runs/handoff_r5_release.rst`). CI
-passes.
+top `hix_top_eco2` with `--record` at c144d5e and with `--release` at 22c1371 and at d6b3239 (29
+and 31 checks, every recorded figure met), with every own check passing on the ECO 2 top
+(`runs/signoff_r5_eco2.rst`). Release 1.2 is d6b3239, whose bench has three more tests than the
+earlier runs'. The hand-off of 1.2 was built from the record run and from both release runs and
+read back with no port more than 1 ps optimistic (`runs/handoff_r4_eco2.rst`,
+`runs/handoff_r5_release.rst`). CI passes.
 
 Release 1.1 (counters that clear on read) and 1.0 stay buildable: the rebuilt 1.0 and 1.1 tops
 match their releases' routed netlists and DEF by checksum before each ECO starts, and `make
@@ -39,8 +40,8 @@ signoff-1.1` and `make signoff-1.0` keep their sign-offs runnable (last run in s
 
 Figures come from sign-off 5 (`runs/signoff_r5_eco2.rst`): `make signoff` from a clean checkout of
 commit c144d5e with `--record`, on bank route 2 and ECO 2 on the ECO 1 top of route 4, and its own
-checks on the ECO 2 top. The release run from a second clean checkout of 22c1371 gave the same
-figures and the same routed top. Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup
+checks on the ECO 2 top. The release runs from clean checkouts of 22c1371 and d6b3239 gave the
+same figures and the same routed top. Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup
 uncertainty, hold at the worst corner. The bank's figures are those of release 1.0, whose layout
 the run rebuilt unchanged. ECO rows give ECO 2, with ECO 1's figures of sign-off 4 in brackets.
 
@@ -63,8 +64,8 @@ the run rebuilt unchanged. ECO rows give ECO 2, with ECO 1's figures of sign-off
 | Probe latency, uncontended | 8 cycles | 8, asserted in every bench run | RTL assertion |
 | Admit check | 1 cycle | 1, asserted in every bench run | RTL assertion |
 | Sustained lookups, keys of at most 16 bytes | >= 950 per 1,000 cycles | 988 in sign-off's bench | bench run `workload` |
-| Coverage | 90% of lines and branches | ECO top 98.6% and 97.8%, bank 99.2% and 98.0% | sign-off `coverage` |
-| Mutants | 85% of all, 70% of control | ECO top 96.7% and 95%, bank 100% and 95% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | ECO 2 top 98.6% and 97.8%, bank 99.2% and 98.0% | sign-off `coverage` |
+| Mutants | 85% of all, 70% of control | ECO 2 top 96.7% and 95%, bank 100% and 95% | sign-off `mutants` |
 | Placed cells, all levels | about 275,000 (estimate) | 179,747 (4 x 15,264 + 118,691) | `make check-cell-count` |
 | ECO: cells added, removed, resized, moved | 2,589, 1,302, 372, 372 (bounds from the cones; ECO 1: 455, 449, 135, 135) | 1,727, 1,113, 41, 19 (ECO 1: 438, 304, 7, 2) | sign-off `frozen` and `goals` |
 | ECO: nets rerouted | 5,280 (ECO 1: 1,136) | 4,163 (ECO 1: 1,117) | same |
@@ -161,10 +162,10 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
 ## What was run and what was not
 
 - Release 1.2 was signed off in sign-off 5 (`runs/signoff_r5_eco2.rst`): the record run at
-  c144d5e passed the bank (28 checks) and the ECO 2 top (30), and the release run at 22c1371, from
-  a second clean checkout, passed both (29 and 31, every recorded figure met) with the same routed
-  top. Every own check of the ECO 2 top passed after each, and `make signoff` ended with status 0
-  (75 and 74 minutes at eight threads).
+  c144d5e passed the bank (28 checks) and the ECO 2 top (30), and release runs at 22c1371 and at
+  d6b3239, each from a clean checkout of its own, passed both (29 and 31, every recorded figure
+  met) with the same routed top. Every own check of the ECO 2 top passed after each, and `make
+  signoff` ended with status 0 (75, 74 and 73 minutes at eight threads).
 - A first record run, at ceb35a7, failed the ECO 2 top's `clocks` check on port skew alone (the
   transfer's valid flag, 56.4 ps after the mean port register against a limit of 45 ps); the flag
   is now listed as an offset register with its reason, and the run was repeated from a new clean
@@ -178,19 +179,22 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
   failing case of 1.1 (`flash_waiting`) fails on the 1.1 RTL, and each new check was seen to fail
   on a hand-made copy of the patched RTL (`eco/eco2/README.rst`, section Bench). Its last three
   tests (`flash_ready_low`, `flash_write_wait`, `flash_reset_fall`) came after the record run and
-  the first release run, whose benches did not have them; mutants (96.7% and 95%) and coverage
-  (98.6% and 97.8%) on the final bench are unchanged. The unit benches
+  the first release run, whose benches did not have them, and the release run at d6b3239 ran
+  them; mutants (96.7% and 95%) and coverage (98.6% and 97.8%) on the final bench are unchanged. The unit benches
   pass 276 runs. An independent review found no fault of the RTL change and three gaps in the
   specification, now fixed (design review, section Flash response ECO).
 - Equivalence: for each ECO, the patched synthesis is proved against the patched RTL unit by unit,
   the ECO's routed netlist against the patched synthesis, and the ECO netlist against its start's
   with the changed pins cut (`make equiv-eco`, also in CI); ECO 2's last proof fails (undecided)
   when one changed pin is left uncut.
-- `make handoff` built the 1.2 views from the record run's build, and `make handoff-readback`
-  passed: 5,116 port checks in func and bist at SS and FF, the largest optimism +0.22 ps
-  (`fl_rsp_data[89]` setup at SS), the largest pessimism 39.4 ps (`scan_out[4]` hold at SS)
-  (`runs/handoff_r4_eco2.rst`).
-- CI (`make test`) passed all 25 steps from a clean checkout with `HOME` unset on commit c144d5e
-  (18.7 minutes, beside the record run); the commits after it change only documents and records.
+- `make handoff` built the 1.2 views from the record run's build and from each release run's,
+  and `make handoff-readback` passed on each: 5,116 port checks in func and bist at SS and FF, the
+  largest optimism +0.22 ps (`fl_rsp_data[89]` setup at SS), the largest pessimism 39.4 ps
+  (`scan_out[4]` hold at SS) (`runs/handoff_r4_eco2.rst`, `runs/handoff_r5_release.rst`). The
+  views of the three builds have the same checksums but for the GDS and SPEF files, whose layouts
+  (release runs) and parasitics (all three) are equal.
+- CI (`make test`) passed all 25 steps from a clean checkout with `HOME` unset on commit d6b3239
+  (17.3 minutes, beside the second release run); the commits after it change only documents and
+  records.
 - The Murphi ordering models were not run again; the engine's ordering logic is unchanged since
   their last run on 9c82aa2, and the change of release 1.2 lies in the flash response port.
