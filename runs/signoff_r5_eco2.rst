@@ -229,7 +229,26 @@ footprints. The wires that the ECO rerouted spread over the box, of which the dr
 so most rerouted wire lies outside every checked window. The window lists are in
 ``runs/signoff_r5_drc_windows.txt``, written by ``eco/drc_windows.py``.
 
-Not checked here: sign-off's DRC ran on samples of windows (above); its RTL
-equivalence of the top left 10 compare points of the kick unit to random simulation; the 1.0 and
-1.1 tops' own sign-offs were not run again.
+Releases 1.0 and 1.1
+--------------------
+
+Their sign-offs stay runnable by their own targets. After the second release run, ``make
+signoff-1.1 THREADS=4`` in its checkout (d6b3239) and ``make signoff-1.0 THREADS=4`` in the first
+release run's checkout (22c1371) ran side by side, without ``--record`` or ``--release``, on the
+levels that the release runs had built. Both ended with status 0 after 124 and 123 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS hix_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS hix_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS hix_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks gave release 1.1's and 1.0's figures (insertion 464.4 ps, skew 48.4 ps, flat setup
++16.3 ps and hold +8.2 ps, chains of 2,779 to 2,780 flops, 179,133 and 178,999 cells), and ECO 1's
+three proofs passed. Both top runs drew the default DRC windows only.
+
+Not checked here: sign-off's DRC ran on samples of windows (above); its RTL equivalence of the top
+left 10 compare points of the kick unit to random simulation.
 

@@ -172,9 +172,11 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
   checkout. That first run also showed the AHB unit bench still expecting the 1.1 ID.
 - The 1.0 and 1.1 tops rebuilt in the record runs equal their releases' routed netlists and DEF by
   checksum before each ECO starts from them, and ECO 1 rebuilt with the shared ECO script equals
-  release 1.1's. Their own sign-offs (`make signoff-1.0`, `make signoff-1.1`) were not run again;
-  their last runs are those of sign-offs 3 and 4, and CI still runs the 1.0 bench, coverage and
-  mutants through sign-off on every commit.
+  release 1.1's. Their own sign-offs still run: `make signoff-1.1` and `make signoff-1.0` at
+  `THREADS=4`, side by side in the two release checkouts, gave SIGNOFF PASS for the bank (29) and
+  for `hix_top_eco1` (31) and `hix_top` (30), each with every recorded figure met, and every own
+  check and ECO 1's proofs passed (`runs/signoff_r5_eco2.rst`, section Releases 1.0 and 1.1). CI
+  runs the 1.0 bench, coverage and mutants through sign-off on every commit.
 - The 1.2 bench passes all twelve runs through sign-off (Verilator) and in the simulator; the
   failing case of 1.1 (`flash_waiting`) fails on the 1.1 RTL, and each new check was seen to fail
   on a hand-made copy of the patched RTL (`eco/eco2/README.rst`, section Bench). Its last three
