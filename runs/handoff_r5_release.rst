@@ -1,5 +1,5 @@
 Hand-off 5: release 1.2, built from sign-off 5's release runs
-============================================================
+=============================================================
 
 ``make handoff`` and ``make handoff-readback`` at ``THREADS=4`` with ``HOME`` unset, in the clean
 checkouts of both release runs (22c1371 in ``/work/rel12`` and d6b3239 in ``/work/rel12b``), on the

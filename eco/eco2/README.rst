@@ -1,5 +1,5 @@
 ECO 2: a flash beat is a response only once its request has left the port
-========================================================================
+=========================================================================
 
 Release 1.2 is release 1.1 with one functional change to the top, made as a second ECO on the
 routed 1.1 database. Release 1.1 marked an id outstanding when its verify request arrived in the
