@@ -16,14 +16,28 @@ export PLATFORM_DIR
 RTL := $(wildcard rtl/*.sv)
 BANK_VIEWS := $(BUILD)/hix_bank/views
 
+# Speed grade: empty for the 1.11 GHz part. GRADE=1g25 builds the 1.25 GHz grade of release 1.2, with
+# a BUILD folder of its own (build/1g25, as make signoff calls it): both levels from synthesis of the
+# release's patched RTL, with the constraints of the grade's name and the flow settings of that
+# grade in each level's flow configuration.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+# A grade's constraints set its period and source those of the 1.11 GHz part (of release 1.2 at
+# the top), so a change to any of them is a change to the grade's.
+SDC_hix_bank := constraints/hix_bank$(GRADE_SUFFIX).sdc
+SDC_hix_top := constraints/hix_top$(GRADE_SUFFIX).sdc
+SDC_SOURCES_hix_bank := $(SDC_hix_bank) $(if $(GRADE),constraints/hix_bank.sdc)
+SDC_SOURCES_hix_top := $(SDC_hix_top) $(if $(GRADE),constraints/hix_top_eco2.sdc constraints/hix_top_eco1.sdc constraints/hix_top.sdc)
+
 .PHONY: all test ci synth synth-bank synth-top designs model signoff clean
 
 all: synth
 
 # design descriptions for sign-off
-designs: designs/hix_top.json designs/hix_bank.json designs/hix_top_eco1.json designs/hix_top_eco2.json
+DESIGNS := $(addprefix designs/,$(addsuffix .json,hix_top hix_bank hix_top_eco1 hix_top_eco2 hix_top_1g25 hix_bank_1g25))
+designs: $(DESIGNS)
 
-designs/hix_top.json designs/hix_bank.json designs/hix_top_eco1.json designs/hix_top_eco2.json: rtl/hix_top.f rtl/hix_bank.f tb/hix_tb.f scripts/design_json.py
+$(DESIGNS): rtl/hix_top.f rtl/hix_bank.f tb/hix_tb.f scripts/design_json.py
 	python3 scripts/design_json.py
 
 # synthesis
@@ -32,16 +46,18 @@ synth: synth-bank synth-top
 synth-bank: $(BUILD)/hix_bank/synth/hix_bank.v
 synth-top: $(BUILD)/hix_top/synth/hix_top.v
 
-$(BUILD)/hix_bank/synth/hix_bank.v: $(RTL) rtl/hix_bank.f constraints/hix_bank.sdc $(SYNTH_SCRIPT)
-	$(SYNTH) $(SYNTH_SCRIPT) hix_bank rtl/hix_bank.f constraints/hix_bank.sdc $(BUILD)/hix_bank/synth $(BUILD_THREADS) \
+$(BUILD)/hix_bank/synth/hix_bank.v: $(RTL) rtl/hix_bank.f $(SDC_SOURCES_hix_bank) $(SYNTH_SCRIPT)
+	$(SYNTH) $(SYNTH_SCRIPT) hix_bank rtl/hix_bank.f $(SDC_hix_bank) $(BUILD)/hix_bank/synth $(BUILD_THREADS) \
 	  > $(BUILD)/hix_bank/synth.log 2>&1 || { tail -20 $(BUILD)/hix_bank/synth.log; exit 1; }
 	grep -E "^(cells|registers|area|worst slack)" $(BUILD)/hix_bank/synth.log
 
+ifeq ($(GRADE),)
 $(BUILD)/hix_top/synth/hix_top.v: $(RTL) rtl/hix_top.f constraints/hix_top.sdc $(SYNTH_SCRIPT)
 	mkdir -p $(BUILD)/hix_top
 	$(SYNTH) $(SYNTH_SCRIPT) hix_top rtl/hix_top.f constraints/hix_top.sdc $(BUILD)/hix_top/synth $(BUILD_THREADS) \
 	  $(wildcard $(BANK_VIEWS)/hix_bank_slow.lib) > $(BUILD)/hix_top/synth.log 2>&1 || { tail -20 $(BUILD)/hix_top/synth.log; exit 1; }
 	grep -E "^(cells|registers|area|worst slack)" $(BUILD)/hix_top/synth.log
+endif
 
 $(BUILD)/hix_bank/synth/hix_bank.v: | $(BUILD)/hix_bank
 $(BUILD)/hix_bank:
@@ -52,6 +68,14 @@ $(BUILD)/hix_bank:
 -include checks/checks.mk
 -include flow/gate.mk
 -include eco/eco.mk
+
+# A grade's top is the synthesis of release 1.2's patched RTL (ECO 2's copy) with the grade's
+# constraints, which eco.mk makes; the flow takes it from here.
+ifneq ($(GRADE),)
+$(BUILD)/hix_top/synth/hix_top.v: $(ECO_BUILD)/synth/hix_top.v
+	mkdir -p $(@D)
+	cp $< $@
+endif
 
 # sign-off of release 1.2: the layout of both levels, the ECOs on the routed top (ECO 1, then ECO 2),
 # the sign-off command on the bank and then on the ECO 2 top, and the own checks, equivalence and

@@ -10,11 +10,20 @@ if {[info exists ::env(HIX_MODE)]} {
   set mode flow
 }
 
+# core period
+# 900 ps for the 1.11 GHz part. A speed grade's constraints set ::hix_period and source this file;
+# every budget below follows from the period (the specification's section on the speed grade).
+set core_period 900
+if {[info exists ::hix_period]} {
+  set core_period $::hix_period
+  unset ::hix_period
+}
+
 # clock
 if {$mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
 } else {
-  create_clock -name clk -period 900 [get_ports clk]
+  create_clock -name clk -period $core_period [get_ports clk]
 }
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -63,25 +72,27 @@ if {$mode eq "shift"} {
   set_output_delay {*}$clk_ref -max 5000 $test_out
   set_output_delay {*}$clk_ref -min 0 $test_out
 } else {
-  set_input_delay {*}$clk_ref -max 495 $request_in
+  set partition_budget [expr {round(0.55 * $core_period)}]
+  set_input_delay {*}$clk_ref -max $partition_budget $request_in
   set_input_delay {*}$clk_ref -min 0 $request_in
-  set_output_delay {*}$clk_ref -max 495 $response_out
+  set_output_delay {*}$clk_ref -max $partition_budget $response_out
   set_output_delay {*}$clk_ref -min 0 $response_out
   # The chain ends are bare wires to the first and last scan flops, so the top keeps most of the period
   # for its own wiring to the die edge. A chain's head flop needs hold buffers at the fast corner that
-  # are three times slower at the slow one, so its input keeps 100 ps less than the output.
-  set_input_delay {*}$clk_ref -max 600 [get_ports {scan_in[*]}]
+  # are three times slower at the slow one, so its input keeps 100 ps less than the output. Both
+  # inside shares are wire and buffers, so they stay in ps at any period.
+  set_input_delay {*}$clk_ref -max [expr {$core_period - 300}] [get_ports {scan_in[*]}]
   set_input_delay {*}$clk_ref -min 0 [get_ports {scan_in[*]}]
-  set_output_delay {*}$clk_ref -max 700 [get_ports {scan_out[*]}]
+  set_output_delay {*}$clk_ref -max [expr {$core_period - 200}] [get_ports {scan_out[*]}]
   set_output_delay {*}$clk_ref -min 0 [get_ports {scan_out[*]}]
-  set_output_delay {*}$clk_ref -max 450 [get_ports {bist_done bist_fail[*]}]
+  set_output_delay {*}$clk_ref -max [expr {$core_period / 2}] [get_ports {bist_done bist_fail[*]}]
   set_output_delay {*}$clk_ref -min 0 [get_ports {bist_done bist_fail[*]}]
 }
 if {$mode eq "flow"} {
-  set_input_delay {*}$clk_ref -max 450 [get_ports scan_en]
+  set_input_delay {*}$clk_ref -max [expr {$core_period / 2}] [get_ports scan_en]
   set_input_delay {*}$clk_ref -min 0 [get_ports scan_en]
   # bist_mode is static and changes only in reset, so in the merged mode it only needs a buffer tree that
   # settles within two thirds of a period, the rest being the top's, and no hold repair.
-  set_input_delay {*}$clk_ref 300 [get_ports bist_mode]
+  set_input_delay {*}$clk_ref [expr {$core_period / 3}] [get_ports bist_mode]
   set_false_path -hold -from [get_ports bist_mode]
 }

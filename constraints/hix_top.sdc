@@ -10,12 +10,22 @@ if {[info exists ::env(HIX_MODE)]} {
   set mode flow
 }
 
+# core period
+# 900 ps for the 1.11 GHz part. A speed grade's constraints set ::hix_period and source this file.
+# The key, result, flash and AHB budgets are the specification's in ps at any period; the rest
+# follow from the period (the specification's section on the speed grade).
+set core_period 900
+if {[info exists ::hix_period]} {
+  set core_period $::hix_period
+  unset ::hix_period
+}
+
 # clocks
 if {$mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
   create_clock -name hclk -period 10000 [get_ports hclk]
 } else {
-  create_clock -name clk -period 900 [get_ports clk]
+  create_clock -name clk -period $core_period [get_ports clk]
   create_clock -name hclk -period 2500 [get_ports hclk]
 }
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -87,7 +97,7 @@ if {$mode ne "shift"} {
   set_input_delay {*}$hclk_ref -min 0 [get_ports hresetn]
 
   # BIST status
-  set_output_delay {*}$clk_ref -max 450 [get_ports {bist_done bist_fail}]
+  set_output_delay {*}$clk_ref -max [expr {$core_period / 2}] [get_ports {bist_done bist_fail}]
   set_output_delay {*}$clk_ref -min 0 [get_ports {bist_done bist_fail}]
 }
 
@@ -113,11 +123,11 @@ if {$mode eq "shift"} {
   for {set chain 1} {$chain < 72} {incr chain} {
     lappend clk_scan_in "scan_in\[$chain\]"
   }
-  set_input_delay {*}$clk_ref -max 450 [get_ports $clk_scan_in]
+  set_input_delay {*}$clk_ref -max [expr {$core_period / 2}] [get_ports $clk_scan_in]
   set_input_delay {*}$clk_ref -min 0 [get_ports $clk_scan_in]
   set_input_delay {*}$hclk_ref -max 1250 [get_ports {scan_in[0]}]
   set_input_delay {*}$hclk_ref -min 0 [get_ports {scan_in[0]}]
-  set_output_delay {*}$clk_ref -max 450 [get_ports {scan_out[*]}]
+  set_output_delay {*}$clk_ref -max [expr {$core_period / 2}] [get_ports {scan_out[*]}]
   set_output_delay {*}$clk_ref -min 0 [get_ports {scan_out[*]}]
 }
 if {$mode eq "flow"} {
@@ -134,8 +144,8 @@ if {$mode eq "flow"} {
 # clk and hclk are asynchronous. Every crossing goes through a two-flop synchronizer or is a word held
 # under a synchronized acknowledge, so we bound the data delay to one clk period and drop hold.
 if {$mode ne "shift"} {
-  set_max_delay -ignore_clock_latency 900 -from [get_clocks clk] -to [get_clocks hclk]
-  set_max_delay -ignore_clock_latency 900 -from [get_clocks hclk] -to [get_clocks clk]
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks hclk]
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
   set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 } else {
@@ -149,5 +159,5 @@ if {$mode ne "shift"} {
 
 # asynchronous reset
 # rst_n only reaches the reset synchronizer, whose flops clear asynchronously, so we bound it like a crossing.
-set_max_delay -ignore_clock_latency 900 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -65,8 +65,8 @@ eco-synth-$(1): $(call eco_build,$(1))/synth/hix_top.v
 $(call eco_build,$(1))/rtl.sha256: $(call eco_build,$(1))/src/sources.sha256 FORCE
 	new=$$$$(mktemp $$@.XXXXXX); (cd $(call eco_build,$(1))/src && sha256sum rtl/*) > $$$$new; cmp -s $$$$new $$@ && rm $$$$new || mv $$$$new $$@
 
-$(call eco_build,$(1))/synth/hix_top.v: $(call eco_build,$(1))/rtl.sha256 constraints/hix_top.sdc $(SYNTH_SCRIPT) $(BANK_VIEWS)/hix_bank_slow.lib
-	cd $(call eco_build,$(1))/src && $(SYNTH) $(ROOT)/$(SYNTH_SCRIPT) hix_top rtl/hix_top.f $(ROOT)/constraints/hix_top.sdc \
+$(call eco_build,$(1))/synth/hix_top.v: $(call eco_build,$(1))/rtl.sha256 $(SDC_SOURCES_hix_top) $(SYNTH_SCRIPT) $(BANK_VIEWS)/hix_bank_slow.lib
+	cd $(call eco_build,$(1))/src && $(SYNTH) $(ROOT)/$(SYNTH_SCRIPT) hix_top rtl/hix_top.f $(ROOT)/$(SDC_hix_top) \
 	  $(call eco_build,$(1))/synth $(BUILD_THREADS) $(BANK_VIEWS)/hix_bank_slow.lib > $(call eco_build,$(1))/synth.log 2>&1 || { tail -20 $(call eco_build,$(1))/synth.log; exit 1; }
 	grep -E "^(cells|registers|area|worst slack)" $(call eco_build,$(1))/synth.log
 

@@ -15,7 +15,7 @@ results = $(BUILD)/$(1)/results/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=$(BUILD_THREADS) OPENROAD_EXE=$(PNR) DONT_USE_CELLS="$(ORFS_DONT_USE)" \
-  HIX_CTS_HOOK=$(CTS_HOOK) HIX_REPAIR_HOOK=$(REPAIR_HOOK) \
+  HIX_CTS_HOOK=$(CTS_HOOK) HIX_REPAIR_HOOK=$(REPAIR_HOOK) HIX_GRADE=$(GRADE) \
   -o $(call results,$(1))/1_2_yosys.v -o $(call results,$(1))/1_2_yosys.sdc
 
 # RTL content
@@ -44,9 +44,12 @@ $(call results,$(1))/1_2_yosys.v: $(BUILD)/$(1)/synth/$(1).v
 	mkdir -p $$(@D)
 	cmp -s $$< $$@ || { rm -f $$(@D)/1_synth.odb $$(@D)/1_synth.sdc; cp $$< $$@; }
 
-$(call results,$(1))/1_2_yosys.sdc: constraints/$(1).sdc
+# A grade's constraints source others beside them, so the flow gets a line that sources them where
+# they stand.
+$(call results,$(1))/1_2_yosys.sdc: $(SDC_SOURCES_$(1))
 	mkdir -p $$(@D)
-	cmp -s $$< $$@ || { rm -f $$(@D)/1_synth.odb $$(@D)/1_synth.sdc; cp $$< $$@; }
+	$(if $(GRADE),echo 'source $(ROOT)/$(SDC_$(1))' > $$@.new,cp $(SDC_$(1)) $$@.new)
+	cmp -s $$@.new $$@ && rm $$@.new || { rm -f $$(@D)/1_synth.odb $$(@D)/1_synth.sdc; mv $$@.new $$@; }
 endef
 $(eval $(call stage_inputs,hix_bank))
 $(eval $(call stage_inputs,hix_top))
@@ -74,12 +77,12 @@ report-%:
 layout-bank: $(BANK_INPUTS)
 	$(call orfs,hix_bank) place
 	$(MAKE) report-hix_bank
-	$(MAKE) runs/img/hix_bank_place.png
+	$(MAKE) runs/img/hix_bank$(GRADE_SUFFIX)_place.png
 
 layout-top: $(TOP_INPUTS)
 	$(call orfs,hix_top) place
 	$(MAKE) report-hix_top
-	$(MAKE) runs/img/hix_top_place.png
+	$(MAKE) runs/img/hix_top$(GRADE_SUFFIX)_place.png
 
 # clock tree, routing and GDS
 # Global routing is judged before detailed routing is started, so it has a target of its own.
@@ -100,7 +103,7 @@ final-$(1): $(2)
 	$$(call orfs,hix_$(1)) finish
 	$$(MAKE) report-hix_$(1) HIX_STAGE=6_final
 	$$(MAKE) $(BUILD)/hix_$(1)/final/hix_$(1).odb
-	$$(MAKE) runs/img/hix_$(1)_final.png
+	$$(MAKE) runs/img/hix_$(1)$(GRADE_SUFFIX)_final.png
 endef
 $(eval $(call routed_stages,bank,$(BANK_INPUTS)))
 $(eval $(call routed_stages,top,$(TOP_INPUTS)))
@@ -156,23 +159,23 @@ $(call results,hix_bank)/6_final.odb: $(call results,hix_bank)/4_cts.odb
 # The placed pictures show cells alone. The routed ones add M3 and M4, which carry no supply straps,
 # and a small copy of each routed level is kept for the README.
 define picture
-runs/img/$(1)_place.png: $(call results,$(1))/3_place.def $(FLOW_SCRIPTS)/picture.tcl
+runs/img/$(1)$(GRADE_SUFFIX)_place.png: $(call results,$(1))/3_place.def $(FLOW_SCRIPTS)/picture.tcl
 	HIX_DEF=$$< HIX_IMAGE=$(ROOT)/$$@ HIX_LEVEL=$(1) HIX_VIEWS=$(BANK_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl \
 	  > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 
-runs/img/$(1)_final.png: $(call results,$(1))/6_final.def $(FLOW_SCRIPTS)/picture.tcl
+runs/img/$(1)$(GRADE_SUFFIX)_final.png: $(call results,$(1))/6_final.def $(FLOW_SCRIPTS)/picture.tcl
 	HIX_DEF=$$< HIX_IMAGE=$(ROOT)/$$@ HIX_LEVEL=$(1) HIX_VIEWS=$(BANK_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  HIX_LAYERS="M3 M4" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl \
 	  > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
-	HIX_DEF=$$< HIX_IMAGE=$(ROOT)/runs/img/$(1)_small.png HIX_LEVEL=$(1) HIX_VIEWS=$(BANK_VIEWS) \
+	HIX_DEF=$$< HIX_IMAGE=$(ROOT)/runs/img/$(1)$(GRADE_SUFFIX)_small.png HIX_LEVEL=$(1) HIX_VIEWS=$(BANK_VIEWS) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) HIX_LAYERS="M3 M4" HIX_WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl >> $(BUILD)/$(1)/picture.log 2>&1
 endef
 $(eval $(call picture,hix_bank))
 $(eval $(call picture,hix_top))
 
-pictures: runs/img/hix_bank_place.png runs/img/hix_top_place.png
+pictures: runs/img/hix_bank$(GRADE_SUFFIX)_place.png runs/img/hix_top$(GRADE_SUFFIX)_place.png
 
 # floorplan and scan targets
 # The floorplan DEF gives the utilization at the start, the placed DEF the rest.
@@ -196,12 +199,12 @@ check-floorplan-%: $(BUILD)/%/results/asap7/$$*/base/2_floorplan.def
 
 # early sign-off on the placed layouts
 early-bank:
-	signoff run signoff/hix_bank.toml --early $(call results,hix_bank)/3_place.def \
-	  --out $(BUILD)/signoff/early-hix_bank -j $(THREADS)
+	signoff run signoff/hix_bank$(GRADE_SUFFIX).toml --early $(call results,hix_bank)/3_place.def \
+	  --out $(BUILD)/signoff/early-hix_bank$(GRADE_SUFFIX) -j $(THREADS)
 
 early-top:
-	signoff run signoff/hix_top.toml --early $(call results,hix_top)/3_place.def \
-	  --out $(BUILD)/signoff/early-hix_top -j $(THREADS)
+	signoff run signoff/hix_top$(GRADE_SUFFIX).toml --early $(call results,hix_top)/3_place.def \
+	  --out $(BUILD)/signoff/early-hix_top$(GRADE_SUFFIX) -j $(THREADS)
 
 # hand-off
 # The hand-off packs what layout and sign-off have built and builds none of it, so a missing or stale

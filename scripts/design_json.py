@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes designs/hix_top.json, hix_bank.json, hix_top_eco1.json and hix_top_eco2.json from the file lists rtl/*.f and tb/hix_tb.f."""
+"""Writes designs/hix_top.json, hix_bank.json, hix_top_eco1.json, hix_top_eco2.json and the 1.25 GHz grade's
+hix_bank_1g25.json and hix_top_1g25.json from the file lists rtl/*.f and tb/hix_tb.f."""
 import json
 import pathlib
 import sys
@@ -43,6 +44,9 @@ ECO2_BENCH_RUNS = [
     else run
     for run in ECO_BENCH_RUNS
 ]
+
+# core clock of the 1.25 GHz grade
+GRADE_PERIOD_NS = 0.8
 
 
 def file_list(name):
@@ -114,6 +118,23 @@ def main():
         eco["bench"]["plusargs"] = runs
         eco["flow"]["sdc"] = [f"constraints/hix_top_{name}.sdc"]
         designs.append((f"hix_top_{name}", eco))
+    # The 1.25 GHz grade is release 1.2 at a core period of 0.8 ns: its patched RTL and bench, in the
+    # copy that make writes under the grade's build folder, with every run at the grade's period.
+    grade_root = "build/1g25/hix_top_eco2/src/"
+    grade_runs = [f"{run} +period_ns={GRADE_PERIOD_NS}" for run in ECO2_BENCH_RUNS]
+    grade_top = json.loads(json.dumps(dict(designs)["hix_top_eco2"]))
+    grade_top["files"] = [grade_root + path for path in top_rtl]
+    grade_top["bench"]["files"] = [grade_root + path for path in models + bench]
+    grade_top["bench"]["plusargs"] = grade_runs
+    grade_top["clocks"][0] = {"port": "clk", "period_ns": GRADE_PERIOD_NS, "target_ns": GRADE_PERIOD_NS}
+    grade_top["flow"]["sdc"] = ["constraints/hix_top_1g25.sdc"]
+    grade_bank = json.loads(json.dumps(bank))
+    grade_bank["files"] = [grade_root + path for path in bank_rtl]
+    grade_bank["bench"]["files"] = [grade_root + path for path in rest + models + bench]
+    grade_bank["bench"]["plusargs"] = grade_runs
+    grade_bank["clocks"][0] = {"port": "clk", "period_ns": GRADE_PERIOD_NS, "target_ns": GRADE_PERIOD_NS}
+    grade_bank["flow"]["sdc"] = ["constraints/hix_bank_1g25.sdc"]
+    designs += [("hix_top_1g25", grade_top), ("hix_bank_1g25", grade_bank)]
     for name, design in designs:
         path = ROOT / "designs" / f"{name}.json"
         path.write_text(json.dumps(design, indent=2) + "\n")

@@ -1,4 +1,4 @@
-# Zonda-HIX top level: macros and exceptions shared by release 1.0 and its ECO
+# Zonda-HIX top level: macros and exceptions shared by every release and speed grade
 
 [[macro]]
 name = "fakeram_256x128"
@@ -7,12 +7,6 @@ model = ["tb/macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "hix_bank"
-lef = "build/hix_bank/views/hix_bank.lef"
-gds = "build/hix_bank/final/hix_bank.gds"
-lib = { slow = "build/hix_bank/views/hix_bank_slow.lib", typical = "build/hix_bank/views/hix_bank_typical.lib", fast = "build/hix_bank/views/hix_bank_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

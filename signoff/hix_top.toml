@@ -1,5 +1,5 @@
 # Zonda-HIX top level, release 1.0: sign-off configuration
-include = ["signoff/hix_top.limits.toml", "signoff/hix_top.common.toml"]
+include = ["signoff/hix_top.limits.toml", "signoff/hix_top.common.toml", "signoff/hix_top.bank.toml"]
 design = "designs/hix_top.json"
 
 [files]

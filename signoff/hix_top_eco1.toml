@@ -1,5 +1,5 @@
 # Zonda-HIX top level, release 1.1: release 1.0 with the counter ECO
-include = ["signoff/hix_top.limits.toml", "signoff/hix_top.common.toml", "signoff/hix_top_eco1.frozen.toml"]
+include = ["signoff/hix_top.limits.toml", "signoff/hix_top.common.toml", "signoff/hix_top.bank.toml", "signoff/hix_top.counters.toml", "signoff/hix_top_eco1.frozen.toml"]
 design = "designs/hix_top_eco1.json"
 
 [files]
@@ -26,16 +26,6 @@ vars = { HIX_MODE = "shift" }
 [frozen]
 start = "build/hix_top/final/hix_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-
-# The counters clear on read, so the register index, held under the request, now also selects
-# their next state and opens their clock gates in the cycle that takes the read word.
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.u_slave.request_index"]
-to = ["u_ahb.u_regs.u_corrected.count", "u_ahb.u_regs.u_uncorrectable.count", "u_ahb.u_regs.u_dropped.count",
-      "u_ahb.u_regs.u_corrected.u_count_gate.u_icg.ENA", "u_ahb.u_regs.u_uncorrectable.u_count_gate.u_icg.ENA",
-      "u_ahb.u_regs.u_dropped.u_count_gate.u_icg.ENA"]
-reason = "the register index is held while the request is high, and a counter clears, with its clock gate open, on the synchronized request that loads the read word"
 
 # ECO bounds, from the synthesized cones of the 105 changed registers and clock gates (make eco-cones):
 # 433 new cone cells, 408 cells in the start's synthesized cones, and 135 boundary nets (118 register

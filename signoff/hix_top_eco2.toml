@@ -1,5 +1,5 @@
 # Zonda-HIX top level, release 1.2: release 1.1 with the flash response ECO
-include = ["signoff/hix_top.limits.toml", "signoff/hix_top.common.toml", "signoff/hix_top_eco2.frozen.toml"]
+include = ["signoff/hix_top.limits.toml", "signoff/hix_top.common.toml", "signoff/hix_top.bank.toml", "signoff/hix_top.counters.toml", "signoff/hix_top_eco2.frozen.toml"]
 design = "designs/hix_top_eco2.json"
 
 [files]
@@ -35,16 +35,6 @@ reason = "clocked behind the ECO's own clock gate, about 56 ps after the other p
 [frozen]
 start = "build/hix_top_eco1/final/hix_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-
-# The counters of release 1.1 clear on read, so the register index, held under the request, also
-# selects their next state and opens their clock gates in the cycle that takes the read word.
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.u_slave.request_index"]
-to = ["u_ahb.u_regs.u_corrected.count", "u_ahb.u_regs.u_uncorrectable.count", "u_ahb.u_regs.u_dropped.count",
-      "u_ahb.u_regs.u_corrected.u_count_gate.u_icg.ENA", "u_ahb.u_regs.u_uncorrectable.u_count_gate.u_icg.ENA",
-      "u_ahb.u_regs.u_dropped.u_count_gate.u_icg.ENA"]
-reason = "the register index is held while the request is high, and a counter clears, with its clock gate open, on the synchronized request that loads the read word"
 
 # ECO bounds, from the synthesized cones of the 321 changed registers and the 8 new flops and clock
 # gate (make eco-cones-eco2): 1,269 new cone cells, 1,184 cells in the start's synthesized cones,

@@ -70,3 +70,10 @@ export POST_GLOBAL_ROUTE_TCL = $(HIX_SCRIPTS)/grt_post.tcl
 
 # detailed routing
 export POST_DETAIL_ROUTE_TCL = $(HIX_SCRIPTS)/route_eco.tcl
+
+# speed grade
+# The 1.25 GHz grade (HIX_GRADE = 1g25) is built with the settings above, but for these.
+ifeq ($(HIX_GRADE),1g25)
+export SDC_FILE = $(HIX_ROOT)/constraints/hix_bank_1g25.sdc
+export HIX_SDC = $(SDC_FILE)
+endif

@@ -77,3 +77,10 @@ export POST_DETAIL_ROUTE_TCL = $(HIX_SCRIPTS)/route_eco.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(HIX_SCRIPTS)/final_rc.tcl
+
+# speed grade
+# The 1.25 GHz grade (HIX_GRADE = 1g25) is built with the settings above, but for these.
+ifeq ($(HIX_GRADE),1g25)
+export SDC_FILE = $(HIX_ROOT)/constraints/hix_top_1g25.sdc
+export HIX_SDC = $(SDC_FILE)
+endif
