@@ -20,7 +20,8 @@ mkdir -p "$out/libs"
 
 # libraries
 libs=()
-for vt in R L; do
+# SLVT for the speed grade, whose layout swaps critical cells to it
+for vt in R L SL; do
   for group in AO_${vt}VT_SS_nldm_211120 INVBUF_${vt}VT_SS_nldm_220122 OA_${vt}VT_SS_nldm_211120 SIMPLE_${vt}VT_SS_nldm_211120; do
     gunzip -c "$lib_dir/asap7sc7p5t_${group}.lib.gz" > "$out/libs/${group}.lib"
     libs+=("$out/libs/${group}.lib")
