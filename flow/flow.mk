@@ -2,7 +2,7 @@
 
 # Scan flops stay free for sizing, because the swap puts in x1 twins that are too weak for the long
 # wires from the read-capture registers.
-ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*$(if $(GRADE), *_ASAP7_75t_SL)
 FLOW_SCRIPTS := $(ROOT)/flow/scripts
 
 # The clock tree's skew bound and the repair's reach are options of the router's own, so they stay
@@ -73,6 +73,16 @@ HIX_STAGE ?= 3_place
 report-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_stage.tcl HIX_STAGE=$(HIX_STAGE) \
 	  RUN_LOG_NAME_STEM=report_$(HIX_STAGE)
+
+# worst setup endpoints after a stage at the slow corner (HIX_PATHS_COUNT of them), and their classes
+HIX_PATHS_COUNT ?= 100
+paths-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(FLOW_SCRIPTS)/worst_paths.tcl HIX_STAGE=$(HIX_STAGE) \
+	  HIX_PATHS_COUNT=$(HIX_PATHS_COUNT) HIX_PATHS_OUT=$(BUILD)/$*/reports/asap7/$*/base/$(HIX_STAGE)_paths.tsv \
+	  RUN_LOG_NAME_STEM=paths_$(HIX_STAGE)
+	python3 scripts/path_classes.py $(BUILD)/$*/reports/asap7/$*/base/$(HIX_STAGE)_paths.tsv \
+	  --out $(BUILD)/$*/reports/asap7/$*/base/$(HIX_STAGE)_path_classes.txt \
+	  --title "$* after $(HIX_STAGE), setup at the slow corner$(if $(GRADE), (grade $(GRADE)))"
 
 layout-bank: $(BANK_INPUTS)
 	$(call orfs,hix_bank) place
@@ -179,7 +189,7 @@ pictures: runs/img/hix_bank$(GRADE_SUFFIX)_place.png runs/img/hix_top$(GRADE_SUF
 
 # floorplan and scan targets
 # The floorplan DEF gives the utilization at the start, the placed DEF the rest.
-LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeram_256x128.lef fakeregfile_64x64.lef)
 
 define floorplan_def
@@ -214,7 +224,10 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff-work
 HANDOFF_MODES := func bist shift
 HANDOFF_PYTHON ?= $(PYTHON_EXE)
-SIGNOFF_OUT := $(BUILD)/signoff
+# Sign-off runs from the root, so a grade's runs lie in build/signoff beside those of the 1.11 GHz
+# part and not in the grade's BUILD.
+SIGNOFF_OUT := $(if $(GRADE),$(ROOT)/build,$(BUILD))/signoff
+HANDOFF_BANK_SIGNOFF := $(SIGNOFF_OUT)/hix_bank$(GRADE_SUFFIX)
 # Sign-off's report names its inputs from the root of the checkout that ran it.
 HANDOFF_SIGNOFF_ROOT := $(ROOT)
 HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -222,23 +235,36 @@ HANDOFF_KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 comma := ,
 handoff_path = $(patsubst $(ROOT)/%,%,$(1))
 
-# The top comes from the routed ECO 2 of release 1.2 and its own sign-off. HANDOFF_TOP=hix_top_eco1
-# packs release 1.1, and HANDOFF_TOP=hix_top release 1.0. Either way the design and its files are
-# named hix_top, and the bank is the one of release 1.0. An ECO's patched RTL lies beside its layout.
+# The top of the 1.11 GHz part comes from the routed ECO 2 of release 1.2 and its own sign-off.
+# HANDOFF_TOP=hix_top_eco1 packs release 1.1, and HANDOFF_TOP=hix_top release 1.0. Either way the
+# design and its files are named hix_top, and the bank is the one of release 1.0. An ECO's patched
+# RTL lies beside its layout.
+ifeq ($(GRADE),)
 HANDOFF_TOP ?= hix_top_eco2
 HANDOFF_TOP_FINAL = $(BUILD)/$(HANDOFF_TOP)/final
 HANDOFF_TOP_SIGNOFF = $(SIGNOFF_OUT)/$(HANDOFF_TOP)
 HANDOFF_TOP_RTL ?= $(if $(filter hix_top,$(HANDOFF_TOP)),rtl,$(BUILD)/$(HANDOFF_TOP)/src/rtl)
 # An ECO top is signed off with the constraints of its own name, which source 1.0's.
 HANDOFF_TOP_SDC ?= constraints/$(HANDOFF_TOP).sdc
+else
+# A grade's top is release 1.2's patched RTL laid out afresh in the level's own folder, and its
+# sign-off and constraints take the grade's name. These are set with override, because the make
+# that runs both parts passes its command line, HANDOFF_TOP and the rest included, on to this one.
+override HANDOFF_TOP_FINAL = $(BUILD)/hix_top/final
+override HANDOFF_TOP_SIGNOFF = $(SIGNOFF_OUT)/hix_top_$(GRADE)
+override HANDOFF_TOP_RTL = $(ECO_SRC)/rtl
+override HANDOFF_TOP_SDC = constraints/hix_top_$(GRADE).sdc
+endif
 
-# A session of the router on a level's flow settings, with its logs kept out of the level's folder
+# A session of the router on a level's flow settings, with its logs kept out of the level's folder.
+# A grade's sessions name the grade, so that the flow settings take its constraints and libraries
+# (SLVT among them), which its netlists need.
 # session LEVEL SCRIPT DATABASE FOLDER
 router_session = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR) LOG_DIR=$(4)/logs \
   RESULTS_DIR=$(4)/results REPORTS_DIR=$(4)/reports \
-  OBJECTS_DIR=$(4)/objects run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(2) HIX_ODB=$(3)
+  OBJECTS_DIR=$(4)/objects run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(2) HIX_ODB=$(3)$(if $(GRADE), HIX_GRADE=$(GRADE))
 handoff_session = $(call router_session,$(1),$(2),$(3),$(HANDOFF_WORK)/$(1)) \
   $(if $(filter hix_top,$(1)),HIX_SDC=$(ROOT)/$(HANDOFF_TOP_SDC))
 
@@ -279,7 +305,7 @@ for mode in $(HANDOFF_MODES); do \
     HIX_SPEFS="slow $(3)/parasitics/SS.spef fast $(3)/parasitics/FF.spef" \
     RUN_LOG_NAME_STEM=sdc_$$mode > /dev/null || { tail -20 $(HANDOFF_WORK)/$(1)/logs/sdc_$$mode.log; exit 1; }; \
 done
-$(call handoff_record,$(1),$(addprefix $(1)_,$(addsuffix .sdc,$(HANDOFF_MODES))),sdc,$(if $(filter hix_top,$(1)),$(HANDOFF_TOP_SDC),constraints/$(1).sdc) of that mode on the routed database and sign-off's SS and FF parasitics)
+$(call handoff_record,$(1),$(addprefix $(1)_,$(addsuffix .sdc,$(HANDOFF_MODES))),sdc,$(if $(filter hix_top,$(1)),$(HANDOFF_TOP_SDC),$(SDC_$(1))) of that mode on the routed database and sign-off's SS and FF parasitics)
 python3 scripts/pin_order.py $(2)/$(1).def $(HANDOFF)/$(1)/$(1)_pins.txt --supply-layer $(5)
 $(call handoff_record,$(1),$(1)_pins.txt,pins,$(call handoff_path,$(2))/$(1).def)
 python3 scripts/scan_description.py --netlist $(2)/$(1).v --top $(1) --chains $(6) $(7) \
@@ -287,17 +313,21 @@ python3 scripts/scan_description.py --netlist $(2)/$(1).v --top $(1) --chains $(
 $(call handoff_record,$(1),$(1)_scan.txt $(1)_scan_cells.txt,scan,the routed netlists)
 endef
 
-.PHONY: handoff handoff-hix_bank handoff-hix_top handoff-readback
+# Each part has targets of its own name: handoff-1.2 and readback-1.2 for the 1.11 GHz part, and
+# handoff-1g25 and readback-1g25 for the grade. The levels' targets pack the part that GRADE names.
+HANDOFF_PART := $(if $(GRADE),$(GRADE),1.2)
+
+.PHONY: handoff handoff-readback handoff-hix_bank handoff-hix_top handoff-$(HANDOFF_PART) readback-$(HANDOFF_PART)
 
 # The bank's LEF and Liberty views are those that the top was laid out and signed off with.
 handoff-hix_bank:
-	$(call handoff_inputs,hix_bank,$(BUILD)/hix_bank/final,$(SIGNOFF_OUT)/hix_bank,$(BANK_VIEWS)/source.txt \
+	$(call handoff_inputs,hix_bank,$(BUILD)/hix_bank/final,$(HANDOFF_BANK_SIGNOFF),$(BANK_VIEWS)/source.txt \
 	  $(BANK_VIEWS)/hix_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/hix_bank_$(corner).lib))
 	@test $(BANK_VIEWS)/source.txt -nt $(BUILD)/hix_bank/final/hix_bank.odb && grep -qx 6_final $(BANK_VIEWS)/source.txt || { \
 	  echo "handoff-hix_bank: the bank's views are not from its routed database; make views-bank"; exit 1; }
-	$(call handoff_common,hix_bank,$(BUILD)/hix_bank/final,$(SIGNOFF_OUT)/hix_bank,,M6,16,)
+	$(call handoff_common,hix_bank,$(BUILD)/hix_bank/final,$(HANDOFF_BANK_SIGNOFF),,M6,16,)
 	cp $(BANK_VIEWS)/hix_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/hix_bank_$(corner).lib) $(HANDOFF)/hix_bank/
-	$(call handoff_record,hix_bank,hix_bank.lef hix_bank_slow.lib hix_bank_typical.lib hix_bank_fast.lib,views,build/hix_bank/views from the routed bank and the flow's extraction)
+	$(call handoff_record,hix_bank,hix_bank.lef hix_bank_slow.lib hix_bank_typical.lib hix_bank_fast.lib,views,$(if $(GRADE),$(call handoff_path,$(BANK_VIEWS)),build/hix_bank/views) from the routed bank and the flow's extraction)
 
 # The top's timing models are written one corner and mode a session with the bank's view of that
 # corner, func under the old names and bist as hix_top_bist_<corner>.lib. The top's flow has no
@@ -314,7 +344,7 @@ HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,slow ty
 
 handoff-hix_top:
 	@test -s $(HANDOFF_TOP_RTL)/hix_top.sv || { \
-	  echo "handoff-hix_top: no RTL in $(HANDOFF_TOP_RTL); make eco-src, or name the RTL with HANDOFF_TOP_RTL"; exit 1; }
+	  echo "handoff-hix_top: no RTL in $(HANDOFF_TOP_RTL); make eco-src$(if $(GRADE), with the same GRADE and BUILD,$(comma) or name the RTL with HANDOFF_TOP_RTL)"; exit 1; }
 	$(call handoff_inputs,hix_top,$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP_SIGNOFF),$(BUILD)/hix_bank/final/hix_bank.gds \
 	  $(BUILD)/hix_bank/final/hix_bank.v $(foreach corner,slow typical fast,$(BANK_VIEWS)/hix_bank_$(corner).lib) \
 	  "$(HANDOFF_TOP_SIGNOFF)/bench/run.test=bist.log")
@@ -366,7 +396,7 @@ handoff-hix_top:
 	  --out $(HANDOFF)/hix_top/hix_top_bist.txt
 	$(call handoff_record,hix_top,hix_top_bist.txt,bist,$(call handoff_path,$(HANDOFF_TOP_RTL)) and sign-off's bench run bist)
 
-handoff: handoff-hix_bank handoff-hix_top
+handoff-$(HANDOFF_PART): handoff-hix_bank handoff-hix_top
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF) --out $(HANDOFF)/manifest.txt \
 	  $(foreach level,hix_bank hix_top,--steps $(HANDOFF_WORK)/$(level)/steps.txt --note $(HANDOFF_WORK)/$(level)/signoff.txt)
 
@@ -384,7 +414,7 @@ READBACK_MODES := func bist
 READBACK_FILES := $(addprefix $(HANDOFF)/hix_top/hix_top,.lef .v _pins.txt _budgets.txt) \
   $(foreach mode,$(READBACK_MODES),$(foreach corner,$(READBACK_CORNERS),$(HANDOFF)/hix_top/$(call handoff_model,$(mode),$(corner)).lib))
 
-handoff-readback:
+readback-$(HANDOFF_PART):
 	@for file in $(READBACK_FILES) $(HANDOFF_TOP_FINAL)/hix_top.odb $(HANDOFF_TOP_SIGNOFF)/parasitics/SS.spef \
 	  $(HANDOFF_TOP_SIGNOFF)/parasitics/FF.spef; do \
 	  test -s $$file || { echo "handoff-readback: $$file is missing; make handoff first"; exit 1; }; \
@@ -413,3 +443,29 @@ handoff-readback:
 	  --pin-order $(call handoff_path,$(HANDOFF))/hix_top/hix_top_pins.txt \
 	  --flat-source "$(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb with $(call handoff_path,$(HANDOFF_TOP_SIGNOFF))/parasitics/SS.spef and FF.spef, $(HANDOFF_TOP_SDC) in each mode" \
 	  --tolerance $(READBACK_TOLERANCE) --known flow/handoff_misses.txt $$failed --report $(READBACK)/report.txt
+
+# both parts
+# From the root, the 1.11 GHz part is packed and read back in build/ and the grade in build/1g25/.
+# The grade runs even when the 1.11 GHz part failed, and the target then fails. HANDOFF or READBACK
+# on the command line reaches both parts, so a copy of one part's hand-off must be read back with that
+# part's own target (readback-1.2 or readback-1g25).
+ifeq ($(GRADE),)
+.PHONY: handoff-1g25 readback-1g25
+handoff:
+	status=0; \
+	$(MAKE) handoff-1.2 || status=1; \
+	$(MAKE) handoff-1g25 || status=1; \
+	exit $$status
+
+handoff-readback:
+	status=0; \
+	$(MAKE) readback-1.2 || status=1; \
+	$(MAKE) readback-1g25 || status=1; \
+	exit $$status
+
+handoff-1g25 readback-1g25:
+	$(MAKE) GRADE=1g25 BUILD=$(BUILD)/1g25 $@
+else
+handoff: handoff-$(GRADE)
+handoff-readback: readback-$(GRADE)
+endif

@@ -76,4 +76,11 @@ export POST_DETAIL_ROUTE_TCL = $(HIX_SCRIPTS)/route_eco.tcl
 ifeq ($(HIX_GRADE),1g25)
 export SDC_FILE = $(HIX_ROOT)/constraints/hix_bank_1g25.sdc
 export HIX_SDC = $(SDC_FILE)
+# SLVT cells go only where setup slack asks for them. The resizer keeps them as dont-use, and
+# vt_swap.tcl swaps masters after each setup repair within the share that the grade allows.
+export ASAP7_USE_VT = RVT LVT SLVT
+export HIX_VT_SWAP = 1
+# The grade's SRAM clock buffers and the leaf buffers beside them draw more from the rails at the
+# macros' edges, which dropped 1.10% at 5.4 um (the partition's share is 1.0%).
+export HIX_BANK_M5_PITCH = 2.7
 endif

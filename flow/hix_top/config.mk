@@ -83,4 +83,11 @@ export PRE_FINAL_REPORT_TCL = $(HIX_SCRIPTS)/final_rc.tcl
 ifeq ($(HIX_GRADE),1g25)
 export SDC_FILE = $(HIX_ROOT)/constraints/hix_top_1g25.sdc
 export HIX_SDC = $(SDC_FILE)
+# SLVT cells go only where setup slack asks for them. The resizer keeps them as dont-use, and
+# vt_swap.tcl swaps masters after each setup repair within the share that the grade allows.
+export ASAP7_USE_VT = RVT LVT SLVT
+export HIX_VT_SWAP = 1
+# The registers that face the flash and key pins stand in the channel mouths next to them.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HIX_SCRIPTS)/port_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(HIX_SCRIPTS)/port_region_buffers.tcl
 endif

@@ -114,5 +114,11 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# SLVT on the paths that still fail
+if {[info exists ::env(HIX_VT_SWAP)] && $::env(HIX_VT_SWAP) eq "1"} {
+  source [file join [file dirname [info script]] vt_swap.tcl]
+}
+
 report_worst_slack -max
 report_worst_slack -min

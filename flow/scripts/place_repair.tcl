@@ -9,3 +9,8 @@ if {[info exists ::env(HIX_REPAIR_HOOK)] && $::env(HIX_REPAIR_HOOK) ne ""} {
 
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# SLVT on the paths that still fail
+if {[info exists ::env(HIX_VT_SWAP)] && $::env(HIX_VT_SWAP) eq "1"} {
+  source [file join [file dirname [info script]] vt_swap.tcl]
+}
