@@ -88,16 +88,75 @@ eco_check_vars = CHECK_TOP_DEF=$(BUILD)/hix_top_$(1)/final/hix_top.def CHECK_TOP
   CHECK_TOP_SPEF='$(BUILD)/signoff/hix_top_$(1)/parasitics/{corner}.spef' CHECKS_OUT=$(BUILD)/checks/$(1) \
   CHECK_SIM_SRC=$(BUILD)/hix_top_$(1)/src CHECK_SIM_DESIGN=designs/hix_top_$(1).json CHECK_TOP_SDC=constraints/hix_top_$(1).sdc
 
-.PHONY: signoff signoff-1.1 signoff-1.0 own-checks-eco own-checks-eco1
+# release 1.3: the 1.11 GHz part of release 1.2 and the 1.25 GHz grade, built side by side, each then
+# signed off with its own checks, proofs and BIST-mode power. The top's sign-off runs take a lock, so
+# that two of them never run at once: side by side they need more memory than the machine has.
+TOP_SIGNOFF_LOCK := flock $(ROOT)/build/.top-signoff.lock
+
+.PHONY: signoff signoff-1.2 signoff-1g25 signoff-grade power-bist own-checks-grade equiv-grade \
+  signoff-1.1 signoff-1.0 own-checks-eco own-checks-eco1
 signoff:
+	mkdir -p build
+	$(MAKE) -k -j2 signoff-1.2 signoff-1g25
+
+# release 1.2, the 1.11 GHz part
+signoff-1.2:
 	$(MAKE) final-bank views-bank final-top eco-top
 	status=0; \
 	signoff run signoff/hix_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/hix_top_$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(TOP_SIGNOFF_LOCK) signoff run signoff/hix_top_$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
 	$(MAKE) equiv-eco || status=1; \
 	$(MAKE) eco-unit || status=1; \
+	$(MAKE) power-bist || status=1; \
 	exit $$status
+
+# the 1.25 GHz grade, in a build folder of its own
+signoff-1g25:
+	$(MAKE) GRADE=1g25 BUILD=$(BUILD)/1g25 signoff-grade
+
+signoff-grade:
+	test -n "$(GRADE)"
+	$(MAKE) final-bank views-bank final-top
+	status=0; \
+	signoff run signoff/hix_bank_$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(TOP_SIGNOFF_LOCK) signoff run signoff/hix_top_$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) own-checks-grade || status=1; \
+	$(MAKE) equiv-grade || status=1; \
+	$(MAKE) power-bist || status=1; \
+	exit $$status
+
+# Power and static drop in BIST mode, with the bench's bist run as the workload: the bank's run, then
+# the top's with each copy of the bank at that run's power.
+BIST_BANK := hix_bank$(GRADE_SUFFIX)_bist
+BIST_TOP := hix_top_$(if $(GRADE),$(GRADE),$(ECO))_bist
+power-bist:
+	signoff run signoff/$(BIST_BANK).toml --only power,ir --out $(ROOT)/build/signoff/$(BIST_BANK) -j $(THREADS)
+	python3 scripts/bank_power.py $(ROOT)/build/signoff/$(BIST_BANK)/report.json $(ROOT)/build/signoff/$(BIST_BANK).power.toml
+	$(TOP_SIGNOFF_LOCK) signoff run signoff/$(BIST_TOP).toml --only power,ir --out $(ROOT)/build/signoff/$(BIST_TOP) -j $(THREADS)
+
+# a grade's own checks, on its layouts and sign-off runs
+own-checks-grade:
+	$(MAKE) own-checks CHECK_BANK_NETLIST=$(ROOT)/build/signoff/hix_bank_$(GRADE)/layout/final.v \
+	  CHECK_BANK_SPEF='$(ROOT)/build/signoff/hix_bank_$(GRADE)/parasitics/{corner}.spef' \
+	  CHECK_TOP_NETLIST=$(ROOT)/build/signoff/hix_top_$(GRADE)/layout/final.v \
+	  CHECK_TOP_SPEF='$(ROOT)/build/signoff/hix_top_$(GRADE)/parasitics/{corner}.spef' \
+	  CHECK_TOP_SDC=$(SDC_hix_top) CHECK_SIM_SRC=$(ECO_SRC) CHECK_SIM_DESIGN=designs/hix_top_$(GRADE).json
+
+# a grade's proofs: the bank's synthesis and layout against the RTL, the top's synthesis against
+# release 1.2's patched RTL unit by unit, and its routed netlist against that synthesis
+.PHONY: equiv-grade-final
+equiv-grade:
+	status=0; \
+	$(MAKE) equiv-synth-hix_bank || status=1; \
+	$(MAKE) equiv-final-hix_bank || status=1; \
+	$(MAKE) equiv-$(ECO)-synth || status=1; \
+	$(MAKE) equiv-grade-final || status=1; \
+	exit $$status
+
+equiv-grade-final:
+	RTL_ROOT=$(ECO_SRC) GOLDEN_NETLIST=$(ECO_BUILD)/synth/hix_top.v tools/equiv.sh hix_top $(ECO_SRC)/rtl/hix_top.f \
+	  $(BUILD)/hix_top/final/hix_top.v $(ECO_BUILD)/synth/stages $(BUILD)/equiv/hix_top-final $(THREADS)
 
 own-checks-eco:
 	$(MAKE) own-checks $(call eco_check_vars,$(ECO))

@@ -145,8 +145,8 @@ tools described in `tools/README.rst`, and the `signoff` command, which is the p
 | `make signoff-1.1`, `make signoff-1.0` | The same for release 1.1's top (ECO 1 only) and for release 1.0's top |
 | `make eco-top`, `make eco-top-eco1` | The ECO stage for the chain up to ECO 2, or up to ECO 1: patched copy, synthesis, cones, the ECO on the routed start, final report and GDS (`eco/README.rst`) |
 | `make equiv-eco`, `make equiv-eco2`, `make eco-unit` | Both ECOs' three equivalence proofs, or ECO 2's; the unit benches of the AHB block |
-| `make handoff` | The hand-off views of the bank and the ECO 2 top in `build/handoff/`, from the layouts and sign-off runs in `build/`, with a manifest (`doc/integration.rst`); `HANDOFF_TOP=hix_top_eco1` packs 1.1's top, `hix_top` 1.0's |
-| `make handoff-readback` | The hand-off's LEF and Liberty read back in an empty chip floorplan in func and bist at SS and FF, compared with flat timing and the pin order; fails where the chip reads over 1 ps more slack than flat timing (`doc/handoff.rst`) |
+| `make handoff` | The hand-off views of both parts, each with a manifest (`doc/integration.rst`). The 1.11 GHz part, the bank and the ECO 2 top, lands in `build/handoff/` and is packed from the layouts in `build/` and the sign-off runs `build/signoff/hix_bank` and `build/signoff/hix_top_eco2`. The 1.25 GHz grade lands in `build/1g25/handoff/` and is packed from the layouts in `build/1g25/` and the sign-off runs `build/signoff/hix_bank_1g25` and `build/signoff/hix_top_1g25`. The target fails if either part fails, and `make handoff-1.2` or `make handoff-1g25` packs one part alone. `HANDOFF_TOP=hix_top_eco1` packs 1.1's top in place of ECO 2's, `hix_top` 1.0's |
+| `make handoff-readback` | Each part's LEF and Liberty read back in an empty chip floorplan in func and bist at SS and FF, compared with flat timing and the pin order; fails where the chip reads over 1 ps more slack than flat timing (`doc/handoff.rst`). The reports land in `build/handoff-readback/` and `build/1g25/handoff-readback/`, and `make readback-1.2` or `make readback-1g25` reads back one part alone |
 | `make synth` | Synthesis of both levels |
 | `make layout-bank`, `make layout-top` | Floorplan and placement, with a report and a picture |
 | `make final-bank`, `make final-top` | The whole layout to GDS |
