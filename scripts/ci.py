@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Runs the continuous-integration steps and prints one line per step and a closing count.
 
-The steps run in three lanes side by side: the sign-off function checks, the layout of both levels
-with its own checks, and the ECOs of releases 1.1 and 1.2 on the routed top. Every step runs even when an
+The steps run in lanes side by side: the sign-off function checks, the layout of both levels with its
+own checks, the ECOs of releases 1.1 and 1.2 on the routed top, and the layout and function checks of
+the 1.25 GHz grade. Every step runs even when an
 earlier one failed, unless it needs that step's output. A step that cannot run counts as failed.
 """
 import os
@@ -16,6 +17,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 LOGS = ROOT / "build" / "ci"
 THREADS = os.environ.get("THREADS", "4")
 SIGNOFF_JOBS = os.environ.get("SIGNOFF_JOBS", "6")
+GRADE_MAKE = f"make GRADE=1g25 BUILD={ROOT}/build/1g25"
 
 # (lane, name, needs, command)
 STEPS = [
@@ -51,6 +53,27 @@ STEPS = [
     ("function", "signoff-eco-function", ["eco-unit"],
      f"make eco-src && signoff run signoff/hix_top_eco2.toml --only lock,design,bench -j {SIGNOFF_JOBS} "
      "--out build/signoff/ci-hix_top_eco2"),
+    # the 1.25 GHz grade: both levels through detailed routing in a build folder of their own, with
+    # the floorplan and scan check, early sign-off and proofs of each level, and the function checks
+    # of its sources at its period
+    ("grade", "grade-synth-bank", [], f"{GRADE_MAKE} synth-bank THREADS={THREADS}"),
+    ("grade", "grade-equiv-bank-synth", ["grade-synth-bank"], f"{GRADE_MAKE} equiv-synth-hix_bank THREADS={THREADS}"),
+    ("grade", "grade-place-bank", ["grade-synth-bank"], f"{GRADE_MAKE} layout-bank THREADS={THREADS}"),
+    ("grade", "grade-floorplan-bank", ["grade-place-bank"], f"{GRADE_MAKE} check-floorplan-hix_bank"),
+    ("grade", "grade-early-bank", ["grade-place-bank"], f"{GRADE_MAKE} early-bank THREADS={THREADS}"),
+    ("grade", "grade-route-bank", ["grade-place-bank"], f"{GRADE_MAKE} final-bank THREADS={THREADS}"),
+    ("grade", "grade-equiv-bank-layout", ["grade-route-bank"], f"{GRADE_MAKE} equiv-final-hix_bank THREADS={THREADS}"),
+    ("grade", "grade-synth-top", ["grade-route-bank"], f"{GRADE_MAKE} views-bank synth-top THREADS={THREADS}"),
+    ("grade", "grade-equiv-top-synth", ["grade-synth-top"], f"{GRADE_MAKE} equiv-eco2-synth THREADS={THREADS}"),
+    ("grade", "grade-place-top", ["grade-synth-top"], f"{GRADE_MAKE} layout-top THREADS={THREADS}"),
+    ("grade", "grade-floorplan-top", ["grade-place-top"], f"{GRADE_MAKE} check-floorplan-hix_top"),
+    ("grade", "grade-early-top", ["grade-place-top"], f"{GRADE_MAKE} early-top THREADS={THREADS}"),
+    ("grade", "grade-route-top", ["grade-place-top"], f"{GRADE_MAKE} final-top THREADS={THREADS}"),
+    ("grade", "grade-equiv-top-layout", ["grade-route-top"], f"{GRADE_MAKE} equiv-grade-final THREADS={THREADS}"),
+    ("grade-function", "grade-signoff-function", [],
+     f"{GRADE_MAKE} eco-src && "
+     f"signoff run signoff/hix_top_1g25.toml --only lock,design,bench -j {SIGNOFF_JOBS} --out build/signoff/ci-hix_top_1g25 && "
+     f"signoff run signoff/hix_bank_1g25.toml --only lock,design,bench -j {SIGNOFF_JOBS} --out build/signoff/ci-hix_bank_1g25"),
 ]
 
 # Steps that run and fail today, each kept in with its reason; a failure here is printed as a listed
