@@ -1534,6 +1534,210 @@ The top is also over its cell ceiling of 70,000, twice its estimate. The sign-of
 allows 1.5 times the ceiling (105,000 cells), so it still passes.
 
 
+Speed grade
+===========
+
+Release 1.3 adds a 1.25 GHz speed grade of release 1.2. It is built from the same RTL
+(ID 0x48495803) with ``clk`` at 0.800 ns in func and bist, while ``hclk`` stays at 2.5 ns and the
+shift clock at 10 ns. Both levels keep the ports, pins, pin order and outline of release 1.2, so a
+chip can take either grade without a change to its floorplan. The grade is timed at the corner,
+uncertainty and OCV of section Targets. The other targets there hold for it at both levels, as do
+the IR shares of section IR drop, and the functional SRAM paths keep their 90 ps at 0.800 ns. The
+latency, BIST and lookup targets are counted in cycles and stay as they are. The 1.11 GHz part uses
+no SLVT cells. The grade uses them on its critical cones, up to 32% of the cells at each level, and
+a slack-driven step of the layout flow swaps them in.
+
+Section Port and partition budgets gives the key, result, flash and AHB budgets in ps, and they stay
+as they are. The key stream has 405 ps outside the top, the results 360 ps, the flash back-end
+495 ps and AHB 1.25 ns on ``hclk``. The other ports give half the period to the outside. The 100 ps
+that the grade takes off the period therefore come out of the inside of the key, result and flash
+ports, and a half-period port loses 50 ps on each side. The constraints compute every figure below
+from the core period, and the grade's constraints only set that period.
+
+.. list-table:: Top-level port budgets, in ps
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Interface
+     - 1.11 GHz, outside
+     - 1.11 GHz, inside
+     - 1.25 GHz, outside
+     - 1.25 GHz, inside
+   * - key stream
+     - 405
+     - 495
+     - 405
+     - 395
+   * - results
+     - 360
+     - 540
+     - 360
+     - 440
+   * - flash back-end
+     - 495
+     - 405
+     - 495
+     - 305
+   * - AHB and ``hresetn``, on ``hclk``
+     - 1,250
+     - 1,250
+     - 1,250
+     - 1,250
+   * - ``scan_in[0]``, on ``hclk``
+     - 1,250
+     - 1,250
+     - 1,250
+     - 1,250
+   * - ``scan_in[1]`` to ``scan_in[71]``, ``scan_out``
+     - 450
+     - 450
+     - 400
+     - 400
+   * - ``bist_done``, ``bist_fail``
+     - 450
+     - 450
+     - 400
+     - 400
+
+The crossings between ``clk`` and ``hclk``, and the path from ``rst_n`` to the reset synchronizer,
+stay bounded by one ``clk`` period, which is 800 ps in the grade.
+
+Every functional partition port is registered on both sides of the boundary. Each side keeps 45%
+of the period (360 ps in the grade), and the wire between the partition pin and the spine keeps
+10% (80 ps). The partition's constraints therefore set 55% of the period, 440 ps, as input and
+output delay on its request, credit, response and ``rst_n`` ports. The scan chain ends are bare
+wires to a chain's first and last flops, with hold buffers in front of the head flop. Neither gets
+faster with the clock, so the partition keeps 300 ps inside on ``scan_in`` and 200 ps on
+``scan_out`` in both grades and leaves the rest to the top. The BIST status outputs, and
+``scan_en`` in the merged mode that layout repairs against, split the period in half.
+``bist_mode`` is static, so the merged mode only asks its tree inside the partition to settle
+within two thirds of the period and leaves a third to the top (266 ps, which the constraints round
+down).
+
+.. list-table:: Partition port budgets, in ps
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Interface
+     - 1.11 GHz, outside
+     - 1.11 GHz, inside
+     - 1.25 GHz, outside
+     - 1.25 GHz, inside
+   * - request, credit and response ports, ``rst_n``
+     - 495
+     - 405
+     - 440
+     - 360
+   * - ``scan_in``
+     - 600
+     - 300
+     - 500
+     - 300
+   * - ``scan_out``
+     - 700
+     - 200
+     - 600
+     - 200
+   * - ``bist_done``, ``bist_fail``
+     - 450
+     - 450
+     - 400
+     - 400
+   * - ``scan_en``, merged mode
+     - 450
+     - 450
+     - 400
+     - 400
+   * - ``bist_mode``, merged mode
+     - 300
+     - 600
+     - 266
+     - 534
+
+The SRAM paths lose the whole 100 ps (section SRAM paths). The read keeps about 495 ps of setup
+slack and the address, data and control paths about 580 ps, against the 90 ps asked. Like the
+figures of that section, these rest on the typical-only SRAM model and are estimates.
+
+Budgets timed flat
+------------------
+
+Timed flat, a path that crosses from one budget into another has one period from its launching
+flop to its capturing flop, and the shares along it must add up to that period.
+
+A bank response leaves the bank output register on ``rsp_*`` and is captured in the crossbar
+response register (section Probe pipeline). The partition's output delay is the wire and the top's
+share together, 440 ps in the grade. A request on ``req_*`` adds up in the same way in the other
+direction, from the crossbar output register to the bank input register.
+
+.. list-table:: Bank output register to the crossbar response register, in ps
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Share
+     - 1.11 GHz
+     - 1.25 GHz
+   * - bank output register, clock-to-Q and buffering to the ``rsp_*`` pin
+     - 405
+     - 360
+   * - wire from the partition pin to the spine
+     - 90
+     - 80
+   * - top buffering and setup at the crossbar response register
+     - 405
+     - 360
+   * - total
+     - 900
+     - 800
+
+At a top-level port the chip's share and the top's add up to the period. A key-stream input has
+405 ps outside and 395 ps from the pin to its first register, 800 ps in all. A result has 440 ps
+from its register to the pin and 360 ps outside, and the flash back-end has 305 ps inside and 495 ps
+outside. The other ``clk`` ports take 400 + 400 ps, and the ``hclk`` ports 1,250 + 1,250 ps of
+their 2,500 ps period.
+
+A partition chain (chains 8 to 71) passes three shares on its way in or out. The chip has the part
+outside the top, the top has the wire and buffers between its pin and the partition pin, and the
+partition has the rest up to the head or tail flop. The partition's input and output delays (500 and
+600 ps) are the chip's and the top's shares together. Inside the top the chain ends lose 50 ps, from
+150 to 100 ps on ``scan_in`` and from 250 to 200 ps on ``scan_out``, while the partition keeps its
+share.
+
+.. list-table:: Chain ends of a partition chain, in ps
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Share
+     - ``scan_in``, 1.11 GHz
+     - ``scan_in``, 1.25 GHz
+     - ``scan_out``, 1.11 GHz
+     - ``scan_out``, 1.25 GHz
+   * - chip, outside the top's pin
+     - 450
+     - 400
+     - 450
+     - 400
+   * - top, between its pin and the partition pin
+     - 150
+     - 100
+     - 250
+     - 200
+   * - partition, between its pin and the head or tail flop
+     - 300
+     - 300
+     - 200
+     - 200
+   * - total
+     - 900
+     - 800
+     - 900
+     - 800
+
+The sums are at the nominal period. A level's timing also takes the 30 ps of setup uncertainty
+out of the inside share at each of its ports. In the grade a partition path from a functional input
+pin to its register, setup included, or from a register to a functional output pin therefore has
+330 ps.
+
+
 Protocol model results
 ======================
 
