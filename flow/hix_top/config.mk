@@ -90,4 +90,7 @@ export HIX_VT_SWAP = 1
 # The registers that face the flash and key pins stand in the channel mouths next to them.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HIX_SCRIPTS)/port_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(HIX_SCRIPTS)/port_region_buffers.tcl
+# The routed clock reaches the mouth registers earlier than the tree's estimate, so the route ECO
+# takes the surplus hold buffers off their failing input paths.
+export HIX_HOLD_TRIM = 1
 endif

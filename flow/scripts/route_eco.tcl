@@ -18,6 +18,32 @@ set hold_before [sta::worst_slack -min]
 set setup_before [sta::worst_slack -max]
 utl::info FLW 931 [format "route_eco.tcl: extracted worst hold %.1f ps, setup %.1f ps" $hold_before $setup_before]
 
+# setup on the extracted wires
+# The speed grade takes surplus hold buffers off its failing setup paths and routes their nets again,
+# then mends the last misses by swapping masters to SLVT, which changes no footprint or pin and
+# leaves every wire as it stands. The hold repair below then sees both.
+if {[info exists ::env(HIX_HOLD_TRIM)] && $::env(HIX_HOLD_TRIM) eq "1" && $setup_before < 0} {
+  global_route -start_incremental
+  source [file join [file dirname [info script]] hold_trim.tcl]
+  set trimmed 0
+  foreach name [lsort -unique $::hix_trim_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr trimmed
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_trim.rpt
+  detailed_route {*}$::all_args
+  hix_extract $spef
+  utl::info FLW 944 [format "route_eco.tcl: %d nets routed again, extracted worst hold %.1f ps, setup %.1f ps" \
+    $trimmed [sta::worst_slack -min] [sta::worst_slack -max]]
+}
+if {[info exists ::env(HIX_VT_SWAP)] && $::env(HIX_VT_SWAP) eq "1"} {
+  source [file join [file dirname [info script]] vt_swap.tcl]
+}
+set hold_before [sta::worst_slack -min]
+
 if {$hold_before < $margin} {
   set old_insts [dict create]
   foreach inst [$block getInsts] {
