@@ -4,4 +4,4 @@ include = ["signoff/hix_bank_1g25.toml"]
 
 [power]
 mode = "bist"
-workload = "test=bist"
+workload = "test=bist,period_ns=0.8"

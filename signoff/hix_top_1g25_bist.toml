@@ -5,4 +5,4 @@ include = ["signoff/hix_top_1g25.toml", "build/signoff/hix_bank_1g25_bist.power.
 
 [power]
 mode = "bist"
-workload = "test=bist"
+workload = "test=bist,period_ns=0.8"

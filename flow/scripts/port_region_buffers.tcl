@@ -1,6 +1,8 @@
-# Port buffers into the channel-mouth regions
+# Port buffers into the channel-mouth regions, and the regions dissolved
 # The flow buffers the ports after the regions are made, and a buffer outside a region may not stand
 # in it, so the buffer between a port and a region's cell joins that region here, next to its pin.
+# Global placement has then put the regions' cells in the mouths. The regions go, so that legalizing
+# does not drive the repair's buffers out of them, and the cells stay where they stand.
 
 set block [ord::get_db_block]
 
@@ -56,4 +58,12 @@ foreach group [$block getGroups] {
     $inst setLocation $x $y
   }
   utl::info FLW 942 "port_region_buffers.tcl: [llength [lsort -unique $joined]] port buffers joined [$group getName]"
+}
+
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
 }

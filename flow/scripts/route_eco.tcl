@@ -28,10 +28,13 @@ if {[info exists ::env(HIX_HOLD_TRIM)] && $::env(HIX_HOLD_TRIM) eq "1" && $setup
   set trimmed 0
   foreach name [lsort -unique $::hix_trim_nets] {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr trimmed
+    if {$net eq "NULL"} {
+      continue
     }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr trimmed
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_trim.rpt
   detailed_route {*}$::all_args
