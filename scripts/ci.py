@@ -53,23 +53,23 @@ STEPS = [
     ("function", "signoff-eco-function", ["eco-unit"],
      f"make eco-src && signoff run signoff/hix_top_eco2.toml --only lock,design,bench -j {SIGNOFF_JOBS} "
      "--out build/signoff/ci-hix_top_eco2"),
-    # the 1.25 GHz grade: both levels through detailed routing in a build folder of their own, with
-    # the floorplan and scan check, early sign-off and proofs of each level, and the function checks
-    # of its sources at its period
+    # the 1.25 GHz grade: both levels through detailed routing in a build folder of their own, and in
+    # lanes beside it the floorplan and scan check, early sign-off and proofs of each level as its
+    # inputs come, and the function checks of its sources at its period
     ("grade", "grade-synth-bank", [], f"{GRADE_MAKE} synth-bank THREADS={THREADS}"),
-    ("grade", "grade-equiv-bank-synth", ["grade-synth-bank"], f"{GRADE_MAKE} equiv-synth-hix_bank THREADS={THREADS}"),
+    ("grade-checks", "grade-equiv-bank-synth", ["grade-synth-bank"], f"{GRADE_MAKE} equiv-synth-hix_bank THREADS={THREADS}"),
     ("grade", "grade-place-bank", ["grade-synth-bank"], f"{GRADE_MAKE} layout-bank THREADS={THREADS}"),
-    ("grade", "grade-floorplan-bank", ["grade-place-bank"], f"{GRADE_MAKE} check-floorplan-hix_bank"),
-    ("grade", "grade-early-bank", ["grade-place-bank"], f"{GRADE_MAKE} early-bank THREADS={THREADS}"),
+    ("grade-checks", "grade-floorplan-bank", ["grade-place-bank"], f"{GRADE_MAKE} check-floorplan-hix_bank"),
+    ("grade-checks", "grade-early-bank", ["grade-place-bank"], f"{GRADE_MAKE} early-bank THREADS={THREADS}"),
     ("grade", "grade-route-bank", ["grade-place-bank"], f"{GRADE_MAKE} final-bank THREADS={THREADS}"),
-    ("grade", "grade-equiv-bank-layout", ["grade-route-bank"], f"{GRADE_MAKE} equiv-final-hix_bank THREADS={THREADS}"),
+    ("grade-checks", "grade-equiv-bank-layout", ["grade-route-bank"], f"{GRADE_MAKE} equiv-final-hix_bank THREADS={THREADS}"),
     ("grade", "grade-synth-top", ["grade-route-bank"], f"{GRADE_MAKE} views-bank synth-top THREADS={THREADS}"),
-    ("grade", "grade-equiv-top-synth", ["grade-synth-top"], f"{GRADE_MAKE} equiv-eco2-synth THREADS={THREADS}"),
+    ("grade-checks", "grade-equiv-top-synth", ["grade-synth-top"], f"{GRADE_MAKE} equiv-eco2-synth THREADS={THREADS}"),
     ("grade", "grade-place-top", ["grade-synth-top"], f"{GRADE_MAKE} layout-top THREADS={THREADS}"),
-    ("grade", "grade-floorplan-top", ["grade-place-top"], f"{GRADE_MAKE} check-floorplan-hix_top"),
-    ("grade", "grade-early-top", ["grade-place-top"], f"{GRADE_MAKE} early-top THREADS={THREADS}"),
+    ("grade-checks", "grade-floorplan-top", ["grade-place-top"], f"{GRADE_MAKE} check-floorplan-hix_top"),
+    ("grade-checks", "grade-early-top", ["grade-place-top"], f"{GRADE_MAKE} early-top THREADS={THREADS}"),
     ("grade", "grade-route-top", ["grade-place-top"], f"{GRADE_MAKE} final-top THREADS={THREADS}"),
-    ("grade", "grade-equiv-top-layout", ["grade-route-top"], f"{GRADE_MAKE} equiv-grade-final THREADS={THREADS}"),
+    ("grade-checks", "grade-equiv-top-layout", ["grade-route-top"], f"{GRADE_MAKE} equiv-grade-final THREADS={THREADS}"),
     ("grade-function", "grade-signoff-function", [],
      f"{GRADE_MAKE} eco-src && "
      f"signoff run signoff/hix_top_1g25.toml --only lock,design,bench -j {SIGNOFF_JOBS} --out build/signoff/ci-hix_top_1g25 && "
