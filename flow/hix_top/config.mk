@@ -93,4 +93,5 @@ export POST_GLOBAL_PLACE_TCL = $(HIX_SCRIPTS)/port_region_buffers.tcl
 # The routed clock reaches the mouth registers earlier than the tree's estimate, so the route ECO
 # takes the surplus hold buffers off their failing input paths.
 export HIX_HOLD_TRIM = 1
+export HIX_HOLD_TRIM_MARGIN = 10
 endif

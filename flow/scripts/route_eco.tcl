@@ -21,7 +21,18 @@ utl::info FLW 931 [format "route_eco.tcl: extracted worst hold %.1f ps, setup %.
 # setup on the extracted wires
 # The speed grade takes surplus hold buffers off its failing setup paths and routes their nets again,
 # then mends the last misses by swapping masters to SLVT, which changes no footprint or pin and
-# leaves every wire as it stands. The hold repair below then sees both.
+# leaves every wire as it stands. Its hold misses then take slower thresholds where setup allows,
+# and the hold repair below sees all of it. The port budgets count from the register nearest the
+# mean clock arrival, which the stage's constraints fixed before routing moved the tree's arrivals,
+# so the grade reads its constraints again first, as sign-off reads them on the routed layout.
+if {[info exists ::env(HIX_HOLD_TRIM)] && $::env(HIX_HOLD_TRIM) eq "1"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(HIX_SDC)
+  set_propagated_clock [all_clocks]
+  set setup_before [sta::worst_slack -max]
+  utl::info FLW 946 [format "route_eco.tcl: constraints read again, worst hold %.1f ps, setup %.1f ps" \
+    [sta::worst_slack -min] $setup_before]
+}
 if {[info exists ::env(HIX_HOLD_TRIM)] && $::env(HIX_HOLD_TRIM) eq "1" && $setup_before < 0} {
   global_route -start_incremental
   source [file join [file dirname [info script]] hold_trim.tcl]
@@ -44,6 +55,9 @@ if {[info exists ::env(HIX_HOLD_TRIM)] && $::env(HIX_HOLD_TRIM) eq "1" && $setup
 }
 if {[info exists ::env(HIX_VT_SWAP)] && $::env(HIX_VT_SWAP) eq "1"} {
   source [file join [file dirname [info script]] vt_swap.tcl]
+}
+if {[info exists ::env(HIX_HOLD_TRIM)] && $::env(HIX_HOLD_TRIM) eq "1"} {
+  source [file join [file dirname [info script]] hold_vt.tcl]
 }
 set hold_before [sta::worst_slack -min]
 
