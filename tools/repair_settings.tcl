@@ -8,3 +8,10 @@ if {[info exists ::env(HIX_CLOSE_REACHABLE)] && $::env(HIX_CLOSE_REACHABLE)} {
   utl::info FLW 923 "repair_settings.tcl: setup repair closes every end within reach"
 }
 
+# Where a level's SRAM collars must keep their form (a bist_mode mux as the first cell on each macro
+# input, and one load on each read-data net), HIX_KEEP_LOGIC stops the repair from rebuilding logic
+# and swapping pins.
+if {[info exists ::env(HIX_KEEP_LOGIC)] && $::env(HIX_KEEP_LOGIC)} {
+  set_opt_config -keep_logic 1
+  utl::info FLW 947 "repair_settings.tcl: repair keeps the netlist's logic and pins"
+}
