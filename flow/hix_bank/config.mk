@@ -83,4 +83,9 @@ export HIX_VT_SWAP = 1
 # The grade's SRAM clock buffers and the leaf buffers beside them draw more from the rails at the
 # macros' edges, which dropped 1.10% at 5.4 um (the partition's share is 1.0%).
 export HIX_BANK_M5_PITCH = 2.7
+# The repair rebuilt the grade's SRAM collars under the tighter period (a merged bist_mode select on
+# wd_in[9] of three macros, a read-data net on two pins of one cell), so it keeps the logic as
+# synthesis wrote it.
+export HIX_KEEP_LOGIC = 1
+export PRE_RESIZE_TCL = $(HIX_SCRIPTS)/resize_pre.tcl
 endif

@@ -94,4 +94,7 @@ export POST_GLOBAL_PLACE_TCL = $(HIX_SCRIPTS)/port_region_buffers.tcl
 # takes the surplus hold buffers off their failing input paths.
 export HIX_HOLD_TRIM = 1
 export HIX_HOLD_TRIM_MARGIN = 10
+# The own checks time both levels flat, with the partitions' registers in the mean clock arrival,
+# and read the flash inputs' hold 5 ps below sign-off, so the ECO leaves 10 ps of hold.
+export HIX_ECO_HOLD_MARGIN = 10
 endif
