@@ -242,7 +242,9 @@ class Level:
         if net is None:
             return None, "unloaded"
         loads = self.forward(net, BUFFER)
-        if len(loads) != 1:
+        # Synthesis may join one read bit to two pins of the capture register's enable cell, which
+        # is still that one cell.
+        if len({instance for instance, _ in loads}) != 1:
             return f"{len(loads)} loads behind buffers", None
         if self.is_capture(loads[0]):
             return None, "flop"
