@@ -95,9 +95,15 @@ TOP_SIGNOFF_LOCK := flock $(ROOT)/build/.top-signoff.lock
 
 .PHONY: signoff signoff-1.2 signoff-1g25 signoff-grade power-bist own-checks-grade equiv-grade \
   signoff-1.1 signoff-1.0 own-checks-eco own-checks-eco1
+# The two parts run as two plain makes side by side, since the layout flow's stages must each run
+# in a make of their own without parallel jobs.
 signoff:
 	mkdir -p build
-	$(MAKE) -k -j2 signoff-1.2 signoff-1g25
+	status=0; \
+	$(MAKE) signoff-1.2 & part=$$!; \
+	$(MAKE) signoff-1g25 || status=1; \
+	wait $$part || status=1; \
+	exit $$status
 
 # release 1.2, the 1.11 GHz part
 signoff-1.2:
