@@ -11,9 +11,65 @@ is in the Zonda-HIX interface, and how the engine works is in the Zonda-HIX spec
 
 Figures below come from the run record Sign-off 4, whole sign-off runs of the bank (route 2) and
 of release 1.1's ECO top (top route 4 with the ECO) in every mode from clean checkouts, and from
-the project's own checks on the same layouts. They are at SS (0.63 V, 100 C) unless the row says otherwise. Where no run
+the project's own checks on the same layouts. They are the 1.11 GHz part's, and section Release
+1.3 gives the 1.25 GHz grade's. They are at SS (0.63 V, 100 C) unless the row says otherwise. Where no run
 measures a figure, the page says "to be measured". Releases 1.1 and 1.2 change the top by ECOs,
 and the sections below say what each changes for the chip.
+
+
+Release 1.3: the 1.25 GHz grade
+===============================
+
+Release 1.3 offers the block in two speed grades with the same function (release 1.2's, ID
+0x48495803), the same ports, pins, pin order, outline and supply straps, and the same LEF
+abstract but for the SLVT implant layers among the obstructions. A chip can take either grade
+without a change to its floorplan or its wiring to the block. The hand-off of each grade is built
+the same way (section Hand-off), the 1.11 GHz part's into ``build/handoff`` and the grade's into
+``build/1g25/handoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 1.11 GHz part (release 1.2)
+     - 1.25 GHz grade
+   * - ``clk`` period in func and bist
+     - 0.900 ns
+     - 0.800 ns
+   * - port budgets outside the block
+     - key stream 405 ps, results 360 ps, flash 495 ps, AHB 1.25 ns, others 450 ps
+     - the same, others 400 ps
+   * - ``rst_n`` low for at least
+     - 16 ``clk`` cycles (14.4 ns)
+     - 17 ``clk`` cycles (13.6 ns)
+   * - setup and hold slack of the block at sign-off
+     - +16.3 ps and +6.1 ps
+     - +3.8 ps and +4.8 ps (flat with the partitions: +8.2 ps and +5.4 ps)
+   * - power on the workload at SS
+     - 323.0 mW
+     - 346.4 mW
+   * - power in BIST at SS
+     - 317.9 mW
+     - 340.4 mW
+   * - static drop, top's share, func and BIST
+     - 1.12% and 1.12% on ``VDD``
+     - 1.22% and 1.22% on ``VDD``
+   * - static drop, partition's share, func and BIST
+     - 0.69% and 0.91% on ``VDD``
+     - 0.40% and 0.60% on ``VDD``
+   * - SLVT cells
+     - none
+     - 133 of the top's 126,462 cells (0.1%), 1 of each partition's 16,203
+   * - clock insertion, worst flop or macro, and skew (flat, SS)
+     - 495.1 ps and 76.9 ps
+     - 473.9 ps and 54.7 ps
+
+Power in BIST was measured for the first time in this release, on both grades (run record Power
+and drop in BIST mode). The grade draws 7% more on the workload and in BIST, mostly in the macros,
+whose power scales with the clock. A chip that holds ``rst_n`` low for 17 ``clk`` cycles
+or more serves both grades (the Zonda-HIX specification, section Speed grade). The grade's timing
+margins are smaller than the 1.11 GHz part's, and its flash inputs are the tightest of its paths.
 
 
 Release 1.2
@@ -162,14 +218,14 @@ the activity comes from a simulation without cell delays, so glitch power is lef
      -
      - to be measured
      -
-   * - current per rail in BIST
+   * - current per rail in BIST, SS
      -
-     - to be measured
-     -
+     - 505 mA (317.9 mW), 540 mA in the 1.25 GHz grade (340.4 mW)
+     - estimate
 
-Sign-off's power and drop analyses are static and take their activity from the workload run only,
-and the own checks measure no current, so the peak current and the current in BIST are still to
-be measured.
+Sign-off's power and drop analyses are static, and take their activity from the workload run or,
+in the BIST-mode runs of release 1.3, from the bench's BIST run. The own checks measure no current,
+so the peak current is still to be measured.
 
 The two shares add, because a partition's current passes through the top's grid first. No run has
 measured both levels in one analysis, so the total is the sum of each level's worst point, which
@@ -193,7 +249,7 @@ Clocks
      - Pin
      - Reaches
    * - ``clk``
-     - 1.11 GHz (0.900 ns), 100 MHz in shift
+     - 1.11 GHz (0.900 ns), 1.25 GHz (0.800 ns) in the grade, 100 MHz in shift
      - south edge, M5, near the middle
      - every flop and macro of both levels
    * - ``hclk``
@@ -259,7 +315,7 @@ Resets
      - Minimum length
    * - ``rst_n``
      - asserted asynchronously, released through the block's synchronizer on ``clk``
-     - 16 ``clk`` cycles (14.4 ns), with ``clk`` running
+     - 16 ``clk`` cycles (14.4 ns), with ``clk`` running; 17 cycles (13.6 ns) in the 1.25 GHz grade
    * - ``hresetn``
      - synchronous to ``hclk``, released on an ``hclk`` edge as AHB-Lite does
      - 2 ``hclk`` cycles (5 ns), with ``hclk`` running

@@ -1737,6 +1737,14 @@ out of the inside share at each of its ports. In the grade a partition path from
 pin to its register, setup included, or from a register to a functional output pin therefore has
 330 ps.
 
+Reset length
+------------
+
+The steps of section Resets are counted in ``hclk`` periods as much as in ``clk`` periods, so the
+grade needs more ``clk`` cycles of reset. At 0.8 ns they take 0.8 + 7.5 + 2.5 + 2.4 = 13.2 ns, or
+16.5 cycles, so ``rst_n`` must stay low for at least 17 ``clk`` cycles (13.6 ns) in the grade,
+against 16 cycles (14.4 ns) in the 1.11 GHz part. The three cycles of reset that the release path
+adds stay as the margin. An integrator who holds ``rst_n`` for 17 cycles or more serves both grades.
 
 Protocol model results
 ======================

@@ -102,6 +102,36 @@ passed at both levels and the release runs of release 1.0. `handoff_r1_bank.rst`
 .. _handoff_r1_bank.rst: handoff_r1_bank.rst
 .. _handoff_r2_release.rst: handoff_r2_release.rst
 
+1.25 GHz grade
+--------------
+
+The grade is release 1.2 laid out afresh at 0.8 ns (``make GRADE=1g25 BUILD=build/1g25 ...``). Its
+runs share the columns above, with the flow's own timing, and sign-off's figures are in the records.
+
+======================================  ========  =========  ========  =========  ========  =======  ============  =====
+Run                                     Level     Stage      WNS (ps)  TNS (ps)   Hold      Cells    Cell area     Util.
+======================================  ========  =========  ========  =========  ========  =======  ============  =====
+`grade_p1_first_place.rst`_             hix_bank  placement  -57.3     -517.0     +2.6      14,941   2,284.2 um2   64.2%
+`grade_p1_first_place.rst`_             hix_bank  tree       +1.5      0          +10.0
+`grade_p1_first_place.rst`_             hix_top   placement  -53.5     -1,857     +0.7      96,640   15,583.9 um2  58.4%
+`grade_p1_first_place.rst`_             hix_top   tree       -64.8     -5,830     +2.3      106,720  16,723.5 um2  61.5%
+`grade_b1_bank_grid.rst`_               hix_bank  routed     +13.5     0          +9.4      17,180   2,531.6 um2   65.3%
+`grade_t2_port_regions.rst`_            hix_top   placement  +19.7     0          +0.4      97,328   15,665.2 um2  58.7%
+`grade_t2_port_regions.rst`_            hix_top   tree       -21.3     -184.8     +5.2      106,936  16,577.4 um2  61.1%
+`grade_t2_port_regions.rst`_            hix_top   global     -16.7     -142.2     +0.8      126,355  18,298.5 um2  65.8%
+`grade_t3_route_eco.rst`_               hix_top   routed     +0.1      0          +1.5      126,124  18,280.6 um2  65.7%
+======================================  ========  =========  ========  =========  ========  =======  ============  =====
+
+The last row is the route ECO's own reading, with the constraints read again on the routed layout.
+The flow's final report, which keeps the stage's constraints, reads -5.9 ps and +4.1 ps on the same
+layout (run Grade top route). `power_bist.rst`_ records power and drop in BIST mode of both parts.
+
+.. _grade_p1_first_place.rst: grade_p1_first_place.rst
+.. _grade_b1_bank_grid.rst: grade_b1_bank_grid.rst
+.. _grade_t2_port_regions.rst: grade_t2_port_regions.rst
+.. _grade_t3_route_eco.rst: grade_t3_route_eco.rst
+.. _power_bist.rst: power_bist.rst
+
 RTL freeze
 ----------
 

@@ -18,6 +18,25 @@ hix_bank,setup_slack_ns,0.034219
 hix_bank,synth_cells,11380
 hix_bank,timed_endpoints,24105
 hix_bank,wire_length_um,243180
+hix_bank_1g25,bench_bist_cycles,2568
+hix_bank_1g25,bench_cycles,10010
+hix_bank_1g25,bench_hit_fraction_pct,87
+hix_bank_1g25,bench_lookups_per_kcycle,991
+hix_bank_1g25,bench_result_latency_max,207
+hix_bank_1g25,bench_result_latency_mean,62
+hix_bank_1g25,bench_result_latency_min,38
+hix_bank_1g25,cell_area_um2,2465.36
+hix_bank_1g25,core_area_um2,21073.3
+hix_bank_1g25,die_area_um2,22120.3
+hix_bank_1g25,excepted_endpoints,0
+hix_bank_1g25,exceptions,5
+hix_bank_1g25,hold_slack_ns,0.010231
+hix_bank_1g25,period_ns,0.8
+hix_bank_1g25,power_mw,63.8987
+hix_bank_1g25,setup_slack_ns,0.029727
+hix_bank_1g25,synth_cells,11565
+hix_bank_1g25,timed_endpoints,24105
+hix_bank_1g25,wire_length_um,244096
 hix_top,bench_bist_cycles,2568
 hix_top,bench_cycles,9991
 hix_top,bench_hit_fraction_pct,88
@@ -38,6 +57,26 @@ hix_top,setup_slack_ns,0.016261
 hix_top,synth_cells,89269
 hix_top,timed_endpoints,160202
 hix_top,wire_length_um,844095
+hix_top_1g25,bench_bist_cycles,2568
+hix_top_1g25,bench_cycles,10010
+hix_top_1g25,bench_hit_fraction_pct,87
+hix_top_1g25,bench_lookups_per_kcycle,991
+hix_top_1g25,bench_result_latency_max,207
+hix_top_1g25,bench_result_latency_mean,62
+hix_top_1g25,bench_result_latency_min,38
+hix_top_1g25,cell_area_um2,18245.8
+hix_top_1g25,core_area_um2,125561
+hix_top_1g25,die_area_um2,125561
+hix_top_1g25,excepted_endpoints,812
+hix_top_1g25,exceptions,13
+hix_top_1g25,hold_slack_ns,0.004826
+hix_top_1g25,max_delays_ns,0.8
+hix_top_1g25,period_ns,0.8
+hix_top_1g25,power_mw,346.36
+hix_top_1g25,setup_slack_ns,0.003838
+hix_top_1g25,synth_cells,90856
+hix_top_1g25,timed_endpoints,160255
+hix_top_1g25,wire_length_um,914129
 hix_top_eco1,bench_bist_cycles,2568
 hix_top_eco1,bench_cycles,9991
 hix_top_eco1,bench_hit_fraction_pct,88

@@ -7,12 +7,33 @@ slots. A fingerprint match is confirmed by reading the stored key back from the 
 64-entry scoreboard orders operations that share a bucket, a kick chain of up to 16 displacements
 makes room for inserts, and an 8-entry stash holds what a chain cannot place. The design is built in
 ASAP7 at 1.11 GHz as one top level, `hix_top`, and one hardened bank partition, `hix_bank`, placed
-four times, with 38 SRAM macros, March C- BIST on every macro and full scan.
+four times, with 38 SRAM macros, March C- BIST on every macro and full scan. Release 1.3 adds a
+1.25 GHz speed grade with the same function, pins and outline.
 
 ![hix_top, routed](runs/img/hix_top_small.png)
 
 The specification is in `doc/` (start with `doc/specification.rst` and `doc/interface.rst`), the
 integrator's page is `doc/integration.rst`, and the run records are in `runs/`.
+
+**Release 1.3** adds a 1.25 GHz speed grade of release 1.2 beside the 1.11 GHz part. The grade has
+release 1.2's function (its patched RTL, ID 0x48495803) and the same ports, pins, pin order and
+outline at both levels, so a chip can take either grade without a change to its floorplan. It is a
+fresh layout of both levels at a core period of 0.800 ns, with 1.2's floorplan, pin, macro and
+grid scripts and a block of settings of its own in each level's flow configuration
+(`make GRADE=1g25 BUILD=build/1g25 ...`; specification, section Speed grade, for its budgets).
+SLVT goes only where setup asks for it, by a swap driven by slack: 133 of the top's 126,462 cells
+(0.1%) and one of the bank's. The flash and key port registers stand in the channel mouths next to
+their pins, the bank's M5 straps are twice as dense, and a route ECO on the extracted wires trims
+surplus hold buffers and mends the last misses (`runs/grade_*.rst`). No RTL change was needed.
+The 1.11 GHz part is release 1.2, built by the same flow; its constraints now take the period
+from the grade's files or 900 ps, with every budget as before.
+
+Both levels of the grade passed sign-off with `--record` (SIGNOFF PASS, 29 checks for
+`hix_bank_1g25` and 30 for `hix_top_1g25`), with every own check and proof passing and power and
+drop measured in BIST mode for both parts (`runs/signoff_r6_grade.rst`, `runs/power_bist.rst`).
+That record was made in the working build, not from a clean checkout. `make signoff` from a
+clean checkout with `--release`, which builds and signs off all four levels of release 1.3, is
+given in the same record with its outcome. CI passes.
 
 **Release 1.2** is release 1.1 with a second functional change to the top, made by a second ECO
 on the routed 1.1 database: a flash response beat is the response of its id only once the id's
@@ -38,40 +59,42 @@ signoff-1.1` and `make signoff-1.0` keep their sign-offs runnable (last run in s
 
 ## Targets and results
 
-Figures come from sign-off 5 (`runs/signoff_r5_eco2.rst`): `make signoff` from a clean checkout of
-commit c144d5e with `--record`, on bank route 2 and ECO 2 on the ECO 1 top of route 4, and its own
-checks on the ECO 2 top. The release runs from clean checkouts of 22c1371 and d6b3239 gave the
-same figures and the same routed top. Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup
-uncertainty, hold at the worst corner. The bank's figures are those of release 1.0, whose layout
-the run rebuilt unchanged. ECO rows give ECO 2, with ECO 1's figures of sign-off 4 in brackets.
+The 1.11 GHz part's figures come from sign-off 5 (`runs/signoff_r5_eco2.rst`): `make signoff` from a
+clean checkout of commit c144d5e with `--record`, on bank route 2 and ECO 2 on the ECO 1 top of
+route 4, and its own checks on the ECO 2 top; its BIST-mode power and drop come from
+`runs/power_bist.rst`. The grade's figures come from sign-off 6 (`runs/signoff_r6_grade.rst`):
+the record runs of both grade levels on the build of commit f5be6d1's flow, with its own
+checks, proofs and BIST-mode runs on the same layouts. Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty, hold at the
+worst corner. ECO rows give the 1.11 GHz part's ECO 2, with ECO 1's figures of sign-off 4 in
+brackets; the grade is a fresh layout and has no ECO.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, setup | 0.900 ns | bank +34.2 ps, ECO 2 top +16.3 ps (sign-off, every mode and corner); flat +16.3 ps | sign-off `slack`, `make check-flat-timing` |
-| Hold, every corner | >= 0 | bank +11.1 ps, ECO 2 top +6.1 ps (sign-off, SS); flat +5.7 ps | same |
-| Clock insertion, top pin to any flop or macro | <= 640 ps | 495.1 ps (flat, func SS, at a flop of ECO 2) | `make check-clock-latency` |
-| Skew across the hierarchy | <= 120 ps | 76.9 ps (flat, func SS) | same |
-| SLVT share | <= 32% | 0% at each level (RVT and LVT only) | `make check-slvt-share` |
-| Static IR drop | 1.5% top, 1.0% partition, 2.5% both | top 1.12% VDD, 0.97% VSS; bank 0.69% VDD, 0.68% VSS | sign-off `ir` |
-| Power, workload at SS | none | 323.0 mW for the block, 60.6 mW of it in each partition (macro power assumed) | sign-off `power` |
-| Die area | 22,200 um2 bank, 125,700 um2 top | 22,120 um2, 125,561 um2 | sign-off `goals` |
-| Partition utilization at start | 62% | 62.8% | `make check-partition-floorplan` |
-| Plain channels between partitions | <= 12 um | 10.78 um | same |
-| Scan chains | 16 per partition, 8 at the top, within 10% | 16 x 185 to 186; 8 x 2,779 to 2,786; all 72 shift their pattern with the clock trees offset both ways | `make check-scan-chains`, `make check-scan-shift` |
-| Functional SRAM setup slack | >= 90 ps | 349.9 ps | `make check-sram-slack` |
-| Test muxes on SRAM inputs | <= 1, none on read data | 1, none | `make check-sram-collars` |
-| BIST of all 38 macros | <= 30,000 cycles | 2,568 cycles | bench run `bist` |
-| Probe latency, uncontended | 8 cycles | 8, asserted in every bench run | RTL assertion |
-| Admit check | 1 cycle | 1, asserted in every bench run | RTL assertion |
-| Sustained lookups, keys of at most 16 bytes | >= 950 per 1,000 cycles | 988 in sign-off's bench | bench run `workload` |
-| Coverage | 90% of lines and branches | ECO 2 top 98.6% and 97.8%, bank 99.2% and 98.0% | sign-off `coverage` |
-| Mutants | 85% of all, 70% of control | ECO 2 top 96.7% and 95%, bank 100% and 95% | sign-off `mutants` |
-| Placed cells, all levels | about 275,000 (estimate) | 179,747 (4 x 15,264 + 118,691) | `make check-cell-count` |
-| ECO: cells added, removed, resized, moved | 2,589, 1,302, 372, 372 (bounds from the cones; ECO 1: 455, 449, 135, 135) | 1,727, 1,113, 41, 19 (ECO 1: 438, 304, 7, 2) | sign-off `frozen` and `goals` |
-| ECO: nets rerouted | 5,280 (ECO 1: 1,136) | 4,163 (ECO 1: 1,117) | same |
-| ECO: frozen ports, pins, pin order, outline, placement, clock tree | no change | no change but the listed removed and moved cells and ECO 2's eight new clock sinks | sign-off `frozen` |
-| ECO: equivalence | proved | each ECO netlist = its patched synthesis = its patched RTL; unchanged logic = the start's | `make equiv-eco`, sign-off `equiv` and `rtl` |
-| DRC on ECO 2's changed cells | 97% of their footprints in checked windows | 99.6% (record draw and seeds 2 to 4) | sign-off `drc`, `eco/drc_windows.py` |
+| Target | Limit | 1.11 GHz part (release 1.2) | 1.25 GHz grade | Source |
+|---|---|---|---|---|
+| Core clock, setup | 0.900 ns (1.11 GHz), 0.800 ns (grade) | bank +34.2 ps, ECO 2 top +16.3 ps (sign-off, every mode and corner); flat +16.3 ps | bank +29.7 ps, top +3.8 ps (sign-off, every mode and corner); flat +8.2 ps | sign-off `slack`, `make check-flat-timing` |
+| Hold, every corner | >= 0 | bank +11.1 ps, ECO 2 top +6.1 ps (sign-off, SS); flat +5.7 ps | bank +10.2 ps, top +4.8 ps (sign-off); flat +5.4 ps | same |
+| Clock insertion, top pin to any flop or macro | <= 640 ps | 495.1 ps (flat, func SS, at a flop of ECO 2) | 473.9 ps (flat, func SS, at the clock pin of u_kbuf_mem0) | `make check-clock-latency` |
+| Skew across the hierarchy | <= 120 ps | 76.9 ps (flat, func SS) | 54.7 ps (flat, func SS) | same |
+| SLVT share | <= 32% | 0% at each level (RVT and LVT only) | bank 0.0% (1 of 16,203 cells), top 0.1% (133 of 126,462) | `make check-slvt-share` |
+| Static IR drop | 1.5% top, 1.0% partition, 2.5% both | top 1.12% VDD, 0.97% VSS; bank 0.69% VDD, 0.68% VSS. BIST: top 1.12% VDD, 0.97% VSS; bank 0.91% VDD, 0.76% VSS | top 1.22% VDD, 1.04% VSS; bank 0.40% VDD, 0.36% VSS. BIST: top 1.22% VDD, 1.04% VSS; bank 0.60% VDD, 0.57% VSS | sign-off `ir` |
+| Power, workload at SS | none | 323.0 mW for the block, 60.6 mW of it in each partition (macro power assumed); BIST 317.9 mW, 64.8 mW in each partition | 346.4 mW for the block, 63.9 mW of it in each partition; BIST 340.4 mW, 69.3 mW in each partition | sign-off `power` |
+| Die area | 22,200 um2 bank, 125,700 um2 top | 22,120 um2, 125,561 um2 | 22,120 um2, 125,561 um2 | sign-off `goals` |
+| Partition utilization at start | 62% | 62.8% | 63.0% | `make check-partition-floorplan` |
+| Plain channels between partitions | <= 12 um | 10.78 um | 10.78 um | same |
+| Scan chains | 16 per partition, 8 at the top, within 10% | 16 x 185 to 186; 8 x 2,779 to 2,786; all 72 shift their pattern with the clock trees offset both ways | 16 x 185 to 186; 8 x 2,780 to 2,781; all 72 shift their pattern with the clock trees offset both ways | `make check-scan-chains`, `make check-scan-shift` |
+| Functional SRAM setup slack | >= 90 ps | 349.9 ps | 226.0 ps at 0.800 ns | `make check-sram-slack` |
+| Test muxes on SRAM inputs | <= 1, none on read data | 1, none | 1, none | `make check-sram-collars` |
+| BIST of all 38 macros | <= 30,000 cycles | 2,568 cycles | 2,568 cycles | bench run `bist` |
+| Probe latency, uncontended | 8 cycles | 8, asserted in every bench run | 8, asserted in every bench run | RTL assertion |
+| Admit check | 1 cycle | 1, asserted in every bench run | 1, asserted in every bench run | RTL assertion |
+| Sustained lookups, keys of at most 16 bytes | >= 950 per 1,000 cycles | 988 in sign-off's bench | 991 in sign-off's bench | bench run `workload` |
+| Coverage | 90% of lines and branches | ECO 2 top 98.6% and 97.8%, bank 99.2% and 98.0% | top 98.6% and 97.8%, bank 99.2% and 98.0% | sign-off `coverage` |
+| Mutants | 85% of all, 70% of control | ECO 2 top 96.7% and 95%, bank 100% and 95% | top 96.7% and 90%, bank 100% and 95% | sign-off `mutants` |
+| Placed cells, all levels | about 275,000 (estimate) | 179,747 (4 x 15,264 + 118,691) | 191,274 (4 x 16,203 + 126,462) | `make check-cell-count` |
+| ECO: cells added, removed, resized, moved | 2,589, 1,302, 372, 372 (bounds from the cones; ECO 1: 455, 449, 135, 135) | 1,727, 1,113, 41, 19 (ECO 1: 438, 304, 7, 2) | fresh layout, no ECO | sign-off `frozen` and `goals` |
+| ECO: nets rerouted | 5,280 (ECO 1: 1,136) | 4,163 (ECO 1: 1,117) | fresh layout, no ECO | same |
+| ECO: frozen ports, pins, pin order, outline, placement, clock tree | no change | no change but the listed removed and moved cells and ECO 2's eight new clock sinks | ports, pins, pin order and outline unchanged against release 1.2's routed levels (sign-off `frozen`) | sign-off `frozen` |
+| ECO: equivalence | proved | each ECO netlist = its patched synthesis = its patched RTL; unchanged logic = the start's | bank synthesis and layout = RTL; top synthesis = release 1.2's patched RTL, unit by unit; routed top = that synthesis (`make equiv-grade`) | `make equiv-eco`, sign-off `equiv` and `rtl` |
+| DRC on ECO 2's changed cells | 97% of their footprints in checked windows | 99.6% (record draw and seeds 2 to 4) | fresh layout, no ECO | sign-off `drc`, `eco/drc_windows.py` |
 
 ## Release notes
 
