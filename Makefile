@@ -22,6 +22,7 @@ BANK_VIEWS := $(BUILD)/hix_bank/views
 # grade in each level's flow configuration.
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+GRADE_PERIOD_NS := $(if $(filter 1g25,$(GRADE)),0.8)
 # A grade's constraints set its period and source those of the 1.11 GHz part (of release 1.2 at
 # the top), so a change to any of them is a change to the grade's.
 SDC_hix_bank := constraints/hix_bank$(GRADE_SUFFIX).sdc

@@ -255,6 +255,8 @@ override HANDOFF_TOP_SIGNOFF = $(SIGNOFF_OUT)/hix_top_$(GRADE)
 override HANDOFF_TOP_RTL = $(ECO_SRC)/rtl
 override HANDOFF_TOP_SDC = constraints/hix_top_$(GRADE).sdc
 endif
+# The bench's BIST run, whose log the BIST description reads; a grade runs it at its own period.
+HANDOFF_BIST_LOG = $(HANDOFF_TOP_SIGNOFF)/bench/run.test=bist$(if $(GRADE),$(comma)period_ns=$(GRADE_PERIOD_NS)).log
 
 # A session of the router on a level's flow settings, with its logs kept out of the level's folder.
 # A grade's sessions name the grade, so that the flow settings take its constraints and libraries
@@ -347,7 +349,7 @@ handoff-hix_top:
 	  echo "handoff-hix_top: no RTL in $(HANDOFF_TOP_RTL); make eco-src$(if $(GRADE), with the same GRADE and BUILD,$(comma) or name the RTL with HANDOFF_TOP_RTL)"; exit 1; }
 	$(call handoff_inputs,hix_top,$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP_SIGNOFF),$(BUILD)/hix_bank/final/hix_bank.gds \
 	  $(BUILD)/hix_bank/final/hix_bank.v $(foreach corner,slow typical fast,$(BANK_VIEWS)/hix_bank_$(corner).lib) \
-	  "$(HANDOFF_TOP_SIGNOFF)/bench/run.test=bist.log")
+	  "$(HANDOFF_BIST_LOG)")
 	$(call handoff_common,hix_top,$(HANDOFF_TOP_FINAL),$(HANDOFF_TOP_SIGNOFF),--block hix_bank=$(BUILD)/hix_bank/final/hix_bank.gds --extra-layer 31/0,M9,72,--block hix_bank:$(BUILD)/hix_bank/final/hix_bank.v:16)
 	@test "$$(grep -c '^ *hix_bank u_bank[0-3] ' $(HANDOFF)/hix_top/hix_top.v)" = 4 && ! grep -q '^module hix_bank\b' $(HANDOFF)/hix_top/hix_top.v || { \
 	  echo "handoff-hix_top: the top's netlist does not instantiate hix_bank as u_bank0 to u_bank3 alone"; exit 1; }
@@ -392,7 +394,7 @@ handoff-hix_top:
 	  done; \
 	done
 	$(call handoff_record,hix_top,$(HANDOFF_MODELS),liberty,$(call handoff_path,$(HANDOFF_TOP_FINAL))/hix_top.odb in that mode with sign-off's parasitics and the bank's view of that corner$(comma) finished by scripts/handoff_liberty.py from the same session's flat timing)
-	python3 scripts/bist_table.py --rtl $(HANDOFF_TOP_RTL) --bench-log "$(HANDOFF_TOP_SIGNOFF)/bench/run.test=bist.log" \
+	python3 scripts/bist_table.py --rtl $(HANDOFF_TOP_RTL) --bench-log "$(HANDOFF_BIST_LOG)" \
 	  --out $(HANDOFF)/hix_top/hix_top_bist.txt
 	$(call handoff_record,hix_top,hix_top_bist.txt,bist,$(call handoff_path,$(HANDOFF_TOP_RTL)) and sign-off's bench run bist)
 
