@@ -124,13 +124,17 @@ Run                                     Level     Stage      WNS (ps)  TNS (ps) 
 
 The last row is the route ECO's own reading, with the constraints read again on the routed layout.
 The flow's final report, which keeps the stage's constraints, reads -5.9 ps and +4.1 ps on the same
-layout (run Grade top route). `power_bist.rst`_ records power and drop in BIST mode of both parts.
+layout (run Grade top route). `power_bist.rst`_ records power and drop in BIST mode of both parts,
+`signoff_r6_grade.rst`_ the grade's sign-off, own checks and proofs, and `handoff_r6_grade.rst`_
+its hand-off and read-back.
 
 .. _grade_p1_first_place.rst: grade_p1_first_place.rst
 .. _grade_b1_bank_grid.rst: grade_b1_bank_grid.rst
 .. _grade_t2_port_regions.rst: grade_t2_port_regions.rst
 .. _grade_t3_route_eco.rst: grade_t3_route_eco.rst
 .. _power_bist.rst: power_bist.rst
+.. _signoff_r6_grade.rst: signoff_r6_grade.rst
+.. _handoff_r6_grade.rst: handoff_r6_grade.rst
 
 RTL freeze
 ----------

@@ -98,6 +98,23 @@ brackets; the grade is a fresh layout and has no ECO.
 
 ## Release notes
 
+Release 1.3 adds, on top of release 1.2:
+
+- the 1.25 GHz grade (`make GRADE=1g25 BUILD=build/1g25 ...`, `signoff/hix_bank_1g25.toml`,
+  `signoff/hix_top_1g25.toml`), whose limits are release 1.2's at 0.800 ns and whose
+  configurations freeze the ports, pins, pin order and outline of release 1.2's routed levels;
+  constraints that derive every budget from the period (specification, section Speed grade),
+- in the grade's flow: a slack-driven SLVT swap after each setup repair (`flow/scripts/vt_swap.tcl`),
+  the port registers and their logic in the channel mouths for global placement
+  (`port_regions.tcl`, `port_region_buffers.tcl`), the bank's M5 straps at 2.7 um and its repair
+  keeping synthesis's logic, and a route ECO that reads the constraints again, trims surplus hold
+  buffers, swaps SLVT and mends hold by thresholds (`route_eco.tcl`, `hold_trim.tcl`, `hold_vt.tcl`),
+- `make paths-LEVEL HIX_STAGE=...`, the worst hundred setup paths of a stage by class,
+- power and drop in BIST mode for both parts (`make power-bist`, `runs/power_bist.rst`),
+- `make signoff` for both parts side by side, `make handoff` and `make handoff-readback` for both,
+  and CI lanes for the grade's layout, checks and function,
+- the SRAM collar check counting a read bit's load cells rather than pins.
+
 Release 1.2 adds, on top of release 1.1 (`runs/signoff_r4_eco.rst`):
 
 - the flash response ECO (`eco/eco2/README.rst`, `runs/top_e2_flash_eco.rst`): the front registers
@@ -124,6 +141,12 @@ Release 1.2 adds, on top of release 1.1 (`runs/signoff_r4_eco.rst`):
 
 Open items (specification, section Known misses):
 
+- The grade's record was made in the working build, not from a clean checkout, and the release
+  run from a clean checkout is recorded with its outcome in `runs/signoff_r6_grade.rst`.
+- The grade's margins are small (setup +3.8 ps, hold +4.8 ps at sign-off, on the flash inputs),
+  the flow's final report reads the ports against the register that the tree stage chose, and the
+  tree's estimate of the channel-mouth branches is about 70 ps late, which the route ECO corrects
+  after the fact. Its scan shift check keeps the 1.11 GHz part's 292 ps offset.
 - Three mutants that sign-off draws cannot be seen at the ports or macro pins (a bank's
   `c4_valid` kept out of the reset for one cycle, a lane picker that moves on a stall, and an
   entry's parked flag on a bank response, which is equivalent), so they stay survivors.
@@ -163,8 +186,12 @@ tools described in `tools/README.rst`, and the `signoff` command, which is the p
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run (`scripts/ci.py`, 15 to 40 minutes): model tests; bench, coverage and mutants of both 1.0 levels through sign-off; synthesis, layout to GDS and the layout gate of both levels; equivalence of each synthesized and routed netlist; the floorplan and scan check; early sign-off; ECO 1 and then ECO 2 on the routed top with the equivalence of each, the unit benches, and sign-off's lock, design and bench checks on the ECO 2 configuration (those of ECO 1's configuration left CI to keep its time) |
-| `make signoff` | Release 1.2: both levels from the RTL to GDS, ECO 1 and ECO 2 on the routed top, then the sign-off command on the bank and on the ECO 2 top, every own check on the ECO 2 top, both ECOs' equivalence and the unit benches; `SIGNOFF_FLAGS=--record` or `--release` is passed to both runs |
+| `make test` | The CI run (`scripts/ci.py`, 25 to 40 minutes): model tests; bench, coverage and mutants of both 1.0 levels through sign-off; synthesis, layout to GDS and the layout gate of both levels; equivalence of each synthesized and routed netlist; the floorplan and scan check; early sign-off; ECO 1 and then ECO 2 on the routed top with the equivalence of each, the unit benches, and sign-off's lock, design and bench checks on the ECO 2 configuration (those of ECO 1's configuration left CI to keep its time); the grade's synthesis and layout of both levels through detailed routing, their floorplan and scan checks, early sign-off and proofs, and sign-off's lock, design and bench checks on both grade configurations |
+| `make signoff` | Release 1.3: `make signoff-1.2` and `make signoff-1g25` side by side; fails if either fails. `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
+| `make signoff-1.2` | The 1.11 GHz part: both levels from the RTL to GDS, ECO 1 and ECO 2 on the routed top, the sign-off command on the bank and on the ECO 2 top, every own check on the ECO 2 top, both ECOs' equivalence, the unit benches and the BIST-mode power and drop |
+| `make signoff-1g25` | The 1.25 GHz grade in `build/1g25`: both levels from release 1.2's patched RTL to GDS, the sign-off command on both, every own check, the proofs of both levels and the BIST-mode power and drop |
+| `make power-bist` | Power and drop in BIST mode of the bank and then of the top (with `GRADE=1g25 BUILD=build/1g25` for the grade) |
+| `make paths-hix_top HIX_STAGE=4_cts` | The worst hundred setup endpoints of a stage at SS, and their classes, in the level's reports folder |
 | `make signoff-1.1`, `make signoff-1.0` | The same for release 1.1's top (ECO 1 only) and for release 1.0's top |
 | `make eco-top`, `make eco-top-eco1` | The ECO stage for the chain up to ECO 2, or up to ECO 1: patched copy, synthesis, cones, the ECO on the routed start, final report and GDS (`eco/README.rst`) |
 | `make equiv-eco`, `make equiv-eco2`, `make eco-unit` | Both ECOs' three equivalence proofs, or ECO 2's; the unit benches of the AHB block |
@@ -184,6 +211,21 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
 
 ## What was run and what was not
 
+- The 1.25 GHz grade was laid out in six top runs and three bank runs, each read by the paths of
+  its stages (`runs/grade_p1_first_place.rst`, `runs/grade_t2_port_regions.rst`,
+  `runs/grade_b1_bank_grid.rst`, `runs/grade_t3_route_eco.rst`). Its last layout passed sign-off
+  with `--record` in the working build (bank 29 checks, top 30), and every own check, the eight
+  proofs of `make equiv-grade` and the BIST-mode runs of both levels passed on it
+  (`runs/signoff_r6_grade.rst`). No RTL change was made, so no design review or bench patch of
+  the grade exists; sign-off's mutants and coverage ran on the grade's RTL, which is release 1.2's.
+- The 1.11 GHz part's BIST-mode power and drop were run once, on release 1.2's build of d6b3239
+  (`runs/power_bist.rst`).
+- `make handoff` and `make handoff-readback` for the grade: `make handoff-1g25` packed the grade's views from the record runs' build and
+  `make readback-1g25` passed (5,116 port checks, largest optimism +0.23 ps, no miss;
+  `runs/handoff_r6_grade.rst`). The 1.11 GHz part's hand-off was not built again; its layouts are
+  release 1.2's, and hand-off 5 stands.
+- CI (`make test`) passed all 40 steps from a clean checkout with `HOME` unset on commit 62a17c2
+  (24.0 minutes). @CI2@
 - Release 1.2 was signed off in sign-off 5 (`runs/signoff_r5_eco2.rst`): the record run at
   c144d5e passed the bank (28 checks) and the ECO 2 top (30), and release runs at 22c1371 and at
   d6b3239, each from a clean checkout of its own, passed both (29 and 31, every recorded figure
