@@ -517,7 +517,8 @@ shift ``scan_en`` has half the period like every other input.
 Hand-off
 ========
 
-``make handoff`` writes the files below into ``build/handoff``, one folder for each level, and a
+``make handoff`` writes the files below into ``build/handoff`` for the 1.11 GHz part and into
+``build/1g25/handoff`` for the 1.25 GHz grade, one folder for each level, and for each part a
 manifest that lists every file with its size, checksum, the commit it was built from and the step
 that wrote it, and gives each level's sign-off verdict. It builds no layout. It takes the routed
 layouts and sign-off's parasitics as they stand, and stops if one is missing or if a layout,
@@ -624,7 +625,9 @@ What is signed off and what is open
 
 Both levels of release 1.1 passed their whole sign-off runs in every mode and corner (SIGNOFF
 PASS with the record and the release bars, run record Sign-off 4), from clean checkouts, and the
-own checks passed on the same layouts.
+own checks passed on the same layouts. The table below gives those figures. Both levels of the
+1.25 GHz grade passed theirs with the record bar (run record Sign-off 6), and every own check
+passed on the same layouts. Section Release 1.3 gives their figures.
 
 .. list-table::
    :header-rows: 1
@@ -662,7 +665,7 @@ own checks passed on the same layouts.
      - 2,568 cycles against 30,000, and the bench sees the whole March C- sequence at the pins of
        each 256x128 SRAM (not at the two register files)
      - met
-   * - peak current, current in BIST, insertion at TT
+   * - peak current, insertion at TT
      - not measured
      - open
 
