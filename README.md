@@ -225,7 +225,8 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
   `runs/handoff_r6_grade.rst`). The 1.11 GHz part's hand-off was not built again; its layouts are
   release 1.2's, and hand-off 5 stands.
 - CI (`make test`) passed all 40 steps from a clean checkout with `HOME` unset on commit 62a17c2
-  (24.0 minutes). @CI2@
+  (24.0 minutes). It passed all 40 again on 96650a7 (26.7 minutes, beside the release run); the
+  commits after it change the hand-off rules and documents.
 - Release 1.2 was signed off in sign-off 5 (`runs/signoff_r5_eco2.rst`): the record run at
   c144d5e passed the bank (28 checks) and the ECO 2 top (30), and release runs at 22c1371 and at
   d6b3239, each from a clean checkout of its own, passed both (29 and 31, every recorded figure
