@@ -64,6 +64,24 @@ against that synthesis (eight proofs, every one EQUIVALENT).
 Release run
 -----------
 
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout builds the 1.11 GHz part and the
-grade side by side and signs off all four levels. Its run and outcome are added here when it
-ends.
+``make signoff SIGNOFF_FLAGS=--release`` ran from a clean checkout in ``/work/rel13`` with
+``HOME`` unset and eight threads. It started at 652bad7, and the checkout was moved to 96650a7,
+which adds this record's figures to ``runs/signoff.csv`` and documents, before its first sign-off
+run; the layouts it built are those of 652bad7, whose flow and constraints 96650a7 does not change.
+
+.. code-block:: text
+
+   SIGNOFF PASS hix_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hix_bank_1g25: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS hix_top_1g25: 31 passed; not applicable: antenna, rebuilt, faults
+
+- The grade's bank rebuilt to the record's DEF (4e2a4a31...), and the 1.11 GHz bank to release
+  1.2's (55ed75d6...). The 1.0 and 1.1 tops matched their checksums before the ECOs, and the
+  rebuilt ECO 2 top equals release 1.2's (netlist f8a8b636..., DEF 93c4faac...).
+- The 1.11 GHz ECO 2 top's own ``--release`` run was stopped after it had taken the top sign-off
+  lock, so that the grade's top could be judged within the session, and the top sign-off of
+  release 1.2 (sign-off 5) stands for that same layout. The 1.11 GHz part's own checks and both
+  ECOs' proofs then passed on the release build, with sign-off 5's figures.
+- The run was stopped when this record was written. The grade's own checks, proofs and BIST-mode
+  runs of the release build, and the 1.11 GHz part's BIST-mode runs, were not reached there; they
+  ran on the record's build (above) and on release 1.2's build.

@@ -31,9 +31,12 @@ from the grade's files or 900 ps, with every budget as before.
 Both levels of the grade passed sign-off with `--record` (SIGNOFF PASS, 29 checks for
 `hix_bank_1g25` and 30 for `hix_top_1g25`), with every own check and proof passing and power and
 drop measured in BIST mode for both parts (`runs/signoff_r6_grade.rst`, `runs/power_bist.rst`).
-That record was made in the working build, not from a clean checkout. `make signoff` from a
-clean checkout with `--release`, which builds and signs off all four levels of release 1.3, is
-given in the same record with its outcome. CI passes.
+That record was made in the working build, not from a clean checkout. From a clean checkout,
+`make signoff` with `--release` then gave SIGNOFF PASS for `hix_bank_1g25` (30 checks, every
+recorded figure met) and `hix_top_1g25`, and for the 1.11 GHz bank; the run's 1.11 GHz top was
+stopped to leave the grade room, its layout being release 1.2's by checksum, and the run did not
+reach the grade's own checks and BIST runs before the session ended (`runs/signoff_r6_grade.rst`).
+CI passes.
 
 **Release 1.2** is release 1.1 with a second functional change to the top, made by a second ECO
 on the routed 1.1 database: a flash response beat is the response of its id only once the id's
@@ -225,8 +228,8 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
   `runs/handoff_r6_grade.rst`). The 1.11 GHz part's hand-off was not built again; its layouts are
   release 1.2's, and hand-off 5 stands.
 - CI (`make test`) passed all 40 steps from a clean checkout with `HOME` unset on commit 62a17c2
-  (24.0 minutes). It passed all 40 again on 96650a7 (26.7 minutes, beside the release run); the
-  commits after it change the hand-off rules and documents.
+  (24.0 minutes). It passed all 40 again on 96650a7 (26.7 minutes, beside the release run) and on
+  548aeec (26.0 minutes); the commits after it change only records and documents.
 - Release 1.2 was signed off in sign-off 5 (`runs/signoff_r5_eco2.rst`): the record run at
   c144d5e passed the bank (28 checks) and the ECO 2 top (30), and release runs at 22c1371 and at
   d6b3239, each from a clean checkout of its own, passed both (29 and 31, every recorded figure
