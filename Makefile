@@ -98,17 +98,30 @@ TOP_SIGNOFF_LOCK := flock $(ROOT)/build/.top-signoff.lock
   signoff-1.1 signoff-1.0 own-checks-eco own-checks-eco1
 # The two parts run as two plain makes side by side, since the layout flow's stages must each run
 # in a make of their own without parallel jobs.
+# The grade's frozen checks start on the 1.11 GHz routed layouts, so its sign-off waits for the stamp
+# that the 1.11 GHz part writes when its layouts are built (PART_1_2_STAMP).
+PART_1_2_STAMP := $(ROOT)/build/.layout-1.2.status
 signoff:
 	mkdir -p build
+	rm -f $(PART_1_2_STAMP)
 	status=0; \
 	$(MAKE) signoff-1.2 & part=$$!; \
-	$(MAKE) signoff-1g25 || status=1; \
+	$(MAKE) signoff-1g25 WAIT_FOR_1_2=1 || status=1; \
 	wait $$part || status=1; \
+	exit $$status
+
+# the 1.11 GHz layouts of release 1.2; the stamp holds the make's exit status
+.PHONY: layout-1.2
+layout-1.2:
+	mkdir -p build
+	status=0; \
+	$(MAKE) final-bank views-bank final-top eco-top || status=1; \
+	echo $$status > $(PART_1_2_STAMP); \
 	exit $$status
 
 # release 1.2, the 1.11 GHz part
 signoff-1.2:
-	$(MAKE) final-bank views-bank final-top eco-top
+	$(MAKE) layout-1.2
 	status=0; \
 	signoff run signoff/hix_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(TOP_SIGNOFF_LOCK) signoff run signoff/hix_top_$(ECO).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -125,6 +138,9 @@ signoff-1g25:
 signoff-grade:
 	test -n "$(GRADE)"
 	$(MAKE) final-bank views-bank final-top
+	$(if $(WAIT_FOR_1_2),scripts/wait_status.sh $(PART_1_2_STAMP) 14400)
+	test -f $(ROOT)/build/hix_bank/final/hix_bank.def && test -f $(ROOT)/build/hix_top_$(ECO)/final/hix_top.def || \
+	  { echo "the grade's frozen checks start on the 1.11 GHz layouts: make layout-1.2 first"; exit 1; }
 	status=0; \
 	signoff run signoff/hix_bank_$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(TOP_SIGNOFF_LOCK) signoff run signoff/hix_top_$(GRADE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

@@ -192,7 +192,8 @@ tools described in `tools/README.rst`, and the `signoff` command, which is the p
 | `make test` | The CI run (`scripts/ci.py`, 25 to 40 minutes): model tests; bench, coverage and mutants of both 1.0 levels through sign-off; synthesis, layout to GDS and the layout gate of both levels; equivalence of each synthesized and routed netlist; the floorplan and scan check; early sign-off; ECO 1 and then ECO 2 on the routed top with the equivalence of each, the unit benches, and sign-off's lock, design and bench checks on the ECO 2 configuration (those of ECO 1's configuration left CI to keep its time); the grade's synthesis and layout of both levels through detailed routing, their floorplan and scan checks, early sign-off and proofs, and sign-off's lock, design and bench checks on both grade configurations |
 | `make signoff` | Release 1.3: `make signoff-1.2` and `make signoff-1g25` side by side; fails if either fails. `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
 | `make signoff-1.2` | The 1.11 GHz part: both levels from the RTL to GDS, ECO 1 and ECO 2 on the routed top, the sign-off command on the bank and on the ECO 2 top, every own check on the ECO 2 top, both ECOs' equivalence, the unit benches and the BIST-mode power and drop |
-| `make signoff-1g25` | The 1.25 GHz grade in `build/1g25`: both levels from release 1.2's patched RTL to GDS, the sign-off command on both, every own check, the proofs of both levels and the BIST-mode power and drop |
+| `make signoff-1g25` | The 1.25 GHz grade in `build/1g25`: both levels from release 1.2's patched RTL to GDS, the sign-off command on both, every own check, the proofs of both levels and the BIST-mode power and drop. Its frozen checks start on the 1.11 GHz routed layouts, so run alone it needs `make layout-1.2` first; under `make signoff` it waits for them |
+| `make layout-1.2` | The 1.11 GHz layouts only (bank, its views, the top and both ECOs), with their exit status written to `build/.layout-1.2.status` |
 | `make power-bist` | Power and drop in BIST mode of the bank and then of the top (with `GRADE=1g25 BUILD=build/1g25` for the grade) |
 | `make paths-hix_top HIX_STAGE=4_cts` | The worst hundred setup endpoints of a stage at SS, and their classes, in the level's reports folder |
 | `make signoff-1.1`, `make signoff-1.0` | The same for release 1.1's top (ECO 1 only) and for release 1.0's top |
