@@ -1,33 +1,7 @@
 # Report of a level after a stage, with the DEF for pictures and checks
 
 set stage [expr {[info exists ::env(HIX_STAGE)] ? $::env(HIX_STAGE) : "3_place"}]
-set routed [expr {$stage in {5_route 6_final}}]
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $stage.odb $stage.sdc
-
-# parasitics
-# Routed stages are extracted and each corner reads the result on its own, because a SPEF read once
-# for all corners left the fast corner's hold a few picoseconds off.
-if {$stage ne "3_place"} {
-  set_wire_rc -clock -layer M5
-  set_propagated_clock [all_clocks]
-}
-if {$routed} {
-  set spef $::env(RESULTS_DIR)/$stage.spef
-  if {$stage ne "6_final" || ![file exists $spef]} {
-    set spef $::env(REPORTS_DIR)/${stage}.spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-  }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-} elseif {$stage eq "5_1_grt"} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] load_stage.tcl]
 
 # timing
 # Setup binds at the slow corner and hold at the fast one, so the worst of both corners is reported.

@@ -8,32 +8,7 @@ if {![info exists ::env(HIX_PATHS_OUT)]} {
 if {![string is integer -strict $count] || $count < 1} {
   error "HIX_PATHS_COUNT must be a whole number above 0, not '$count'"
 }
-set routed [expr {$stage in {5_route 6_final}}]
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $stage.odb $stage.sdc
-
-# parasitics
-# The same as the stage's report, so both read the same slack.
-if {$stage ne "3_place"} {
-  set_wire_rc -clock -layer M5
-  set_propagated_clock [all_clocks]
-}
-if {$routed} {
-  set spef $::env(RESULTS_DIR)/$stage.spef
-  if {$stage ne "6_final" || ![file exists $spef]} {
-    set spef $::env(REPORTS_DIR)/${stage}.spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-  }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-} elseif {$stage eq "5_1_grt"} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+source [file join [file dirname [info script]] load_stage.tcl]
 
 # worst endpoints
 # Every path group is searched, so recovery checks compete with the register ones. An endpoint
