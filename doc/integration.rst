@@ -626,8 +626,9 @@ What is signed off and what is open
 Both levels of release 1.1 passed their whole sign-off runs in every mode and corner (SIGNOFF
 PASS with the record and the release bars, run record Sign-off 4), from clean checkouts, and the
 own checks passed on the same layouts. The table below gives those figures. Both levels of the
-1.25 GHz grade passed theirs with the record bar (run record Sign-off 6), and every own check
-passed on the same layouts. Section Release 1.3 gives their figures.
+1.25 GHz grade passed theirs with the record and the release bars from clean checkouts, beside a
+release run of the 1.11 GHz part's levels (run record Sign-off 7), and every own check of both
+parts passed on the same layouts. Section Release 1.3 gives their figures.
 
 .. list-table::
    :header-rows: 1

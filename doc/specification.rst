@@ -1869,14 +1869,11 @@ been checked.
   cells that the flow bars (three ``INVxp33``, two ``NOR2xp33``, one ``NAND2xp5``, one
   ``HB1xp67``). Sign-off does not bar them, and release 1.2 keeps them, since ECO 2 starts from
   that layout.
-- The 1.25 GHz grade's figures were recorded in the build in which its last changes were tried,
-  not from a clean checkout. Its scan shift check keeps the 292 ps offset of the 1.11 GHz part,
-  which was not measured on the grade's routing.
+- The 1.25 GHz grade's scan shift check keeps the 292 ps offset of the 1.11 GHz part, which was
+  not measured on the grade's routing.
 - The grade keeps 3.8 ps of setup and 4.8 ps of hold at sign-off, and its tightest paths are the
-  flash inputs in the east channel mouth. The flow's own final report keeps the register that the
-  port budgets count from as the clock tree stage chose it, and so reads those inputs a few
-  picoseconds apart from sign-off. Only the grade's route ECO reads the constraints again on the
-  routed layout (run record Grade top route).
+  flash inputs in the east channel mouth. The flow's extraction reads the worst of them 1.5 ps
+  short of the period, where sign-off's own extraction reads +3.8 ps (run record Sign-off 7).
 - The grade's hold repair before routing pads the mouth registers' inputs for a clock that the
   tree's estimate puts about 70 ps later than routing does, and the route ECO takes the surplus off
   again. The tree's estimate of those branches was not mended.

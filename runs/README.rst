@@ -123,10 +123,14 @@ Run                                     Level     Stage      WNS (ps)  TNS (ps) 
 ======================================  ========  =========  ========  =========  ========  =======  ============  =====
 
 The last row is the route ECO's own reading, with the constraints read again on the routed layout.
-The flow's final report, which keeps the stage's constraints, reads -5.9 ps and +4.1 ps on the same
-layout (run Grade top route). `power_bist.rst`_ records power and drop in BIST mode of both parts,
-`signoff_r6_grade.rst`_ the grade's sign-off, own checks and proofs, and `handoff_r6_grade.rst`_
-its hand-off and read-back.
+The flow's final report, which then kept the tree stage's constraints, read -5.9 ps and +4.1 ps on
+the same layout (run Grade top route). Since 75cd210 the final report reads the constraints again
+on a routed layout, as the route ECO and sign-off do, and gives -1.5 ps (TNS -5.1 ps) and +9.6 ps
+with the flow's extraction, where sign-off reads +3.8 ps and +4.8 ps with its own (sign-off 7).
+`power_bist.rst`_ records power and drop in BIST mode of both parts, `signoff_r6_grade.rst`_ the
+grade's sign-off, own checks and proofs in the working build, and `handoff_r6_grade.rst`_ its
+hand-off and read-back. `signoff_r7_release.rst`_ records the record and release runs of release
+1.3 from clean checkouts, and the hand-off of both parts built from the release run.
 
 .. _grade_p1_first_place.rst: grade_p1_first_place.rst
 .. _grade_b1_bank_grid.rst: grade_b1_bank_grid.rst
@@ -135,6 +139,7 @@ its hand-off and read-back.
 .. _power_bist.rst: power_bist.rst
 .. _signoff_r6_grade.rst: signoff_r6_grade.rst
 .. _handoff_r6_grade.rst: handoff_r6_grade.rst
+.. _signoff_r7_release.rst: signoff_r7_release.rst
 
 RTL freeze
 ----------

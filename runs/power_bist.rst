@@ -23,7 +23,9 @@ Level and mode                 Period     Power (mW)    Drop VDD    Drop VSS    
 
 The 1.11 GHz rows are sign-off runs on the release 1.2 build of commit d6b3239 (sign-off 5), the
 BIST ones with ``--only power,ir`` from this release's configurations. The grade's rows are the
-record runs of sign-off 6 and ``make GRADE=1g25 BUILD=build/1g25 power-bist`` on the same build. The 1.11 GHz bank's BIST drop
+record runs of sign-off 6 and ``make GRADE=1g25 BUILD=build/1g25 power-bist`` on the same build.
+The release run of sign-off 7, from a clean checkout of 75cd210, ran all eight again as part of
+``make signoff`` and gave every figure of the table unchanged. The 1.11 GHz bank's BIST drop
 of 0.91% is its closest approach to the partition's 1.0%: every macro is read or written in every
 cycle of the march. The grade's bank draws 8% more in BIST, and its drop stays at 0.60%, because
 its M5 straps stand at 2.7 um (run Grade bank routes 1 and 2).

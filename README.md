@@ -28,15 +28,14 @@ surplus hold buffers and mends the last misses (`runs/grade_*.rst`). No RTL chan
 The 1.11 GHz part is release 1.2, built by the same flow; its constraints now take the period
 from the grade's files or 900 ps, with every budget as before.
 
-Both levels of the grade passed sign-off with `--record` (SIGNOFF PASS, 29 checks for
-`hix_bank_1g25` and 30 for `hix_top_1g25`), with every own check and proof passing and power and
-drop measured in BIST mode for both parts (`runs/signoff_r6_grade.rst`, `runs/power_bist.rst`).
-That record was made in the working build, not from a clean checkout. From a clean checkout,
-`make signoff` with `--release` then gave SIGNOFF PASS for `hix_bank_1g25` (30 checks, every
-recorded figure met) and `hix_top_1g25`, and for the 1.11 GHz bank; the run's 1.11 GHz top was
-stopped to leave the grade room, its layout being release 1.2's by checksum, and the run did not
-reach the grade's own checks and BIST runs before the session ended (`runs/signoff_r6_grade.rst`).
-CI passes.
+From clean checkouts of 75cd210, `make signoff` with `--release` gave SIGNOFF PASS on all four
+levels of release 1.3, every recorded figure met: the 1.11 GHz bank (29 checks) and ECO 2 top (31)
+and the grade's bank (30) and top (31), with every own check, every proof and the BIST-mode power
+and drop of both parts passing in the same run, and the grade's record run (`--record`) passed both
+grade levels (29 and 30 checks) and left `runs/signoff.csv` as it was. The release run rebuilt the
+1.0, 1.1 and 1.2 tops to their releases' checksums and the grade's levels to the record run's
+layouts, and the hand-off of each part was
+packed from it and read back with no optimistic port (`runs/signoff_r7_release.rst`). CI passes.
 
 **Release 1.2** is release 1.1 with a second functional change to the top, made by a second ECO
 on the routed 1.1 database: a flash response beat is the response of its id only once the id's
@@ -65,9 +64,10 @@ signoff-1.1` and `make signoff-1.0` keep their sign-offs runnable (last run in s
 The 1.11 GHz part's figures come from sign-off 5 (`runs/signoff_r5_eco2.rst`): `make signoff` from a
 clean checkout of commit c144d5e with `--record`, on bank route 2 and ECO 2 on the ECO 1 top of
 route 4, and its own checks on the ECO 2 top; its BIST-mode power and drop come from
-`runs/power_bist.rst`. The grade's figures come from sign-off 6 (`runs/signoff_r6_grade.rst`):
-the record runs of both grade levels on the build of commit f5be6d1's flow, with its own
-checks, proofs and BIST-mode runs on the same layouts. Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty, hold at the
+`runs/power_bist.rst`. The grade's figures come from sign-off 7 (`runs/signoff_r7_release.rst`):
+`make signoff` with `--release` from a clean checkout of 75cd210, with its own checks, proofs and
+BIST-mode runs on the same layouts; they equal sign-off 6's, whose layouts were the same by
+checksum. The 1.11 GHz figures were met again in that run. Timing is at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty, hold at the
 worst corner. ECO rows give the 1.11 GHz part's ECO 2, with ECO 1's figures of sign-off 4 in
 brackets; the grade is a fresh layout and has no ECO.
 
@@ -144,12 +144,10 @@ Release 1.2 adds, on top of release 1.1 (`runs/signoff_r4_eco.rst`):
 
 Open items (specification, section Known misses):
 
-- The grade's record was made in the working build, not from a clean checkout, and the release
-  run from a clean checkout is recorded with its outcome in `runs/signoff_r6_grade.rst`.
-- The grade's margins are small (setup +3.8 ps, hold +4.8 ps at sign-off, on the flash inputs),
-  the flow's final report reads the ports against the register that the tree stage chose, and the
-  tree's estimate of the channel-mouth branches is about 70 ps late, which the route ECO corrects
-  after the fact. Its scan shift check keeps the 1.11 GHz part's 292 ps offset.
+- The grade's margins are small (setup +3.8 ps, hold +4.8 ps at sign-off, on the flash inputs;
+  the flow's own extraction reads the worst setup path 1.5 ps short), and the tree's estimate of
+  the channel-mouth branches is about 70 ps late, which the route ECO corrects after the fact. Its
+  scan shift check keeps the 1.11 GHz part's 292 ps offset.
 - Three mutants that sign-off draws cannot be seen at the ports or macro pins (a bank's
   `c4_valid` kept out of the reset for one cycle, a lane picker that moves on a stall, and an
   entry's parked flag on a bank response, which is equivalent), so they stay survivors.
@@ -175,7 +173,8 @@ Open items (specification, section Known misses):
 - Sign-off's DRC checks a sample of windows: the record run's and three more draws cover 41.2% of
   the die and 99.6% of the footprints of the cells that ECO 2 changed, but only 39.5% of the box
   over which its rerouted wires spread. The RTL equivalence of the top rests on 20,000 random
-  cycles for 10 compare points (in the kick unit).
+  cycles for 10 compare points of the ECO 2 top and 9 of the grade's top (in the kick unit;
+  sign-off 7).
 - The peak current, the current in BIST and the clock insertion at TT are not measured, and the
   power figures rest on assumed macro power.
 - The top has 2.5 times its estimated cells (specification, section Cell counts).
@@ -218,19 +217,25 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
 - The 1.25 GHz grade was laid out in six top runs and three bank runs, each read by the paths of
   its stages (`runs/grade_p1_first_place.rst`, `runs/grade_t2_port_regions.rst`,
   `runs/grade_b1_bank_grid.rst`, `runs/grade_t3_route_eco.rst`). Its last layout passed sign-off
-  with `--record` in the working build (bank 29 checks, top 30), and every own check, the eight
-  proofs of `make equiv-grade` and the BIST-mode runs of both levels passed on it
-  (`runs/signoff_r6_grade.rst`). No RTL change was made, so no design review or bench patch of
-  the grade exists; sign-off's mutants and coverage ran on the grade's RTL, which is release 1.2's.
-- The 1.11 GHz part's BIST-mode power and drop were run once, on release 1.2's build of d6b3239
-  (`runs/power_bist.rst`).
-- `make handoff` and `make handoff-readback` for the grade: `make handoff-1g25` packed the grade's views from the record runs' build and
-  `make readback-1g25` passed (5,116 port checks, largest optimism +0.23 ps, no miss;
-  `runs/handoff_r6_grade.rst`). The 1.11 GHz part's hand-off was not built again; its layouts are
-  release 1.2's, and hand-off 5 stands.
-- CI (`make test`) passed all 40 steps from a clean checkout with `HOME` unset on commit 62a17c2
-  (24.0 minutes). It passed all 40 again on 96650a7 (26.7 minutes, beside the release run) and on
-  548aeec (26.0 minutes); the commits after it change only records and documents.
+  with `--record` in the working build (sign-off 6, `runs/signoff_r6_grade.rst`), and then from
+  clean checkouts of 75cd210 (sign-off 7, `runs/signoff_r7_release.rst`): the grade's record run
+  (bank 29 checks, top 30, `runs/signoff.csv` unchanged) and the release run of all four levels
+  (29, 31, 30 and 31 checks, every recorded figure met; `make signoff` status 0 in 272
+  minutes, about 70 of them spent waiting for the record run's top sign-off).
+  Every own check, the eight proofs of `make equiv-grade` and the BIST-mode runs of both parts
+  passed in the release run. Both runs built the same layouts, and the same as sign-off 6's, by
+  the checksums of the routed netlists and DEF. No RTL change was made, so no design review or
+  bench patch of the grade exists; sign-off's mutants and coverage ran on the grade's RTL, which
+  is release 1.2's.
+- The 1.11 GHz part's BIST-mode power and drop were run on release 1.2's build of d6b3239 and
+  again in sign-off 7's release run, with the same figures (`runs/power_bist.rst`).
+- `make handoff-1.2`, `make handoff-1g25`, `make readback-1.2` and `make readback-1g25` ran in
+  sign-off 7's release build: both parts' views packed, and both read-backs passed (5,116 port
+  checks each, largest optimism +0.22 ps and +0.23 ps, no miss), with hand-offs 5 and 6's figures
+  (`runs/signoff_r7_release.rst`, section Hand-off 7).
+- CI (`make test`) passed all 40 steps from a clean checkout with `HOME` unset on commit 75cd210
+  (28.9 minutes, beside the release run), as it had on 62a17c2, 96650a7 and 548aeec; the
+  commits after it change only records and documents.
 - Release 1.2 was signed off in sign-off 5 (`runs/signoff_r5_eco2.rst`): the record run at
   c144d5e passed the bank (28 checks) and the ECO 2 top (30), and release runs at 22c1371 and at
   d6b3239, each from a clean checkout of its own, passed both (29 and 31, every recorded figure
@@ -268,5 +273,6 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
 - CI (`make test`) passed all 25 steps from a clean checkout with `HOME` unset on commit d6b3239
   (17.3 minutes, beside the second release run); the commits after it change only documents and
   records.
-- The Murphi ordering models were not run again; the engine's ordering logic is unchanged since
-  their last run on 9c82aa2, and the change of release 1.2 lies in the flash response port.
+- The Murphi ordering models ran again on 75cd210 (`make model`: the same states and rules as
+  before, no error found; `make model-variants`: all four variants fail on the ownership
+  invariant, as they must; document Reference model and protocol models, section Protocol models).
