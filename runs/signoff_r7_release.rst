@@ -156,8 +156,10 @@ the release run's two top sign-offs (the shared lock above).
 
 It wrote ``runs/signoff.csv`` with the values that the file already held from sign-off 6 (no
 change in the checkout). Its layouts equal the release run's by the checksums above, its 1.11 GHz
-layouts too (``make layout-1.2`` ended with status 0), and its own checks and the eight proofs of
-``equiv-grade`` passed with the release run's figures.
+layouts too (``make layout-1.2`` ended with status 0), and its own checks, the eight proofs of
+``equiv-grade`` and its BIST-mode runs (69.3 and 340.4 mW, 0.60% and 1.22% on ``VDD``) passed with
+the release run's figures. ``make signoff-1g25`` ended with status 0 at 18:17, and the checkout
+stayed clean.
 
 Hand-off 7
 ----------

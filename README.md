@@ -234,8 +234,9 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
   checks each, largest optimism +0.22 ps and +0.23 ps, no miss), with hand-offs 5 and 6's figures
   (`runs/signoff_r7_release.rst`, section Hand-off 7).
 - CI (`make test`) passed all 40 steps from a clean checkout with `HOME` unset on commit 75cd210
-  (28.9 minutes, beside the release run), as it had on 62a17c2, 96650a7 and 548aeec; the
-  commits after it change only records and documents.
+  (28.9 minutes, beside the release run) and on 2d34f34 (30.5 minutes, beside the record run's
+  last BIST-mode run), as it had on 62a17c2, 96650a7 and 548aeec; the commits after 2d34f34
+  change only records and documents.
 - Release 1.2 was signed off in sign-off 5 (`runs/signoff_r5_eco2.rst`): the record run at
   c144d5e passed the bank (28 checks) and the ECO 2 top (30), and release runs at 22c1371 and at
   d6b3239, each from a clean checkout of its own, passed both (29 and 31, every recorded figure
