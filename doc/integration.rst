@@ -87,8 +87,8 @@ counters clear on read as in 1.1. The Zonda-HIX interface, section Flash back-en
 case.
 
 One statement of the interface is corrected, with no change to the logic. Under key-buffer pressure
-``fl_rsp_ready`` falls for two or three cycles in a row, and for longer while ingest writes one
-key-buffer macro in every cycle. The interface of 1.0 and 1.1 said one cycle. A back-end that holds
+``fl_rsp_ready`` can fall for several cycles in a row, where the interface of 1.0 and 1.1 said one
+cycle. The Zonda-HIX interface, section Flash back-end, gives the bound. A back-end that holds
 a beat on ``fl_rsp_valid`` until it is taken, as the handshake requires, sees no difference.
 
 For the chip the block is the same rectangle with the same pins, pin order, outline and supply.
@@ -322,11 +322,13 @@ Resets
 
 The two resets are independent. They may be asserted and released in any order and may overlap in
 any way, and the block needs no order of release between them. After ``rst_n`` rises, the AHB
-side answers core registers with ERROR for about 3 ``clk`` and 3 ``hclk`` cycles, and
-``key_ready`` stays low while the partitions clear their tables (about 270 cycles) and until
-``fl_idle`` has been seen high. A core reset alone drops every operation in flight without a
-result, so the front-end must expect to send again. It does not reset the flash back-end, which
-may keep answering through it. ``bist_mode`` may change only while ``rst_n`` is low.
+side answers core registers with ERROR until 2 ``clk`` plus 2 ``hclk`` cycles after the release
+and with OKAY later than 5 ``hclk`` cycles after it, and ``key_ready`` stays low while the
+partitions clear their tables and until ``fl_idle`` has been seen high. The Zonda-HIX interface
+gives the figures (table Access behaviour and section Key stream). A core reset alone drops every
+operation in flight without a result, so the front-end must expect to send again. It does not
+reset the flash back-end, which may keep answering through it. ``bist_mode`` may change only while
+``rst_n`` is low.
 
 
 Modes

@@ -27,7 +27,7 @@ All functional ports are timed on ``clk`` except the AHB port, which is on ``hcl
      - in
      - 1
      -
-     - core clock, 1.11 GHz, or the tester clock in shift mode
+     - core clock, 1.11 GHz (1.25 GHz in the speed grade), or the tester clock in shift mode
    * - ``hclk``
      - in
      - 1
@@ -37,7 +37,7 @@ All functional ports are timed on ``clk`` except the AHB port, which is on ``hcl
      - in
      - 1
      - asynchronous
-     - core reset, active low, at least 16 ``clk`` cycles
+     - core reset, active low, at least 16 ``clk`` cycles (17 in the 1.25 GHz grade)
    * - ``hresetn``
      - in
      - 1
@@ -322,8 +322,11 @@ no id is free, because the later beats need no id. Only a core reset cuts a key 
 first beat of a key, ``key_ready`` is low in the following cases.
 
 - ``rst_n`` is low.
-- After a core reset, until every bank has cleared its table and returned its credits (about 270
-  cycles) and ``fl_idle`` has been seen high.
+- After a core reset, until every bank has cleared its table and returned its credits and
+  ``fl_idle`` has been seen high. With ``fl_idle`` high, ``key_ready`` is first high at the 273rd
+  ``clk`` edge after ``rst_n`` rises. ``fl_idle`` counts as seen once it is high at a ``clk`` edge
+  from the fourth after ``rst_n`` rises, and when that comes later, ``key_ready`` follows it by
+  two edges.
 - ``bist_mode`` is high.
 - No id would be free in the next cycle, counting this cycle's grants and returns. With
   ``res_ready`` held low, the engine takes 64 keys and then stops.
@@ -482,9 +485,8 @@ counts once.
 
 ``fl_rsp_ready`` is registered. It is low while ``rst_n`` is low and while ``bist_mode`` is high.
 Otherwise it is high, except while a key-buffer write queue is nearly full and its writes go first
-(the specification, section Verify and flash). It then falls for at least one cycle. Under the
-bench's bursts of key-buffer reads it was low for two or three cycles in a row, and it stays low for
-longer only while ingest writes to that queue's macro in every cycle.
+(the specification, section Verify and flash). It then falls for at least one cycle, and it is
+high again at most 8 cycles after the last key beat is taken.
 
 
 AHB registers
@@ -512,8 +514,8 @@ register.
    * - 0x004
      - STATUS
      - 0
-     - [0] engine ready (out of reset, table clear done, ``fl_idle`` seen), [1] ``bist_mode`` pin,
-       [2] BIST done (all five controllers), [3] BIST fail (any macro)
+     - [0] engine ready (out of reset, table clear done, ``fl_idle`` seen, 0 in BIST mode),
+       [1] ``bist_mode`` pin, [2] BIST done (all five controllers), [3] BIST fail (any macro)
    * - 0x008
      - BIST_DONE
      - 0
@@ -569,9 +571,16 @@ of an unaligned address next to one, since it is unmapped. ``ahb_hsize`` is not 
 byte or halfword read clears the whole counter. Release 1.0 had saturating counters that only a
 core reset cleared.
 
-The core samples a register once for each access, in the ``clk`` cycle in which the synchronized
-request is first seen, roughly 2 ``clk`` cycles after the request leaves the AHB side. The table
-gives the outcome wherever a read can meet something else on the same counter.
+The core samples a register once for each access, in the ``clk`` cycle that starts at the second
+``clk`` edge after the ``hclk`` edge that takes the address phase (the third when the synchronizer
+misses an edge). That holds when the previous core access completed 3 or more ``hclk`` cycles
+before. An access that follows sooner raises its request only once the previous acknowledge has
+been seen low, up to 3 ``hclk`` edges after its address phase, and the core then samples in the
+``clk`` cycle that starts at the second ``clk`` edge after the ``hclk`` edge that raises the
+request. A dropped beat is in FLASH_DROPPED from the third ``clk`` edge after
+the edge that takes it. INFLIGHT changes at the ``clk`` edge after the one that takes a key's
+first beat, and at the ``clk`` edge after the one that transfers its result. The table gives the
+outcome wherever a read can meet something else on the same counter.
 
 .. list-table:: Counter reads
    :header-rows: 1
@@ -598,8 +607,7 @@ gives the outcome wherever a read can meet something else on the same counter.
      - ERROR until the release has reached the AHB side (see below), then the events since the
        release, 0 if there were none
    * - first read after ``hresetn`` rises
-     - the events since the last read that the core sampled, after any extra wait states for a
-       handshake that the reset cut short
+     - the events since the last read that the core sampled
    * - a read offered while ``hresetn`` is low, also with a request of an earlier read still
        reaching the core
      - ignored; it clears nothing, and the earlier read's counter is the only one that the core
@@ -619,35 +627,42 @@ same handshake and changes nothing.
    * - read or write of ID or an unmapped address, any time outside ``hresetn``
      - OKAY, no wait state (a write is ignored)
    * - core-register read, core running
-     - OKAY after at most 12 wait states, about 6 when the previous core access has settled
+     - OKAY after at most 12 wait states, 3 or 4 when the previous core access has settled
    * - core-register write, core running
      - OKAY after a few wait states, ignored
-   * - core-register access from 5 ``hclk`` cycles after ``rst_n`` falls until about 3 ``clk``
-       plus 3 ``hclk`` cycles after ``rst_n`` rises
+   * - core-register access with its address phase from 5 ``hclk`` cycles after ``rst_n`` falls,
+       or after ``hresetn`` rises when that comes later, until 2 ``clk`` plus 2 ``hclk`` cycles
+       after ``rst_n`` rises
      - ERROR (two cycles)
-   * - core-register access within 5 ``hclk`` cycles after ``rst_n`` falls, or at the end of the
-       window after it rises
+   * - core-register access within 5 ``hclk`` cycles after ``rst_n`` falls, or within 5 ``hclk``
+       cycles after ``hresetn`` rises while ``rst_n`` is low
+     - ERROR, possibly after wait states
+   * - core-register access from 2 ``clk`` plus 2 ``hclk`` cycles until 5 ``hclk`` cycles after
+       ``rst_n`` rises
      - ERROR, or OKAY (a read returns the register's value at some time during the access)
    * - ``rst_n`` falls while a core-register access is pending
      - ERROR within 5 ``hclk`` cycles, or OKAY if the acknowledge was already on its way
-   * - core-register access from 5 ``hclk`` cycles after ``rst_n`` rises
+   * - core-register access later than 5 ``hclk`` cycles after ``rst_n`` rises
      - OKAY, and a read returns the reset value or later
    * - ``hresetn`` low
      - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, transfers ignored
    * - NONSEQ in the first cycle after ``hresetn`` rises
      - taken and answered as above
    * - first core-register access after an ``hresetn`` that cut an access short
-     - OKAY, with extra wait states until the old handshake has finished
+     - OKAY after at most 12 wait states, as other core accesses, because the old acknowledge has
+       fallen before ``hresetn`` ends
 
 A core access is one round trip through the two synchronizers, about 5 ``hclk`` cycles. An access
 that closely follows another first waits for the previous acknowledge to fall, which takes one
 more round trip. A core reset reaches the AHB side through the distribution register and the AHB
 side's two-flop synchronizer, within 5 ``hclk`` cycles. Its release takes longer to arrive, since
-it passes the core's reset synchronizer and distribution register (3 ``clk`` cycles) before the
-AHB side's synchronizer (about 3 ``hclk`` cycles), and core-register accesses get ERROR until it
-has. After an ``hresetn`` alone, the AHB side's acknowledge synchronizer starts at 1, so no new
-request is raised until the acknowledge has been seen low. No access hangs and none takes a stale
-acknowledge, after either reset alone or both.
+it passes the core's reset synchronizer and distribution register (3 ``clk`` edges) before the
+AHB side's synchronizer (2 ``hclk`` cycles), and core-register accesses get ERROR until it has.
+After an ``hresetn`` alone, the AHB side's acknowledge synchronizer starts at 1, so no new request
+is raised until the acknowledge has been seen low. Its core-reset synchronizer starts at
+"core running", so while ``rst_n`` is low an access in the first cycles after ``hresetn`` rises
+waits until the synchronizer has seen the reset, and then gets ERROR. No access hangs and none
+takes a stale acknowledge, after either reset alone or both.
 
 
 Scan and BIST
@@ -657,7 +672,9 @@ In shift mode ``clk`` and ``hclk`` both carry the 100 MHz tester clock, in phase
 0 and ``scan_en`` is 1. Chains 0 to 7 belong to the top, and chains 8+16k to 23+16k to
 ``u_bank{k}``, whose ``scan_in[j]`` is top chain 8+16k+j. The chains of one level are within 10%
 of each other in length. One top chain starts with the ``hclk`` flops and continues into ``clk``
-flops through a lockup latch.
+flops through a lockup latch. Shifting loads every flop on the chains, the ``hclk`` flops
+included, so their contents are undefined afterwards, and both resets must be applied before
+functional use.
 
 To run BIST, hold ``rst_n`` low, set ``bist_mode`` high, and release ``rst_n``. The five
 controllers test all 38 macros in parallel (the specification, section Test, gives the time).
@@ -844,13 +861,13 @@ Where requests meet
      - Outcome
    * - same key
      - a put or delete with any other operation
-     - take effect and return results in acceptance order, except for the kick chain case below
+     - take effect and return results in acceptance order
    * - same key
      - two gets
      - both see the same contents, results in either order
    * - same bucket, different keys
      - two operations sharing either index, not both gets
-     - take effect and return results in acceptance order, except for the kick chain case below
+     - take effect and return results in acceptance order
    * - different buckets
      - any
      - order free
@@ -862,8 +879,7 @@ Where requests meet
      - waits for the chain, older or younger, then finds the item in its new place or in the stash
    * - kick chain
      - an operation accepted while a put's chain runs, on that put's own buckets
-     - waits while the pair in hand meets its buckets, then may complete before the put, whose
-       effect counts from the start of its chain
+     - waits for the put's result
    * - stash
      - a put needing a chain while another chain runs, or two puts needing one in the same cycle
      - one chain runs and the other put is parked, then searched again when that chain ends,
@@ -908,8 +924,7 @@ Some examples, with key k absent at first:
   evicts z into its hand. The get waits for the chain although it is older, and returns HIT with
   z found in its other bucket or the stash.
 - A put of p starts a chain and places p in its primary bucket at the first displacement. A get of
-  p accepted after that waits while the item in hand shares a bucket with p, then returns HIT,
-  possibly before the put's INSERTED.
+  p accepted while the chain runs waits for the put, and returns HIT after the put's INSERTED.
 
 
 Ports during a reset

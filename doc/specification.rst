@@ -406,10 +406,10 @@ and the flash back-end.
 A kick chain adds four rules, which the protocol models follow (section Protocol model
 results).
 
-1. While a chain runs, the put that owns it holds the bucket pair of the item in hand in place of
-   its own two indices. Every undispatched operation whose indices meet that pair waits for the
-   chain, whatever its age. This holds for operations admitted before the chain started and for
-   younger ones admitted while a key is in hand. The in-hand wait bits are computed from the new
+1. While a chain runs, the scoreboard holds the bucket pair of the item in hand beside the two
+   indices of the put that owns it. Every undispatched operation whose indices meet that pair
+   waits for the chain, whatever its age. This holds for operations admitted before the chain
+   started and for younger ones admitted while a key is in hand. The in-hand wait bits are computed from the new
    pair in the same cycle in which an EVICT response loads it, for the operations already waiting
    and for the one admitted in that cycle. One cycle later is too late.
 2. The chain rules only add wait bits. Age wait bits set at admission are never cleared by them.
@@ -427,11 +427,15 @@ operation could search both buckets of a key while that key is in hand and miss 
 dispatched in the same cycle as the chain's KICK to its bucket and then change an item that the
 KICK had just moved (section Protocol model results gives the case).
 
-A put's effect counts from the start of its chain. The chain's first KICK places the put's item in
-its primary bucket, so an operation on the put's key that is admitted while the chain runs can find
-the new item, once the pair in hand no longer meets its buckets, and complete before the put
-returns INSERTED. Its result is still the one that acceptance order gives. The orders that these
-rules give at the ports are listed in the interface specification, section Where requests meet.
+A put's effect counts from the start of its chain, whose first KICK places the put's item in its
+primary bucket. An operation admitted on either of the put's own buckets while the chain runs
+still waits for the put's result, as any younger operation on a shared bucket does, because
+admission compares it with the put's own indices. A get of the put's key therefore returns HIT
+after INSERTED, and results on a shared bucket stay in acceptance order. The wait costs latency
+only on the put's two buckets and only while a chain runs. It adds no cycle of waits, since it is
+a wait for the owner's result and the chain waits only for dispatched operations. The orders that
+these rules give at the ports are listed in the interface specification, section Where requests
+meet.
 
 An operation runs as follows.
 
@@ -536,8 +540,9 @@ because a staged key is not read for tens of cycles. Two exceptions keep the que
   the next cycle, so no beat reads the key buffer two cycles later, and in that cycle every queue
   that holds an entry writes its oldest one. The ready stays low in every cycle that follows one in
   which a queue holds 3 entries counting its push. The reads of beats taken before it fell still go
-  first, so it is low for two or three cycles in a row under bursts of reads, and longer only while
-  ingest pushes to the same queue in every cycle. An assertion checks that no queue overflows.
+  first, so it can stay low for several cycles in a row while ingest keeps pushing, and it is high
+  again soon after the last key beat (the interface specification, section Flash back-end, gives
+  the bound). An assertion checks that no queue overflows.
   Without this, one-beat keys on macro ``id[1:0]`` could fill a queue. For example, the free list
   may hand out 32, 36, .. 60 while verify reads 0, 4, .. 28, and all of these use macro 0.
   ``key_ready`` never falls for queue pressure.
@@ -1812,8 +1817,8 @@ Writing the models forced these decisions, which the RTL follows.
    * - A put that would park in the cycle in which the chain ends restarts at once. Neither model
        reaches this case, so it rests on reasoning.
      - section Scoreboard, rule 4
-   * - A put's effect counts from the start of its chain, so an operation on its key may see the
-       new item before INSERTED returns.
+   * - In the models only, a put's effect counts from the start of its chain, so an operation on
+       its key may see the new item before INSERTED returns.
      - section Scoreboard
    * - A verify mismatch in the last slot moves on without a PROBE.
      - section Scoreboard, step 2
@@ -1823,9 +1828,11 @@ Writing the models forced these decisions, which the RTL follows.
 
 The models leave out more than one slot or stash entry, chains longer than two displacements, the
 full probe pipeline (cut to dispatch, bank and response stages), bank queues, credits, more than
-one bank, UNCORRECTABLE responses, resets, key ingest and the result stream. The testbench's
-``kick`` and ``cases`` runs cover the chains of 16 and the stash at full size, and the ``kick``
-run also ends a chain UNCORRECTABLE (section Known misses).
+one bank, UNCORRECTABLE responses, resets, key ingest and the result stream. They also leave out
+the engine's compare of a new operation with a chain owner's own indices, which makes an
+operation on the owner's buckets wait for the owner's result. That wait only removes orders that
+the models allow. The testbench's ``kick`` and ``cases`` runs cover the chains of 16 and the stash
+at full size, and the ``kick`` run also ends a chain UNCORRECTABLE (section Known misses).
 
 
 Known misses
@@ -1849,10 +1856,10 @@ been checked.
 - The scan shift check offsets the two clock trees by a fixed 292 ps measured on one routing,
   and it simulates without cell delays, so hold along one tree is left to shift-mode timing.
 - The top has 2.5 times its estimated cells (section Cell counts).
-- The interface gives the cycle in which the core samples a counter only roughly, so the bench
-  accepts either outcome of a read that ``hresetn`` cuts short, and the sum rule is not checked
-  across a read that a reset loses. The unit bench of the AHB block checks those reads against
-  the core's actual sample.
+- The bench does not model the cycle in which the core samples a counter. It accepts either
+  outcome of a read that ``hresetn`` cuts short, and the sum rule is not checked across a read
+  that a reset loses. The unit bench of the AHB block checks those reads against the core's
+  actual sample.
 - The hand-off's timing models read no port more optimistic than flat timing in func and bist at
   SS and FF (section Hand-off of the integration page), but the TT models and shift mode are not
   read back, and the input models' early timing needs a chip timer that uses the pins' capacitance
@@ -1864,7 +1871,8 @@ been checked.
   flash model sends nothing else, with no request transferred in those cycles
   (``flash_reset_fall``). Which queue a held match sits in, and that a request waits behind a
   key-buffer write, are inferred from queue sizes and timing, not observed. The bench prints the
-  longest run of cycles with ``fl_rsp_ready`` low and does not check it.
+  longest run of cycles with ``fl_rsp_ready`` low and does not check it, nor the interface's bound
+  on ``fl_rsp_ready`` after the last key beat.
 - The ECO of release 1.1 repaired without the flow's dont-use list, so its layout holds seven
   cells that the flow bars (three ``INVxp33``, two ``NOR2xp33``, one ``NAND2xp5``, one
   ``HB1xp67``). Sign-off does not bar them, and release 1.2 keeps them, since ECO 2 starts from

@@ -242,7 +242,8 @@ def main():
         out.write("#\n# Procedure\n")
         for line in (
             "1. Run clk and hclk, hold scan_en low, and hold rst_n low with bist_mode high.",
-            "   rst_n must stay low for at least 16 clk cycles, and bist_mode may change only while it is low.",
+            "   rst_n must stay low for at least 16 clk cycles (17 in the 1.25 GHz grade), and bist_mode may",
+            "   change only while it is low.",
             "2. Release rst_n. Every controller starts at once and tests all of its macros in parallel",
             "   with March C- on solid all-zero and all-one words.",
             f"3. bist_done rises {cycles} clk cycles after the release of rst_n, as the bench's bist run",
