@@ -1860,6 +1860,10 @@ been checked.
   outcome of a read that ``hresetn`` cuts short, and the sum rule is not checked across a read
   that a reset loses. The unit bench of the AHB block checks those reads against the core's
   actual sample.
+- The bench does not hold the engine to the interface's cycle figures for the AHB reset windows,
+  the wait states of a core access, the first ``key_ready`` after a core reset or
+  ``fl_rsp_ready`` after the last key beat. Those figures were measured in directed
+  simulations of the RTL that are not part of the bench.
 - The hand-off's timing models read no port more optimistic than flat timing in func and bist at
   SS and FF (section Hand-off of the integration page), but the TT models and shift mode are not
   read back, and the input models' early timing needs a chip timer that uses the pins' capacitance
@@ -1871,8 +1875,7 @@ been checked.
   flash model sends nothing else, with no request transferred in those cycles
   (``flash_reset_fall``). Which queue a held match sits in, and that a request waits behind a
   key-buffer write, are inferred from queue sizes and timing, not observed. The bench prints the
-  longest run of cycles with ``fl_rsp_ready`` low and does not check it, nor the interface's bound
-  on ``fl_rsp_ready`` after the last key beat.
+  longest run of cycles with ``fl_rsp_ready`` low and does not check it.
 - The ECO of release 1.1 repaired without the flow's dont-use list, so its layout holds seven
   cells that the flow bars (three ``INVxp33``, two ``NOR2xp33``, one ``NAND2xp5``, one
   ``HB1xp67``). Sign-off does not bar them, and release 1.2 keeps them, since ECO 2 starts from

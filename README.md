@@ -160,9 +160,13 @@ Open items (specification, section Known misses):
 - The transfer's valid flag is clocked about 56 ps after the mean port register, behind the ECO's
   own clock gate, and sign-off lists it as an offset register; the new flops also raise the
   top's flat clock skew (own check, below).
-- The interface gives the counters' sampling cycle only roughly, so the top-level bench accepts
-  either outcome of a read cut short by `hresetn`; the AHB-block unit bench checks those reads
-  against the actual sample. Saturation is tested in the unit bench only.
+- The top-level bench does not model the counters' sampling cycle, so it accepts either outcome
+  of a read cut short by `hresetn`; the AHB-block unit bench checks those reads against the
+  actual sample. Saturation is tested in the unit bench only.
+- The bench does not check the interface's cycle figures for the AHB reset windows, a core
+  access's wait states, the first `key_ready` after a core reset or `fl_rsp_ready` after the last
+  key beat; they were measured in directed RTL simulations outside
+  the bench.
 - The hand-off's TT models and shift mode are not read back, and the input models' early timing
   needs a chip timer that uses the pins' capacitance ranges. No chip-level tool other than the
   project's read-back has read the views.
