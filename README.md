@@ -239,8 +239,9 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
   (`runs/signoff_r7_release.rst`, section Hand-off 7).
 - CI (`make test`) passed all 40 steps from a clean checkout with `HOME` unset on commit 75cd210
   (28.9 minutes, beside the release run) and on 2d34f34 (30.5 minutes, beside the record run's
-  last BIST-mode run), as it had on 62a17c2, 96650a7 and 548aeec; the commits after 2d34f34
-  change only records and documents.
+  last BIST-mode run), as it had on 62a17c2, 96650a7 and 548aeec, and on ac163ea, whose changes
+  since 2d34f34 are documents and the wording of the hand-off's BIST procedure (37.1 minutes, on
+  a new machine).
 - Release 1.2 was signed off in sign-off 5 (`runs/signoff_r5_eco2.rst`): the record run at
   c144d5e passed the bank (28 checks) and the ECO 2 top (30), and release runs at 22c1371 and at
   d6b3239, each from a clean checkout of its own, passed both (29 and 31, every recorded figure
