@@ -230,8 +230,9 @@ FLASH_DROPPED exact. Three findings are gaps in the specification, and one is in
        specification said a nearly full write queue holds the port for one cycle.
      - low (specification)
      - The specification gives the cycles in which the ready is low: while a queue stays nearly
-       full, which takes the reads already under way and lasts longer while ingest pushes to the
-       same queue in every cycle.
+       full, which takes the reads already under way and can last several cycles while ingest
+       keeps pushing. The interface bounds it: high again at most 8 cycles after the last key
+       beat is taken.
      - the specification's wording; the bench prints the longest run and does not check it
 
 F5 was found by the bench test ``flash_ready_low``, written after the review, and not by the

@@ -321,14 +321,14 @@ Resets
      - 2 ``hclk`` cycles (5 ns), with ``hclk`` running
 
 The two resets are independent. They may be asserted and released in any order and may overlap in
-any way, and the block needs no order of release between them. After ``rst_n`` rises, the AHB
-side answers core registers with ERROR until 2 ``clk`` plus 2 ``hclk`` cycles after the release
-and with OKAY later than 5 ``hclk`` cycles after it, and ``key_ready`` stays low while the
-partitions clear their tables and until ``fl_idle`` has been seen high. The Zonda-HIX interface
-gives the figures (table Access behaviour and section Key stream). A core reset alone drops every
-operation in flight without a result, so the front-end must expect to send again. It does not
-reset the flash back-end, which may keep answering through it. ``bist_mode`` may change only while
-``rst_n`` is low.
+any way, and the block needs no order of release between them. After ``rst_n`` rises, the AHB side
+answers core registers with ERROR for a few cycles after the release, or with OKAY there when
+``hresetn`` was released close to it, and with OKAY later than 5 ``hclk`` cycles after it, and
+``key_ready`` stays low while the partitions clear their tables and until ``fl_idle`` has been seen
+high. The Zonda-HIX interface gives the figures (table Access behaviour and section Key stream). A
+core reset alone drops every operation in flight without a result, so the front-end must expect to
+send again. It does not reset the flash back-end, which may keep answering through it.
+``bist_mode`` may change only while ``rst_n`` is low.
 
 
 Modes

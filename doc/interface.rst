@@ -634,11 +634,10 @@ same handshake and changes nothing.
        or after ``hresetn`` rises when that comes later, until 2 ``clk`` plus 2 ``hclk`` cycles
        after ``rst_n`` rises
      - ERROR (two cycles)
-   * - core-register access within 5 ``hclk`` cycles after ``rst_n`` falls, or within 5 ``hclk``
-       cycles after ``hresetn`` rises while ``rst_n`` is low
+   * - core-register access taken while ``rst_n`` is low, outside the row above
      - ERROR, possibly after wait states
-   * - core-register access from 2 ``clk`` plus 2 ``hclk`` cycles until 5 ``hclk`` cycles after
-       ``rst_n`` rises
+   * - core-register access taken from the rise of ``rst_n`` until 5 ``hclk`` cycles after it,
+       outside the ERROR (two cycles) row
      - ERROR, or OKAY (a read returns the register's value at some time during the access)
    * - ``rst_n`` falls while a core-register access is pending
      - ERROR within 5 ``hclk`` cycles, or OKAY if the acknowledge was already on its way
@@ -661,8 +660,9 @@ AHB side's synchronizer (2 ``hclk`` cycles), and core-register accesses get ERRO
 After an ``hresetn`` alone, the AHB side's acknowledge synchronizer starts at 1, so no new request
 is raised until the acknowledge has been seen low. Its core-reset synchronizer starts at
 "core running", so while ``rst_n`` is low an access in the first cycles after ``hresetn`` rises
-waits until the synchronizer has seen the reset, and then gets ERROR. No access hangs and none
-takes a stale acknowledge, after either reset alone or both.
+waits until the synchronizer has seen the reset, and then gets ERROR. If ``rst_n`` rises before the
+synchronizer has seen the reset, the access can end with OKAY. No access hangs and none takes a
+stale acknowledge, after either reset alone or both.
 
 
 Scan and BIST

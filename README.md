@@ -135,8 +135,8 @@ Release 1.2 adds, on top of release 1.1 (`runs/signoff_r4_eco.rst`):
   `flash_reset`, `flash_reset_fall`, strays in `counter_sums`), and an independent review of the
   change (design review, section Flash response ECO), whose three specification gaps are fixed in
   the interface; the bench then showed that `fl_rsp_ready` falls for two or three cycles under
-  key-buffer pressure, not one as the specification said, and the specification now gives those
-  cycles (finding F5),
+  key-buffer pressure, not one as the specification said, and the interface now bounds it: high
+  again at most 8 cycles after the last key beat is taken (finding F5),
 - hand-off timing models that never read more slack at a port than flat timing of the block, in
   func and bist at SS and FF (`doc/handoff.rst`), with bist models added; the read-back now fails
   on any port over 1 ps optimistic, and lists no known timing miss,
