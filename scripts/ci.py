@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Runs the continuous-integration steps and prints one line per step and a closing count.
 
-The steps run in lanes side by side: the sign-off function checks, the layout of both levels with its
-own checks, the ECOs of releases 1.1 and 1.2 on the routed top, and the layout and function checks of
-the 1.25 GHz grade. Every step runs even when an
+The steps run in lanes side by side: the sign-off function checks, the layout of both levels, the
+layout's checks and proofs as their inputs come, the ECOs of releases 1.1 and 1.2 on the routed top,
+and the layout, checks and function checks of the 1.25 GHz grade. Every step runs even when an
 earlier one failed, unless it needs that step's output. A step that cannot run counts as failed.
 """
 import os
@@ -27,21 +27,21 @@ STEPS = [
     ("function", "signoff-bank-function", [],
      f"signoff run signoff/hix_bank.toml --only lock,design,bench,coverage,mutants -j {SIGNOFF_JOBS} --out build/signoff/ci-hix_bank"),
     ("layout", "synth-bank", [], f"make synth-bank THREADS={THREADS}"),
-    ("layout", "equiv-bank-synth", ["synth-bank"], f"make equiv-synth-hix_bank THREADS={THREADS}"),
+    ("layout-checks", "equiv-bank-synth", ["synth-bank"], f"make equiv-synth-hix_bank THREADS={THREADS}"),
     ("layout", "place-bank", ["synth-bank"], f"make layout-bank THREADS={THREADS}"),
-    ("layout", "floorplan-bank", ["place-bank"], "make check-floorplan-hix_bank"),
-    ("layout", "early-bank", ["place-bank"], f"make early-bank THREADS={THREADS}"),
+    ("layout-checks", "floorplan-bank", ["place-bank"], "make check-floorplan-hix_bank"),
+    ("layout-checks", "early-bank", ["place-bank"], f"make early-bank THREADS={THREADS}"),
     ("layout", "route-bank", ["place-bank"], f"make final-bank THREADS={THREADS}"),
-    ("layout", "gate-bank", ["route-bank"], f"make gate-bank THREADS={THREADS}"),
-    ("layout", "equiv-bank-layout", ["route-bank"], f"make equiv-final-hix_bank THREADS={THREADS}"),
+    ("layout-checks", "gate-bank", ["route-bank"], f"make gate-bank THREADS={THREADS}"),
+    ("layout-checks", "equiv-bank-layout", ["route-bank"], f"make equiv-final-hix_bank THREADS={THREADS}"),
     ("layout", "synth-top", ["route-bank"], f"make views-bank synth-top THREADS={THREADS}"),
-    ("layout", "equiv-top-synth", ["synth-top"], f"make equiv-synth-hix_top THREADS={THREADS}"),
+    ("layout-checks", "equiv-top-synth", ["synth-top"], f"make equiv-synth-hix_top THREADS={THREADS}"),
     ("layout", "place-top", ["synth-top"], f"make layout-top THREADS={THREADS}"),
-    ("layout", "floorplan-top", ["place-top"], "make check-floorplan-hix_top"),
-    ("layout", "early-top", ["place-top"], f"make early-top THREADS={THREADS}"),
+    ("layout-checks", "floorplan-top", ["place-top"], "make check-floorplan-hix_top"),
+    ("layout-checks", "early-top", ["place-top"], f"make early-top THREADS={THREADS}"),
     ("layout", "route-top", ["place-top"], f"make final-top THREADS={THREADS}"),
-    ("layout", "gate-top", ["route-top"], f"make gate-top THREADS={THREADS}"),
-    ("layout", "equiv-top-layout", ["route-top"], f"make equiv-final-hix_top THREADS={THREADS}"),
+    ("layout-checks", "gate-top", ["route-top"], f"make gate-top THREADS={THREADS}"),
+    ("layout-checks", "equiv-top-layout", ["route-top"], f"make equiv-final-hix_top THREADS={THREADS}"),
     # releases 1.1 and 1.2: ECO 1 and then ECO 2 on the routed top, the equivalence of each, and the
     # function checks of release 1.2's sources. Those of 1.1's sources left CI to keep its time.
     ("eco", "eco-unit", [], f"make eco-unit THREADS={THREADS}"),
