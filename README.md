@@ -192,7 +192,7 @@ tools described in `tools/README.rst`, and the `signoff` command, which is the p
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI run (`scripts/ci.py`, 25 to 40 minutes): model tests; bench, coverage and mutants of both 1.0 levels through sign-off; synthesis, layout to GDS and the layout gate of both levels; equivalence of each synthesized and routed netlist; the floorplan and scan check; early sign-off; ECO 1 and then ECO 2 on the routed top with the equivalence of each, the unit benches, and sign-off's lock, design and bench checks on the ECO 2 configuration (those of ECO 1's configuration left CI to keep its time); the grade's synthesis and layout of both levels through detailed routing, their floorplan and scan checks, early sign-off and proofs, and sign-off's lock, design and bench checks on both grade configurations |
+| `make test` | The CI run (`scripts/ci.py`, 25 minutes on 47c550e with four threads a step): model tests; bench, coverage and mutants of both 1.0 levels through sign-off; synthesis, layout to GDS and the layout gate of both levels; equivalence of each synthesized and routed netlist; the floorplan and scan check; early sign-off; ECO 1 and then ECO 2 on the routed top with the equivalence of each, the unit benches, and sign-off's lock, design and bench checks on the ECO 2 configuration (those of ECO 1's configuration left CI to keep its time); the grade's synthesis and layout of both levels through detailed routing, their floorplan and scan checks, early sign-off and proofs, and sign-off's lock, design and bench checks on both grade configurations |
 | `make signoff` | Release 1.3: `make signoff-1.2` and `make signoff-1g25` side by side; fails if either fails. `SIGNOFF_FLAGS=--record` or `--release` is passed to every sign-off run |
 | `make signoff-1.2` | The 1.11 GHz part: both levels from the RTL to GDS, ECO 1 and ECO 2 on the routed top, the sign-off command on the bank and on the ECO 2 top, every own check on the ECO 2 top, both ECOs' equivalence, the unit benches and the BIST-mode power and drop |
 | `make signoff-1g25` | The 1.25 GHz grade in `build/1g25`: both levels from release 1.2's patched RTL to GDS, the sign-off command on both, every own check, the proofs of both levels and the BIST-mode power and drop. Its frozen checks start on the 1.11 GHz routed layouts, so run alone it needs `make layout-1.2` first; under `make signoff` it waits for them |
@@ -241,7 +241,9 @@ run at four threads whatever `THREADS` says, so every build gives the same layou
   (28.9 minutes, beside the release run) and on 2d34f34 (30.5 minutes, beside the record run's
   last BIST-mode run), as it had on 62a17c2, 96650a7 and 548aeec, and on ac163ea, whose changes
   since 2d34f34 are documents and the wording of the hand-off's BIST procedure (37.1 minutes, on
-  a new machine).
+  a new machine), on c384f76, which changes documents only (43.4 minutes), and on 47c550e, whose
+  CI runs the layout's checks and proofs in a lane of their own so that the top's route no longer
+  waits for its early sign-off (24.8 minutes).
 - Release 1.2 was signed off in sign-off 5 (`runs/signoff_r5_eco2.rst`): the record run at
   c144d5e passed the bank (28 checks) and the ECO 2 top (30), and release runs at 22c1371 and at
   d6b3239, each from a clean checkout of its own, passed both (29 and 31, every recorded figure
