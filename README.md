@@ -56,8 +56,8 @@ read back with no port more than 1 ps optimistic (`runs/handoff_r4_eco2.rst`,
 
 Release 1.1 (counters that clear on read) and 1.0 stay buildable: the rebuilt 1.0 and 1.1 tops
 match their releases' routed netlists and DEF by checksum before each ECO starts, and `make
-signoff-1.1` and `make signoff-1.0` keep their sign-offs runnable (last run in sign-offs 4 and 3,
-`runs/signoff_r4_eco.rst`, `runs/signoff_r3_release.rst`).
+signoff-1.1` and `make signoff-1.0` keep their sign-offs runnable (last run to the end in sign-off
+5, `runs/signoff_r5_eco2.rst`, section Releases 1.0 and 1.1; see the open items for a later run).
 
 ## Targets and results
 
@@ -182,6 +182,13 @@ Open items (specification, section Known misses):
 - The peak current, the current in BIST and the clock insertion at TT are not measured, and the
   power figures rest on assumed macro power.
 - The top has 2.5 times its estimated cells (specification, section Cell counts).
+- `make signoff-1.1` and `make signoff-1.0` have not run to the end since release 1.2. Runs from
+  clean checkouts of 635636c, side by side at four threads, rebuilt the 1.0 and ECO 1 tops equal
+  to their releases by checksum and gave SIGNOFF PASS for the bank (29 checks) in both, but were
+  stopped before their tops ended: 27 of `hix_top_eco1`'s checks and 20 of `hix_top`'s had passed
+  and none had failed, with the DRC windows still running (about one window a minute at four
+  jobs, 166 and 34 of 266 done), so neither top sign-off, nor the own checks and ECO 1's proofs
+  after it, has a result. A top sign-off needs more than four hours at four jobs on this machine.
 
 ## Building and testing
 
